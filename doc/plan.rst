@@ -1,0 +1,273 @@
+Procida-SPR implementation plan
+===============================
+
+Procida-SPR is built on two levels. The top, ``spr_top``, holds the port
+registers, the router, the table engine, eight window memories with their
+port registers, the boundary settlement and merger, the raw-readout
+pass-through and the ring's head and status segments with both clock
+crossings. The pairing partition, ``spr_pair``, is hardened once and placed
+four times as ``u_pair0`` to ``u_pair3``, one for each 256-strip segment.
+What you see at the ports is specified in the interface specification
+(``doc/interface.rst``). This document gives the internal structure, the
+pipeline, the memories, the clocks and the floorplan.
+
+Pipeline
+--------
+
+A stage is named by the cycle in which its register's output is seen. Cycle
+0 is the cycle in which the first half of a crossing is at ``clu_slot``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Unit
+     - Work
+   * - 1
+     - top
+     - Slots and phase registered at the port, segment and boundary copies
+       decoded on the way in
+   * - 2
+     - router
+     - First half compacted into per-partition lists
+   * - 3
+     - router
+     - Second half appended, overflow counted
+   * - 4
+     - router, table ports
+     - Lanes 0 to 2 and the stereo list registered for the partitions in
+       cycle 4, lanes 3 to 5 in cycle 5. Memory port registers drive address
+       and selects, so each memory samples at the edge that starts cycle 5
+   * - 5
+     - partition
+     - Lane and stereo inputs registered
+   * - 6
+     - partition
+     - Window words registered half a cycle after the read, first step of
+       the nearest search
+   * - 7
+     - partition
+     - Nearest search complete
+   * - 8
+     - partition
+     - Bounds and scores
+   * - 9, 10
+     - partition
+     - Lanes 0 to 2 ranked, then lanes 3 to 5
+   * - 11, 12
+     - partition
+     - Resolver rounds one and two
+   * - 13
+     - partition
+     - Points sorted and registered at the outputs, held for two cycles
+   * - 14
+     - merger
+     - Boundary duplicates settled into the merger input registers
+   * - 15
+     - merger
+     - Best twelve chosen and ordered
+   * - 16, 17
+     - merger
+     - The two halves registered at ``spt_point``
+
+Each partition stage after stage 5 works on lanes 0 to 2 in even cycles and
+on lanes 3 to 5 in odd cycles, as the lane group that the router sends with
+the lanes says. The partition has no phase counter of its own.
+
+Partition ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Main clock
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - Main reset from the top's synchronizer
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - Ring clock
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - ``ring_clk``
+     - Ring reset from the top's synchronizer
+   * - ``lane_group``
+     - in
+     - 1
+     - ``clk``
+     - 0 when the lanes carry axial 0 to 2, 1 for axial 3 to 5
+   * - ``lane_axial``
+     - in
+     - 45
+     - ``clk``
+     - Lane ``k`` at bits ``15k+14:15k`` as {valid, width[2:0], position[10:0]}
+   * - ``stereo``
+     - in
+     - 136
+     - ``clk``
+     - Entry ``s`` at bits ``17s+16:17s`` as {valid, slot[4:0], position[10:0]},
+       read in group-0 cycles
+   * - ``window``
+     - in
+     - 96
+     - ``clk``
+     - Lane ``k``'s window word at bits ``32k+31:32k``, late in the cycle after
+       the lane was presented
+   * - ``point``
+     - out
+     - 198
+     - ``clk``
+     - Point ``j`` at bits ``33j+32:33j`` as {valid, position[10:0],
+       offset[7:0], score[7:0], slot[4:0]}
+   * - ``cfg_load``
+     - in
+     - 1
+     - ``clk``
+     - Load the configuration, take the counter snapshot
+   * - ``count_clear``
+     - in
+     - 1
+     - ``clk``
+     - With ``cfg_load``, clear the counter after the snapshot
+   * - ``ring_in``, ``ring_out``
+     - in, out
+     - 1
+     - ``ring_clk``
+     - Ring data
+   * - ``ring_shift``
+     - in
+     - 1
+     - ``ring_clk``
+     - Shift the segment
+   * - ``ring_load``
+     - in
+     - 1
+     - ``ring_clk``
+     - Accepted update: held configuration from the shift bits, status bits
+       cleared unless ``ring_capture``
+   * - ``ring_capture``
+     - in
+     - 1
+     - ``ring_clk``
+     - With ``ring_load``, status bits from the snapshot
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan enable and clock-gate test enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 6
+     -
+     - Chains 0 to 4 on ``clk``, chain 5 on ``ring_clk``
+
+The lanes, stereo list and group come from router registers at stage 4, so
+lane group 0 is at the partition's pins in cycle 4 of the crossing. The
+window word of a lane presented in cycle ``t`` arrives late in cycle
+``t + 1`` and is registered at the edge that starts cycle ``t + 2``. The
+points of a crossing are in the output register in cycles 13 and 14.
+
+Window memories
+---------------
+
+Each pair ``p`` has two copies of its table, ``u_table_a<p>`` and
+``u_table_b<p>``. Each copy has a read-write port 0 and a read port 1, both
+on ``clk``. The memory samples address and selects at a rising edge and
+gives the data after the following falling edge, held until the next rising
+edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory port
+     - Group-0 cycle
+     - Group-1 cycle
+   * - A port 1
+     - read, lane 0
+     - read, lane 3
+   * - B port 1
+     - read, lane 1
+     - read, lane 4
+   * - A port 0
+     - read, lane 2
+     - table write
+   * - B port 0
+     - table write
+     - read, lane 5
+
+So a write crossing writes copy B in its group-0 cycle and copy A in its
+group-1 cycle. The memory gives no defined result when a port reads the word
+that the other port writes in the same cycle, and the two copies differ for
+one cycle. The table port at the top therefore keeps the word of the write
+crossing in a forwarding register and a hit flag for each lane, and every
+read of that word in the write crossing takes the forwarding register
+instead of the memory. The forwarding mux sits between the memory outputs
+and the partition's window pins.
+
+Chip selects are inactive for empty lanes and while ``scan_en`` or
+``test_mode`` is high. All port inputs of a memory come from registers
+placed beside it, since the memory's address pins allow a slew of only
+0.04 ns.
+
+Configuration ring and crossings
+--------------------------------
+
+The ring's shift bits, held configuration and request toggle are on
+``ring_clk``. The configuration registers, counters and snapshot are on
+``clk``.
+
+- An accepted update (``ring_update`` high, ``ring_shift`` low, ring domain
+  out of reset and not seeing the main reset) copies the shift bits into the
+  held configuration, loads the status bits and flips the request toggle.
+- The main domain synchronizes the toggle through three stages without
+  reset and compares it with a last-seen copy, also without reset, which
+  follows it in every cycle. A change acts (the ``cfg_load`` pulse) only
+  while the main domain is out of reset and does not see the ring reset.
+  The action loads the configuration registers from the held configuration,
+  starts the table command and takes the snapshot, and copies the toggle
+  into the acknowledge toggle.
+- The ring domain synchronizes the acknowledge toggle through two stages.
+  An update loads the snapshot into the status bits only when the
+  acknowledge equals the request toggle and an armed flag is set. The armed
+  flag is set by every accepted update and cleared by either reset.
+- Each reset reaches the other domain through a two-stage synchronizer
+  that delays assertion and release alike. The toggle synchronizer has one
+  stage more, so a toggle change that a reset causes always arrives with the
+  reset or later, and the receiving side does not act on it.
+- The held configuration is not reset, so a reset never changes data that
+  the other domain may be sampling.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through
+two-flop synchronizers at the top, which ``test_mode`` bypasses. The
+synchronized resets go to the top logic and to the partitions as timed
+signals, so all five regions leave reset in the same cycle. The partitions
+never synchronize a reset themselves.
+
+Clocks
+------
+
+``clk`` has one tree at the top. It reaches the four partition clock pins,
+which carry the partition's own insertion delay, the sixteen memory clock
+pins, which carry none, and the top flops, the pass-through flops among
+them. The partition pins are reached earlier than the top flops by the
+partition's insertion delay at each corner. Each memory clock pin is reached
+0 to 0.5 ns after the window registers that it feeds, because the read data
+is held only until the next rising edge. ``ring_clk`` has its own tree. Clock
+gates (``spr_clock_gate``) hold the banks that load once per crossing.

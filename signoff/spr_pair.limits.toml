@@ -1,0 +1,36 @@
+# Procida-SPR pairing partition: limits from the specification
+kind = "block"
+kit = "sky130hd"
+cells = 36000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "met4"
+top_supply_layer = "met4"
+
+# Clocks by mode
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 12.5
+uncertainty_ns = [0.05, 0.4]
+
+[[timing.clock]]
+name = ["ring_clk"]
+modes = ["func"]
+period_ns = 100.0
+uncertainty_ns = [0.05, 3.0]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.4]
+
+[[timing.clock]]
+name = ["ring_clk"]
+modes = ["shift"]
+period_ns = 100.0
+uncertainty_ns = [0.05, 3.0]
