@@ -16,6 +16,7 @@ package spr_pkg;
   // partition lists
   localparam int AXIAL_MAX = 6;
   localparam int STEREO_MAX = 8;
+  localparam int STEREO_INDEX_W = $clog2(STEREO_MAX);
   localparam int LANES = 3;
   localparam int CANDIDATES = AXIAL_MAX * NEAREST;
   localparam int LANE_W = 1 + WIDTH_W + POS_W;

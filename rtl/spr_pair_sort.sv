@@ -1,0 +1,87 @@
+// Space point sorter
+module spr_pair_sort
+  import spr_pkg::*;
+(
+  input  logic                                   clk,
+  input  logic                                   rst_n,
+  input  logic                                   scan_en,
+  input  logic                                   round2_fresh,
+  input  logic [AXIAL_MAX-1:0]                   point_valid,
+  input  logic [AXIAL_MAX-1:0][POS_W-1:0]        point_position,
+  input  logic [AXIAL_MAX-1:0][OFFSET_W-1:0]     point_offset,
+  input  logic [AXIAL_MAX-1:0][SCORE_W-1:0]      point_score,
+  input  logic [AXIAL_MAX-1:0][SLOT_INDEX_W-1:0] point_slot,
+  output logic [AXIAL_MAX*PAIR_POINT_W-1:0]      point
+);
+
+  localparam int KEY_W = 1 + SCORE_W;
+  localparam int PLACE_W = $clog2(AXIAL_MAX);
+
+  // Gate the output register, which loads once per crossing
+  logic output_clk;
+
+  spr_clock_gate u_output_gate (
+    .clk     (clk),
+    .enable  (round2_fresh),
+    .scan_en (scan_en),
+    .gclk    (output_clk)
+  );
+
+  // Build the keys, empty points last
+  logic [AXIAL_MAX-1:0][KEY_W-1:0] key;
+
+  for (genvar a = 0; a < AXIAL_MAX; a++) begin : g_key
+    assign key[a] = {~point_valid[a], point_score[a]};
+  end
+
+  // Compare every pair, ties to the lower axial index
+  logic [AXIAL_MAX-1:0][AXIAL_MAX-1:0] ahead;
+
+  for (genvar a = 0; a < AXIAL_MAX; a++) begin : g_row
+    for (genvar b = 0; b < AXIAL_MAX; b++) begin : g_column
+      if (b < a) begin : g_below
+        assign ahead[a][b] = key[b] <= key[a];
+      end else if (b > a) begin : g_above
+        assign ahead[a][b] = !ahead[b][a];
+      end else begin : g_self
+        assign ahead[a][b] = 1'b0;
+      end
+    end
+  end
+
+  // Count the points ahead of each one
+  logic [AXIAL_MAX-1:0][PLACE_W-1:0] place;
+
+  always_comb begin
+    for (int a = 0; a < AXIAL_MAX; a++) begin
+      place[a] = '0;
+      for (int b = 0; b < AXIAL_MAX; b++) begin
+        place[a] = place[a] + PLACE_W'(ahead[a][b]);
+      end
+    end
+  end
+
+  // Place the points in order, leaving empty points at zero
+  logic [AXIAL_MAX-1:0][PAIR_POINT_W-1:0] sorted;
+
+  always_comb begin
+    for (int j = 0; j < AXIAL_MAX; j++) begin
+      sorted[j] = '0;
+      for (int a = 0; a < AXIAL_MAX; a++) begin
+        if (point_valid[a] && place[a] == PLACE_W'(j)) begin
+          sorted[j] = sorted[j] | {1'b1, point_position[a], point_offset[a], point_score[a], point_slot[a]};
+        end
+      end
+    end
+  end
+
+  // Register the points
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      point <= '0;
+    end else begin
+      point <= sorted;
+    end
+  end
+
+endmodule
