@@ -1,0 +1,788 @@
+// Procida-SPR top-level testbench
+
+`timescale 1ns / 1ps
+
+module spr_tb;
+
+  localparam int CASE_WORDS = 1 << 16;
+  localparam int RING_BITS = 281;
+  localparam int HISTORY = 64;
+  localparam int EVENTS = 256;
+  localparam int MAGIC = 32'h53505231;
+
+  // Script operations
+  localparam int OP_CROSS = 1;
+  localparam int OP_PRINT = 2;
+  localparam int OP_PHASE = 3;
+  localparam int OP_MEASURE_BEGIN = 4;
+  localparam int OP_MEASURE_END = 5;
+  localparam int OP_HALF = 6;
+  localparam int OP_SHIFT = 1;
+  localparam int OP_UPDATE = 2;
+  localparam int OP_END = 15;
+  localparam int RESET_END = 255;
+
+  // Ports
+  logic          clk;
+  logic          rst_n;
+  logic [255:0]  clu_slot;
+  logic          clu_first;
+  logic [119:0]  spt_point;
+  logic          spt_first;
+  logic [71:0]   raw_in;
+  logic [71:0]   raw_out;
+  logic          ring_clk;
+  logic          ring_rst_n;
+  logic          ring_in;
+  logic          ring_shift;
+  logic          ring_update;
+  logic          ring_out;
+  logic          scan_en;
+  logic          test_mode;
+  logic [31:0]   scan_in;
+  logic [31:0]   scan_out;
+
+  spr_top dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .clu_slot    (clu_slot),
+    .clu_first   (clu_first),
+    .spt_point   (spt_point),
+    .spt_first   (spt_first),
+    .raw_in      (raw_in),
+    .raw_out     (raw_out),
+    .ring_clk    (ring_clk),
+    .ring_rst_n  (ring_rst_n),
+    .ring_in     (ring_in),
+    .ring_shift  (ring_shift),
+    .ring_update (ring_update),
+    .ring_out    (ring_out),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // Case data
+  logic [511:0] cases [CASE_WORDS];
+  int unsigned  base_clk;
+  int unsigned  base_ring;
+  int unsigned  base_reset;
+  int unsigned  base_slots;
+  int unsigned  base_expect;
+  int unsigned  base_ring_expect;
+  int unsigned  base_vectors;
+  int unsigned  base_messages;
+  int unsigned  base_events;
+  int unsigned  event_count;
+  int unsigned  end_cycle;
+
+  string        test;
+  real          period;
+  bit           started;
+  int           errors;
+  int           max_errors;
+  logic [127:0] possible [EVENTS];
+
+  // Clock-domain state
+  int           cycle;
+  int unsigned  clk_ptr;
+  bit           clk_done;
+  int           run_high;
+  bit           prev_first;
+  bit           phase_mode;
+  int           phase_anchor;
+  bit           second_pending;
+  logic [255:0] second_half;
+  bit           drv_first;
+  int           drv_cross;
+  logic [71:0]  drv_raw;
+  bit           exp_first [HISTORY];
+  int           out_cross [HISTORY];
+  bit           out_half [HISTORY];
+  int           out_stamp [HISTORY];
+  logic [71:0]  raw_exp [HISTORY];
+  logic [119:0] captured_half;
+  int           crossings_checked;
+
+  // Ring-domain state
+  int           ring_edges;
+  int unsigned  ring_ptr;
+  bit           ring_done;
+  bit           shifting;
+  int           shift_bits;
+  int           shift_index;
+  int unsigned  shift_record;
+  logic [RING_BITS-1:0] shift_vector;
+  logic [RING_BITS-1:0] shift_capture;
+  bit           shift_update;
+  int           shifts_checked;
+
+  // Workload figures
+  bit           measuring;
+  int           measure_begin;
+  int           measure_end;
+  int           measure_crossings;
+  int           measure_passed;
+  int           measure_first_out;
+  int           measure_last_out;
+  int           latency;
+  int           raw_latency;
+  logic [71:0]  raw_marker;
+
+  function automatic logic [95:0] entry(int unsigned index);
+    return cases[index][95:0];
+  endfunction
+
+  function automatic int stamp_of(logic [95:0] value);
+    return int'(value[95:72]);
+  endfunction
+
+  function automatic int op_of(logic [95:0] value);
+    return int'(value[71:64]);
+  endfunction
+
+  function automatic string message(int unsigned index);
+    logic [511:0] text;
+    string        result;
+    int           last;
+    text = cases[base_messages + index];
+    result = "";
+    last = 0;
+    for (int i = 0; i < 64; i++) begin
+      if (text[511 - 8 * i -: 8] != 8'h20) begin
+        last = i + 1;
+      end
+    end
+    for (int i = 0; i < last; i++) begin
+      result = $sformatf("%s%c", result, text[511 - 8 * i -: 8]);
+    end
+    return result;
+  endfunction
+
+  function automatic string points_text(logic [239:0] value);
+    string result;
+    logic [19:0] point;
+    result = "";
+    for (int j = 0; j < 12; j++) begin
+      point = value[20 * j +: 20];
+      if (point[19]) begin
+        result = {result, $sformatf(" %0d:%0d", point[18:8], $signed(point[7:0]))};
+      end else if (point != 20'd0) begin
+        result = {result, $sformatf(" bad(%05h)", point)};
+      end else begin
+        result = {result, " -"};
+      end
+    end
+    return result;
+  endfunction
+
+  task automatic fail(string text);
+    errors++;
+    $display("BENCH FAIL at %0.1f ns, cycle %0d: %s", $realtime, cycle, text);
+    if (errors >= max_errors) begin
+      $display("BENCH FAIL: stopped after %0d errors", errors);
+      $finish;
+    end
+  endtask
+
+  // Generate the clocks
+  // The cases are timed in clk cycles, so ring_clk stays at eight clk periods.
+  task automatic run_clocks();
+    fork
+      forever begin
+        #(period / 2.0) clk = ~clk;
+      end
+      begin
+        #(4.8 * period);
+        forever begin
+          ring_clk = 1;
+          #(4.0 * period);
+          ring_clk = 0;
+          #(4.0 * period);
+        end
+      end
+    join
+  endtask
+
+  // Apply the resets
+  task automatic run_resets();
+    int unsigned index;
+    logic [95:0] value;
+    real target;
+    index = base_reset;
+    forever begin
+      value = entry(index);
+      if (op_of(value) == RESET_END) begin
+        break;
+      end
+      target = (real'(stamp_of(value)) + 0.65) * period;
+      if (target > $realtime) begin
+        #(target - $realtime);
+      end
+      if (op_of(value) == 0) begin
+        rst_n = value[32];
+      end else begin
+        ring_rst_n = value[32];
+      end
+      index++;
+    end
+  endtask
+
+  // Stop a run that hangs
+  task automatic run_watchdog();
+    #((real'(end_cycle) + 4000.0) * period);
+    $display("BENCH FAIL: watchdog expired at cycle %0d (clock script %0s, ring script %0s)", cycle,
+             clk_done ? "done" : "running", ring_done ? "done" : "running");
+    $finish;
+  endtask
+
+  // Initialize, load the case file and start
+  initial begin
+    string path;
+    errors = 0;
+    max_errors = 12;
+    started = 0;
+    cycle = -1;
+    clk_ptr = 0;
+    clk_done = 0;
+    run_high = 0;
+    prev_first = 0;
+    phase_mode = 0;
+    phase_anchor = 0;
+    second_pending = 0;
+    second_half = '0;
+    drv_first = 0;
+    drv_cross = -1;
+    drv_raw = '0;
+    captured_half = '0;
+    crossings_checked = 0;
+    ring_edges = 0;
+    ring_ptr = 0;
+    ring_done = 0;
+    shifting = 0;
+    shift_bits = 0;
+    shift_index = 0;
+    shift_record = 0;
+    shift_vector = '0;
+    shift_capture = '0;
+    shift_update = 0;
+    shifts_checked = 0;
+    measuring = 0;
+    measure_begin = -1;
+    measure_end = -1;
+    measure_crossings = 0;
+    measure_passed = 0;
+    measure_first_out = -1;
+    measure_last_out = -1;
+    latency = -1;
+    raw_latency = -1;
+    raw_marker = '0;
+    for (int i = 0; i < EVENTS; i++) begin
+      possible[i] = '1;
+    end
+    for (int i = 0; i < HISTORY; i++) begin
+      exp_first[i] = 0;
+      out_cross[i] = -1;
+      out_half[i] = 0;
+      out_stamp[i] = 0;
+      raw_exp[i] = '0;
+    end
+    clk = 0;
+    ring_clk = 0;
+    rst_n = 1;
+    ring_rst_n = 1;
+    clu_slot = '0;
+    clu_first = 0;
+    raw_in = '0;
+    ring_in = 0;
+    ring_shift = 0;
+    ring_update = 0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = '0;
+
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    if (!$value$plusargs("max_errors=%d", max_errors)) begin
+      max_errors = 12;
+    end
+    if (!$value$plusargs("period_ns=%f", period)) begin
+      period = 12.5;
+    end
+    path = {"tests/cases/", test, ".hex"};
+    $readmemh(path, cases);
+    if (cases[0][31:0] !== MAGIC) begin
+      $display("BENCH FAIL: %s is missing or not a case file", path);
+      $finish;
+    end
+    base_clk = cases[1][31:0];
+    base_ring = cases[2][31:0];
+    base_reset = cases[3][31:0];
+    base_slots = cases[4][31:0];
+    base_expect = cases[5][31:0];
+    base_ring_expect = cases[6][31:0];
+    base_vectors = cases[7][31:0];
+    base_messages = cases[8][31:0];
+    base_events = cases[9][31:0];
+    event_count = cases[10][31:0];
+    end_cycle = cases[12][31:0];
+    $display("run %s: %0d cycles of %0.3f ns from %s", test, end_cycle, period, path);
+    started = 1;
+    fork
+      run_clocks();
+      run_resets();
+      run_watchdog();
+      run_finish();
+    join_none
+  end
+
+  // Empty the output pipeline on a main reset
+  always @(negedge rst_n) begin
+    for (int i = 0; i < HISTORY; i++) begin
+      exp_first[i] = 0;
+      out_cross[i] = -1;
+      raw_exp[i] = '0;
+    end
+    prev_first = 0;
+  end
+
+  // Accept the inputs of the cycle that ends at this edge
+  always @(posedge clk) begin
+    int i;
+    bit first;
+    if (rst_n) begin
+      run_high = run_high < 3 ? run_high + 1 : 3;
+    end else begin
+      run_high = 0;
+    end
+    if (cycle >= 0) begin
+      if (run_high >= 3) begin
+        first = drv_first || !prev_first;
+        prev_first = first;
+        if (first) begin
+          i = (cycle + 16) % HISTORY;
+          exp_first[i] = 1;
+          if (drv_cross >= 0) begin
+            out_cross[i] = drv_cross;
+            out_half[i] = 0;
+            out_stamp[i] = cycle;
+            out_cross[(cycle + 17) % HISTORY] = drv_cross;
+            out_half[(cycle + 17) % HISTORY] = 1;
+            out_stamp[(cycle + 17) % HISTORY] = cycle;
+          end
+        end else if (drv_cross >= 0) begin
+          fail("crossing driven in a second half");
+        end
+        raw_exp[(cycle + 2) % HISTORY] = drv_raw;
+      end else begin
+        prev_first = 0;
+        raw_exp[(cycle + 2) % HISTORY] = '0;
+      end
+    end
+    cycle = cycle + 1;
+  end
+
+  // Compare a finished crossing with its expected alternatives
+  task automatic judge_crossing(int unsigned index, int stamp, logic [239:0] seen);
+    logic [95:0]  value;
+    logic [511:0] alternative;
+    int           count;
+    int unsigned  first;
+    int           event_id;
+    logic [127:0] matched;
+    logic [127:0] active;
+    value = entry(index);
+    count = int'(value[30:24]);
+    first = value[23:0];
+    crossings_checked++;
+    if (count == 0) begin
+      if (seen != '0) begin
+        fail($sformatf("crossing of cycle %0d: expected no points, seen%s", stamp, points_text(seen)));
+      end
+      return;
+    end
+    matched = '0;
+    event_id = int'(cases[base_expect + first][375:368]);
+    for (int k = 0; k < count; k++) begin
+      alternative = cases[base_expect + first + k];
+      active = alternative[367:240] & possible[event_id];
+      if (active != '0 && alternative[239:0] == seen) begin
+        matched |= alternative[367:240];
+      end
+    end
+    if (matched == '0) begin
+      fail($sformatf("crossing of cycle %0d: seen%s", stamp, points_text(seen)));
+      for (int k = 0; k < count; k++) begin
+        alternative = cases[base_expect + first + k];
+        if ((alternative[367:240] & possible[event_id]) != '0) begin
+          $display("    expected%s (event %0d outcomes %032h)", points_text(alternative[239:0]),
+                   event_id, alternative[367:240]);
+        end
+      end
+    end else if (event_id != 0) begin
+      possible[event_id] &= matched;
+    end
+    if (measuring || (measure_end >= 0 && stamp < measure_end)) begin
+      if (stamp >= measure_begin && matched != '0) begin
+        measure_passed++;
+        measure_last_out = cycle;
+      end
+    end
+  endtask
+
+  // Check the outputs of one cycle
+  task automatic check_outputs();
+    int i;
+    i = cycle % HISTORY;
+    if (spt_first !== exp_first[i]) begin
+      fail($sformatf("spt_first is %b, expected %b", spt_first, exp_first[i]));
+    end
+    if (out_cross[i] >= 0) begin
+      if (!out_half[i]) begin
+        captured_half = spt_point;
+        if (out_stamp[i] == measure_begin && measure_first_out < 0) begin
+          measure_first_out = cycle;
+        end
+      end else begin
+        judge_crossing(base_clk + out_cross[i], out_stamp[i], {spt_point, captured_half});
+      end
+    end else if (spt_point !== '0) begin
+      fail($sformatf("unexpected points%s", points_text({120'd0, spt_point})));
+    end
+    if (raw_out !== raw_exp[i]) begin
+      fail($sformatf("raw_out is %018h, expected %018h", raw_out, raw_exp[i]));
+    end
+    if (scan_out !== '0) begin
+      fail($sformatf("scan_out is %08h in functional operation", scan_out));
+    end
+    if (measure_begin >= 0 && cycle > measure_begin) begin
+      if (latency < 0 && !spt_first && spt_point != '0) begin
+        latency = cycle - measure_begin;
+      end
+      if (raw_latency < 0 && raw_out == raw_marker) begin
+        raw_latency = cycle - measure_begin;
+      end
+    end
+    exp_first[i] = 0;
+    out_cross[i] = -1;
+    raw_exp[i] = '0;
+  endtask
+
+  // Run the clock-domain script for this cycle
+  task automatic run_clk_script(output int cross_index, output logic [255:0] first_half,
+                                output bit first_low, output bit half_only, output bit half_first);
+    logic [95:0]  value;
+    logic [511:0] slots;
+    cross_index = -1;
+    first_half = '0;
+    first_low = 0;
+    half_only = 0;
+    half_first = 0;
+    forever begin
+      if (clk_done) begin
+        break;
+      end
+      value = entry(base_clk + clk_ptr);
+      if (stamp_of(value) > cycle) begin
+        break;
+      end
+      if (stamp_of(value) < cycle) begin
+        fail($sformatf("script record %0d for cycle %0d was missed", clk_ptr, stamp_of(value)));
+      end
+      case (op_of(value))
+        OP_CROSS: begin
+          slots = cases[base_slots + value[63:32]];
+          cross_index = int'(clk_ptr);
+          first_half = slots[255:0];
+          second_half = slots[511:256];
+          first_low = value[31];
+          if (measuring) begin
+            measure_crossings++;
+          end
+        end
+        OP_HALF: begin
+          slots = cases[base_slots + value[63:32]];
+          first_half = slots[255:0];
+          half_only = 1;
+          half_first = value[0];
+        end
+        OP_PRINT: begin
+          $display("[%0.1f ns] cycle %0d: %s", $realtime, cycle, message(value[63:32]));
+        end
+        OP_PHASE: begin
+          phase_mode = value[32];
+          phase_anchor = cycle;
+        end
+        OP_MEASURE_BEGIN: begin
+          measuring = 1;
+          measure_begin = cycle;
+        end
+        OP_MEASURE_END: begin
+          measuring = 0;
+          measure_end = cycle;
+        end
+        OP_END: begin
+          clk_done = 1;
+        end
+        default: begin
+          fail($sformatf("unknown script operation %0d", op_of(value)));
+        end
+      endcase
+      clk_ptr++;
+    end
+  endtask
+
+  // Sample the outputs and drive the inputs of each cycle
+  always @(negedge clk) begin
+    int cross_index;
+    logic [255:0] first_half;
+    bit first_low;
+    bit half_only;
+    bit half_first;
+    if (started && cycle >= 0) begin
+      if (cycle >= 1) begin
+        check_outputs();
+      end
+      run_clk_script(cross_index, first_half, first_low, half_only, half_first);
+      drv_cross = -1;
+      if (second_pending) begin
+        clu_slot = second_half;
+        clu_first = 0;
+        second_pending = 0;
+      end else if (cross_index >= 0) begin
+        clu_slot = first_half;
+        clu_first = !first_low;
+        second_pending = 1;
+        drv_cross = cross_index;
+      end else if (half_only) begin
+        clu_slot = first_half;
+        clu_first = half_first;
+      end else begin
+        clu_slot = '0;
+        clu_first = phase_mode && ((cycle - phase_anchor) % 2 == 0);
+      end
+      raw_in = {$urandom, $urandom, $urandom};
+      if (cycle == measure_begin) begin
+        raw_marker = raw_in;
+      end
+      drv_first = clu_first;
+      drv_raw = raw_in;
+    end
+  end
+
+  // Name the ring field of a bit
+  function automatic string ring_field(int bit_index, output int msb, output int lsb);
+    if (bit_index >= 275) begin msb = 280; lsb = 275; return "margin"; end
+    if (bit_index == 274) begin msb = 274; lsb = 274; return "clear"; end
+    if (bit_index >= 242) begin msb = 273; lsb = 242; return "data"; end
+    if (bit_index >= 233) begin msb = 241; lsb = 233; return "address"; end
+    if (bit_index >= 229) begin msb = 232; lsb = 229; return "pairs"; end
+    if (bit_index >= 227) begin msb = 228; lsb = 227; return "op"; end
+    if (bit_index >= 147) begin
+      int p;
+      int offset;
+      p = (226 - bit_index) / 20;
+      offset = 226 - 20 * p - bit_index;
+      if (offset == 0) begin msb = 226 - 20 * p; lsb = msb; return $sformatf("enable of pair %0d", p); end
+      if (offset <= 3) begin msb = 225 - 20 * p; lsb = 223 - 20 * p; return $sformatf("narrow_max of pair %0d", p); end
+      msb = 222 - 20 * p;
+      lsb = 207 - 20 * p;
+      return $sformatf("unpaired of pair %0d", p);
+    end
+    if (bit_index >= 83) begin
+      lsb = 83 + 16 * ((bit_index - 83) / 16);
+      msb = lsb + 15;
+      return $sformatf("stereo overflow of pair %0d", (bit_index - 83) / 16);
+    end
+    if (bit_index >= 19) begin
+      lsb = 19 + 16 * ((bit_index - 19) / 16);
+      msb = lsb + 15;
+      return $sformatf("axial overflow of pair %0d", (bit_index - 19) / 16);
+    end
+    if (bit_index >= 3) begin msb = 18; lsb = 3; return "boundary duplicates"; end
+    msb = bit_index;
+    lsb = bit_index;
+    if (bit_index == 2) return "dropped";
+    if (bit_index == 1) return "busy";
+    return "fresh";
+  endfunction
+
+  task automatic show_ring_difference(logic [RING_BITS-1:0] seen, logic [RING_BITS-1:0] expected,
+                                      logic [RING_BITS-1:0] care);
+    logic [RING_BITS-1:0] differ;
+    logic [31:0] width_mask;
+    int bit_index;
+    int msb;
+    int lsb;
+    string name;
+    differ = (seen ^ expected) & care;
+    bit_index = RING_BITS - 1;
+    while (bit_index >= 0) begin
+      name = ring_field(bit_index, msb, lsb);
+      width_mask = 32'((64'd1 << (msb - lsb + 1)) - 1);
+      if ((32'(differ >> lsb) & width_mask) != 0) begin
+        $display("    %s: seen %0d, expected %0d", name, 32'(seen >> lsb) & width_mask,
+                 32'(expected >> lsb) & width_mask);
+      end
+      bit_index = lsb - 1;
+    end
+  endtask
+
+  // Compare the bits shifted out with the expected ring contents
+  task automatic judge_shift();
+    logic [95:0]  value;
+    logic [511:0] alternative;
+    logic [RING_BITS-1:0] expected;
+    logic [RING_BITS-1:0] care;
+    int           count;
+    int unsigned  first;
+    int           event_id;
+    logic [127:0] matched;
+    logic [127:0] mask;
+    value = entry(base_ring + shift_record);
+    count = int'(value[30:24]);
+    first = value[23:0];
+    if (count == 0) begin
+      return;
+    end
+    shifts_checked++;
+    matched = '0;
+    event_id = int'(cases[base_ring_expect + first][167:160]);
+    for (int k = 0; k < count; k++) begin
+      alternative = cases[base_ring_expect + first + k];
+      mask = alternative[159:32];
+      expected = cases[base_vectors + alternative[15:0]][RING_BITS-1:0];
+      care = cases[base_vectors + alternative[31:16]][RING_BITS-1:0];
+      if ((mask & possible[event_id]) != '0 && ((shift_capture ^ expected) & care) == '0) begin
+        matched |= mask;
+      end
+    end
+    if (matched == '0) begin
+      fail($sformatf("ring contents shifted out from ring cycle %0d differ", stamp_of(value)));
+      for (int k = 0; k < count; k++) begin
+        alternative = cases[base_ring_expect + first + k];
+        if ((alternative[159:32] & possible[event_id]) != '0) begin
+          expected = cases[base_vectors + alternative[15:0]][RING_BITS-1:0];
+          care = cases[base_vectors + alternative[31:16]][RING_BITS-1:0];
+          $display("    against event %0d outcomes %032h:", event_id, alternative[159:32]);
+          show_ring_difference(shift_capture, expected, care);
+        end
+      end
+    end else if (event_id != 0) begin
+      possible[event_id] &= matched;
+    end
+  endtask
+
+  // Count ring edges
+  always @(posedge ring_clk) begin
+    ring_edges = ring_edges + 1;
+  end
+
+  // Drive the ring before each ring edge
+  always @(negedge ring_clk) begin
+    logic [95:0] value;
+    int r;
+    r = ring_edges;
+    if (!ring_rst_n && ring_out !== 1'b0) begin
+      fail("ring_out is high during the ring reset");
+    end
+    if (shifting && shift_index == shift_bits) begin
+      judge_shift();
+      shifting = 0;
+    end
+    if (!shifting) begin
+      ring_shift = 0;
+      ring_update = 0;
+      ring_in = 1'($urandom);
+      forever begin
+        if (ring_done) begin
+          break;
+        end
+        value = entry(base_ring + ring_ptr);
+        if (stamp_of(value) > r) begin
+          break;
+        end
+        if (stamp_of(value) < r) begin
+          fail($sformatf("ring record %0d for ring cycle %0d was missed", ring_ptr, stamp_of(value)));
+        end
+        case (op_of(value))
+          OP_SHIFT: begin
+            shifting = 1;
+            shift_record = ring_ptr;
+            shift_bits = int'(value[63:48]);
+            shift_vector = cases[base_vectors + value[47:32]][RING_BITS-1:0];
+            shift_update = value[31];
+            shift_index = 0;
+            shift_capture = '0;
+          end
+          OP_UPDATE: begin
+            ring_update = 1;
+          end
+          OP_END: begin
+            ring_done = 1;
+          end
+          default: begin
+            fail($sformatf("unknown ring operation %0d", op_of(value)));
+          end
+        endcase
+        ring_ptr++;
+      end
+    end
+    if (shifting) begin
+      shift_capture[shift_index] = ring_out;
+      ring_in = shift_vector[shift_index];
+      ring_shift = 1;
+      ring_update = shift_update;
+      shift_index++;
+    end
+  end
+
+  // Report and finish once both scripts are done
+  task automatic run_finish();
+    wait (clk_done && ring_done);
+    @(negedge clk);
+    $display("checked %0d crossings and %0d ring readouts", crossings_checked, shifts_checked);
+    for (int e = 1; e <= int'(event_count) && e < EVENTS; e++) begin
+      logic [31:0] info;
+      int left;
+      int first;
+      info = cases[base_events + e - 1][31:0];
+      left = 0;
+      first = -1;
+      for (int k = 0; k < int'(info[31:24]); k++) begin
+        if (possible[e][k]) begin
+          left++;
+          if (first < 0) begin
+            first = k;
+          end
+        end
+      end
+      if (left == 1) begin
+        $display("  event %0d: %s", e, message(info[23:0] + first));
+      end else if (left > 1) begin
+        $display("  event %0d: %0d of %0d outcomes open, the first %s", e, left, info[31:24],
+                 message(info[23:0] + first));
+      end
+    end
+    if (measure_end >= 0) begin
+      if (measure_passed > 0 && measure_first_out >= 0) begin
+        $display("FIGURE cycles_per_crossing %0.2f",
+                 real'(measure_last_out - measure_first_out + 1) / real'(measure_passed));
+      end
+      $display("FIGURE latency_cycles %0d", latency);
+      $display("FIGURE raw_latency_cycles %0d", raw_latency);
+      if (measure_passed != measure_crossings) begin
+        fail($sformatf("%0d of %0d workload crossings passed", measure_passed, measure_crossings));
+      end
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  endtask
+
+endmodule
