@@ -443,10 +443,14 @@ results of that cycle are added. When ``clear`` is set, the counters and
 cycle of the clear are not counted.
 
 The next update loads the snapshot into the status fields of ``R``, with
-``fresh`` set. If the snapshot is not ready, because the updates came less
-than four ``ring_clk`` cycles apart, or because a reset of either domain came after the
-previous update, the status fields are loaded with zeros and ``fresh`` reads
-0. So to read the
+``fresh`` set. If the snapshot is not ready, the status fields are loaded with
+zeros and ``fresh`` reads 0. That is the case when the previous accepted update
+came less than four ``ring_clk`` cycles before, and when the ring domain has
+seen a reset of either domain since the previous accepted update. The
+snapshot itself is not reset, so an update that the ring domain accepts in
+the two ``ring_clk`` cycles after ``rst_n`` falls, before it sees the main
+reset, can still load the snapshot of the previous update with ``fresh`` set.
+So to read the
 status you send one update, wait at least four ``ring_clk`` cycles, send a
 second update and shift the ring out.
 
@@ -494,9 +498,11 @@ other domain never acts on a ring transfer while either side is in reset.
      - Ring domain
    * - ``rst_n`` alone
      - Pipelines emptied, ``spt_point``, ``spt_first`` and ``raw_out`` low,
-       configuration back to its reset values, counters, snapshot, ``busy``
-       and ``dropped`` cleared, a running command stopped. Table contents
-       kept.
+       configuration back to its reset values, counters, ``busy`` and
+       ``dropped`` cleared, a running command stopped. Table contents and
+       the status snapshot kept. A write crossing that has begun still
+       writes both copies, so every word is old in both copies or new in
+       both.
      - Shift register and held configuration kept. Updates ignored while the
        ring domain sees the main reset.
    * - ``ring_rst_n`` alone

@@ -1,0 +1,90 @@
+{
+  "top": "spr_pair",
+  "files": [
+    "rtl/spr_pkg.sv",
+    "rtl/spr_clock_gate.sv",
+    "rtl/spr_sync.sv",
+    "rtl/spr_pair.sv",
+    "rtl/spr_pair_nearest.sv",
+    "rtl/spr_pair_rank.sv",
+    "rtl/spr_pair_resolver.sv",
+    "rtl/spr_pair_ring.sv",
+    "rtl/spr_pair_score.sv",
+    "rtl/spr_pair_settle.sv",
+    "rtl/spr_pair_sort.sv",
+    "rtl/spr_pair_status.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 100,
+      "target_ns": 100
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "spr_tb",
+    "files": [
+      "rtl/spr_reset_sync.sv",
+      "rtl/spr_table_ram.sv",
+      "rtl/spr_counter.sv",
+      "rtl/spr_merger.sv",
+      "rtl/spr_passthrough.sv",
+      "rtl/spr_port_in.sv",
+      "rtl/spr_ring_control.sv",
+      "rtl/spr_ring_head.sv",
+      "rtl/spr_ring_status.sv",
+      "rtl/spr_router_list.sv",
+      "rtl/spr_slot_select.sv",
+      "rtl/spr_snapshot.sv",
+      "rtl/spr_table_engine.sv",
+      "rtl/spr_table_port.sv",
+      "rtl/spr_top.sv",
+      "tb/spr_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ],
+    "instance": "dut.u_pair0"
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/spr_model.py",
+  "macros": [],
+  "platform": "sky130hd",
+  "flow": {
+    "config": "flow/spr_pair/config.mk",
+    "sdc": [
+      "sdc/spr_pair.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
