@@ -26,17 +26,17 @@ load_ff = 15.0
 
 [[timing.port]]
 name = ["lane_*", "stereo*", "cfg_load", "count_clear", "rst_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.1, 5.0]
 
 [[timing.port]]
 name = ["window*"]
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.1, 4.0]
 
 [[timing.port]]
 name = ["point*"]
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.0, 7.5]
 
 [[timing.port]]
