@@ -23,6 +23,8 @@ module spr_pair
   output logic [PAIR_CHAINS-1:0]             scan_out
 );
 
+  localparam int PAIR_COUNT = STEREO_MAX * (STEREO_MAX - 1) / 2;
+
   // Chains are stitched in the flow
   assign scan_out = '0;
 
@@ -173,6 +175,20 @@ module spr_pair
     held_slot <= stereo_slot;
   end
 
+  // Order the stereo list once for the searches of all lanes
+  // Pairs are numbered as in the search, lower index first.
+  logic [PAIR_COUNT-1:0] stereo_higher;
+  logic [PAIR_COUNT-1:0] stereo_level;
+
+  for (genvar s = 0; s < STEREO_MAX; s++) begin : g_lower
+    for (genvar t = s + 1; t < STEREO_MAX; t++) begin : g_upper
+      localparam int PAIR = s * (2 * STEREO_MAX - s - 1) / 2 + t - s - 1;
+
+      assign stereo_higher[PAIR] = stereo_position[s] > stereo_position[t];
+      assign stereo_level[PAIR] = stereo_position[s] == stereo_position[t];
+    end
+  end
+
   // Search, score and rank each lane
   logic [LANES-1:0]                                  ranked_valid;
   logic [LANES-1:0][POS_W-1:0]                       ranked_position;
@@ -202,6 +218,8 @@ module spr_pair
       .axial_position     (lane_position[k]),
       .stereo_valid       (stereo_valid),
       .stereo_position    (stereo_position),
+      .pair_higher        (stereo_higher),
+      .pair_level         (stereo_level),
       .held_valid         (held_valid),
       .held_slot          (held_slot),
       .candidate_valid    (candidate_valid),

@@ -7,6 +7,8 @@ module spr_pair_nearest
   input  logic [POS_W-1:0]                             axial_position,
   input  logic [STEREO_MAX-1:0]                        stereo_valid,
   input  logic [STEREO_MAX-1:0][POS_W-1:0]             stereo_position,
+  input  logic [STEREO_MAX*(STEREO_MAX-1)/2-1:0]       pair_higher,
+  input  logic [STEREO_MAX*(STEREO_MAX-1)/2-1:0]       pair_level,
   input  logic [STEREO_MAX-1:0]                        held_valid,
   input  logic [STEREO_MAX-1:0][SLOT_INDEX_W-1:0]      held_slot,
   output logic [NEAREST-1:0]                           candidate_valid,
@@ -17,6 +19,9 @@ module spr_pair_nearest
 );
 
   localparam int PAIR_COUNT = STEREO_MAX * (STEREO_MAX - 1) / 2;
+  localparam int SUM_W = POS_W + 2;
+  localparam int LOW_W = OFFSET_W - 1;
+  localparam int HIGH_W = POS_W - LOW_W;
 
   // Number the pairs of stereo clusters
   function automatic int pair_index(int lower, int upper);
@@ -38,44 +43,74 @@ module spr_pair_nearest
     return partial[0];
   endfunction
 
-  // Measure the distance to every stereo cluster
-  logic [STEREO_MAX-1:0][POS_W:0]      distance;
+  // Measure the offset to every stereo cluster
   logic [STEREO_MAX-1:0]               near;
   logic [STEREO_MAX-1:0][OFFSET_W-1:0] offset;
 
-  for (genvar s = 0; s < STEREO_MAX; s++) begin : g_distance
-    logic [POS_W:0]   above;
-    logic [POS_W-1:0] below;
+  for (genvar s = 0; s < STEREO_MAX; s++) begin : g_offset
+    logic            borrow;
+    logic [HIGH_W:0] high_difference;
 
-    assign above = {1'b0, stereo_position[s]} - {1'b0, axial_position};
-    assign below = axial_position - stereo_position[s];
-
-    // An empty entry sorts behind every real one
-    assign distance[s] = {~stereo_valid[s], above[POS_W] ? below : above[POS_W-1:0]};
+    assign offset[s] = stereo_position[s][OFFSET_W-1:0] - axial_position[OFFSET_W-1:0];
 
     // Keep the offset while it fits in 8 bits, since no window reaches further
-    assign near[s] = above[POS_W:OFFSET_W-1] == '0 || above[POS_W:OFFSET_W-1] == '1;
-    assign offset[s] = above[OFFSET_W-1:0];
-  end
-
-  // Register the distances and offsets
-  logic [STEREO_MAX-1:0][POS_W:0]      distance_q;
-  logic [STEREO_MAX-1:0]               near_q;
-  logic [STEREO_MAX-1:0][OFFSET_W-1:0] offset_q;
-
-  always_ff @(posedge clk) begin
-    distance_q <= distance;
-    near_q <= near;
-    offset_q <= offset;
+    // It fits when the bits above the low seven differ by 0, by 1 after a borrow, or by -1 without one.
+    assign borrow = stereo_position[s][LOW_W-1:0] < axial_position[LOW_W-1:0];
+    assign high_difference = {1'b0, stereo_position[s][POS_W-1:LOW_W]} - {1'b0, axial_position[POS_W-1:LOW_W]};
+    assign near[s] = high_difference == '0 || high_difference == (borrow ? (HIGH_W+1)'(1) : '1);
   end
 
   // Compare every pair, ties to the lower index
+  // |y0 - x| <= |y1 - x| holds exactly when (y0 - y1) * (y0 + y1 - 2x) <= 0. For y0 > y1 that
+  // means y0 + y1 - 2x - 1 < 0, and for y0 < y1 it means y0 + y1 - 2x >= 0, so one sign decides.
   logic [PAIR_COUNT-1:0] closer;
 
   for (genvar s = 0; s < STEREO_MAX; s++) begin : g_lower
     for (genvar t = s + 1; t < STEREO_MAX; t++) begin : g_upper
-      assign closer[pair_index(s, t)] = distance_q[s] <= distance_q[t];
+      logic [SUM_W-1:0] lower_term;
+      logic [SUM_W-1:0] upper_term;
+      logic [SUM_W-1:0] axial_term;
+      logic [SUM_W-1:0] partial_sum;
+      logic [SUM_W-2:0] partial_carry;
+      logic [SUM_W-1:0] carry_term;
+      logic [SUM_W-1:0] low_sum;
+      logic             passes;
+      logic             higher;
+      logic             negative;
+      logic             nearer;
+
+      // Reduce y0 + y1 + ~2x to two terms in one carry-save step
+      assign lower_term = SUM_W'(stereo_position[s]);
+      assign upper_term = SUM_W'(stereo_position[t]);
+      assign axial_term = ~{1'b0, axial_position, 1'b0};
+      assign partial_sum = lower_term ^ upper_term ^ axial_term;
+      assign partial_carry = (lower_term[SUM_W-2:0] & upper_term[SUM_W-2:0])
+                           | (lower_term[SUM_W-2:0] & axial_term[SUM_W-2:0])
+                           | (upper_term[SUM_W-2:0] & axial_term[SUM_W-2:0]);
+      assign carry_term = {partial_carry, 1'b0};
+
+      // Add the two terms with the carry in of 1 that completes -2x, left out when y0 > y1
+      // The carry in joins at the top bit, since the order of the pair settles late.
+      assign higher = pair_higher[pair_index(s, t)];
+      assign low_sum = {1'b0, partial_sum[SUM_W-2:0]} + {1'b0, carry_term[SUM_W-2:0]};
+      assign passes = &(partial_sum[SUM_W-2:0] | carry_term[SUM_W-2:0]);
+      assign negative = partial_sum[SUM_W-1] ^ carry_term[SUM_W-1] ^ (low_sum[SUM_W-1] | (passes && !higher));
+      assign nearer = pair_level[pair_index(s, t)] || negative == higher;
+
+      // An empty entry sorts behind every real one
+      assign closer[pair_index(s, t)] = stereo_valid[s] != stereo_valid[t] ? stereo_valid[s] : nearer;
     end
+  end
+
+  // Register the comparisons and offsets
+  logic [PAIR_COUNT-1:0]               closer_q;
+  logic [STEREO_MAX-1:0]               near_q;
+  logic [STEREO_MAX-1:0][OFFSET_W-1:0] offset_q;
+
+  always_ff @(posedge clk) begin
+    closer_q <= closer;
+    near_q <= near;
+    offset_q <= offset;
   end
 
   // Count the entries ahead of each stereo cluster
@@ -85,9 +120,9 @@ module spr_pair_nearest
   for (genvar s = 0; s < STEREO_MAX; s++) begin : g_order
     for (genvar t = 0; t < STEREO_MAX; t++) begin : g_other
       if (t < s) begin : g_before
-        assign ahead[s][t] = closer[pair_index(t, s)];
+        assign ahead[s][t] = closer_q[pair_index(t, s)];
       end else if (t > s) begin : g_after
-        assign ahead[s][t-1] = !closer[pair_index(s, t)];
+        assign ahead[s][t-1] = !closer_q[pair_index(s, t)];
       end
     end
 

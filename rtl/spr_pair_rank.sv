@@ -23,6 +23,16 @@ module spr_pair_rank
   localparam int KEY_W = 1 + SCORE_W + STEREO_INDEX_W;
   localparam int RANK_W = $clog2(NEAREST);
 
+  // Count the set bits of a row
+  function automatic logic [RANK_W-1:0] count_ones(logic [NEAREST-1:0] bits);
+    logic [RANK_W-1:0] total;
+    total = '0;
+    for (int i = 0; i < NEAREST; i++) begin
+      total = total + RANK_W'(bits[i]);
+    end
+    return total;
+  endfunction
+
   // Build the keys, outside candidates last
   logic [NEAREST-1:0][KEY_W-1:0] key;
 
@@ -48,13 +58,8 @@ module spr_pair_rank
   // Count the candidates ahead of each one
   logic [NEAREST-1:0][RANK_W-1:0] place;
 
-  always_comb begin
-    for (int c = 0; c < NEAREST; c++) begin
-      place[c] = '0;
-      for (int d = 0; d < NEAREST; d++) begin
-        place[c] = place[c] + RANK_W'(ahead[c][d]);
-      end
-    end
+  for (genvar c = 0; c < NEAREST; c++) begin : g_place
+    assign place[c] = count_ones(ahead[c]);
   end
 
   // Place the candidates in rank order

@@ -182,25 +182,33 @@ module spr_pair_resolver
   logic [AXIAL_MAX-1:0]                     second_won;
 
   for (genvar a = 0; a < AXIAL_MAX; a++) begin : g_second
-    logic [NEAREST-1:1] pick;
+    logic [NEAREST-1:1]        pick;
+    logic [SCORE_W-1:0]        pick_score;
+    logic [STEREO_INDEX_W-1:0] pick_index;
+    logic [OFFSET_W-1:0]       pick_offset;
+    logic [SLOT_INDEX_W-1:0]   pick_slot;
 
     assign pick = free[a] & ~(free[a] - (NEAREST-1)'(1));
 
     always_comb begin
-      second_score[a] = '0;
-      second_index[a] = '0;
-      second_offset[a] = '0;
-      second_slot[a] = '0;
+      pick_score = '0;
+      pick_index = '0;
+      pick_offset = '0;
+      pick_slot = '0;
       for (int j = 1; j < NEAREST; j++) begin
         if (pick[j]) begin
-          second_score[a] = second_score[a] | list_score[a][j];
-          second_index[a] = second_index[a] | list_index[a][j];
-          second_offset[a] = second_offset[a] | list_offset[a][j];
-          second_slot[a] = second_slot[a] | list_slot[a][j];
+          pick_score = pick_score | list_score[a][j];
+          pick_index = pick_index | list_index[a][j];
+          pick_offset = pick_offset | list_offset[a][j];
+          pick_slot = pick_slot | list_slot[a][j];
         end
       end
     end
 
+    assign second_score[a] = pick_score;
+    assign second_index[a] = pick_index;
+    assign second_offset[a] = pick_offset;
+    assign second_slot[a] = pick_slot;
     assign second_claim[a] = axial_valid[a] && !round1_won[a] && free[a] != '0;
   end
 
@@ -211,6 +219,17 @@ module spr_pair_resolver
     .index (second_index),
     .won   (second_won)
   );
+
+  // Take the won candidate of each axial cluster
+  logic [AXIAL_MAX-1:0][OFFSET_W-1:0]     offset_next;
+  logic [AXIAL_MAX-1:0][SCORE_W-1:0]      score_next;
+  logic [AXIAL_MAX-1:0][SLOT_INDEX_W-1:0] slot_next;
+
+  for (genvar a = 0; a < AXIAL_MAX; a++) begin : g_won
+    assign offset_next[a] = round1_won[a] ? list_offset[a][0] : second_offset[a];
+    assign score_next[a] = round1_won[a] ? list_score[a][0] : second_score[a];
+    assign slot_next[a] = round1_won[a] ? list_slot[a][0] : second_slot[a];
+  end
 
   // Register the won candidate of each axial cluster
   always_ff @(posedge second_clk or negedge rst_n) begin
@@ -224,12 +243,10 @@ module spr_pair_resolver
   end
 
   always_ff @(posedge second_clk) begin
-    for (int a = 0; a < AXIAL_MAX; a++) begin
-      point_position[a] <= axial_position[a];
-      point_offset[a] <= round1_won[a] ? list_offset[a][0] : second_offset[a];
-      point_score[a] <= round1_won[a] ? list_score[a][0] : second_score[a];
-      point_slot[a] <= round1_won[a] ? list_slot[a][0] : second_slot[a];
-    end
+    point_position <= axial_position;
+    point_offset <= offset_next;
+    point_score <= score_next;
+    point_slot <= slot_next;
   end
 
 endmodule

@@ -17,6 +17,16 @@ module spr_pair_sort
   localparam int KEY_W = 1 + SCORE_W;
   localparam int PLACE_W = $clog2(AXIAL_MAX);
 
+  // Count the set bits of a row
+  function automatic logic [PLACE_W-1:0] count_ones(logic [AXIAL_MAX-1:0] bits);
+    logic [PLACE_W-1:0] total;
+    total = '0;
+    for (int i = 0; i < AXIAL_MAX; i++) begin
+      total = total + PLACE_W'(bits[i]);
+    end
+    return total;
+  endfunction
+
   // Gate the output register, which loads once per crossing
   logic output_clk;
 
@@ -52,13 +62,8 @@ module spr_pair_sort
   // Count the points ahead of each one
   logic [AXIAL_MAX-1:0][PLACE_W-1:0] place;
 
-  always_comb begin
-    for (int a = 0; a < AXIAL_MAX; a++) begin
-      place[a] = '0;
-      for (int b = 0; b < AXIAL_MAX; b++) begin
-        place[a] = place[a] + PLACE_W'(ahead[a][b]);
-      end
-    end
+  for (genvar a = 0; a < AXIAL_MAX; a++) begin : g_place
+    assign place[a] = count_ones(ahead[a]);
   end
 
   // Place the points in order, leaving empty points at zero
