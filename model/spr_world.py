@@ -366,17 +366,14 @@ class World:
         return main
 
     def ring_accept(self, st, r, acted, unsure=False):
-        # The ring domain learns of a main reset two ring edges late, so an
-        # update in between may still find a snapshot ready
+        # Find the snapshot ready four ring edges after an acted update with no reset since.
+        # An update in the two ring edges after a main reset falls is unsure, so it is not checked.
         ready = (st.last_update is not None and not st.reset_since and st.acted
-                 and r - st.last_update >= 2)
-        spacing = r - st.last_update if st.last_update is not None else None
+                 and r - st.last_update >= 4)
         status_known = m.STATUS_MASK
-        if ready and spacing >= 4:
+        if ready:
             value, known = st.snapshot if st.snapshot else (m.ring_status(m.Counts(), 0, 0, 1), m.STATUS_MASK)
             status_known = known
-        elif ready:
-            value, status_known = 0, 0
         else:
             value = 0
         if unsure:

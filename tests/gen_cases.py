@@ -6,6 +6,7 @@ import os
 import random
 import sys
 import time
+from dataclasses import replace
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(HERE)
@@ -64,6 +65,7 @@ class Run:
         self.config = m.Config()
         self.ring_free = 0
         self.forgets = []
+        self.notes = []
 
     # Stimulus
     def say(self, cycle, text):
@@ -600,6 +602,9 @@ def review_cases():
     return cases
 
 
+SATURATE_CROSSINGS = 2760
+
+
 def run_boundary(seed):
     run = Run("boundary", seed)
     rng = run.rng
@@ -625,6 +630,13 @@ def run_boundary(seed):
         draw = pooled(rng, lambda x: place(rng, track_clusters(rng, plan, config, range(4), (1, 3), (0, 2),
                                                                boundary=max(margin, 8))), 100)
         seq.until(stop, sparse(rng, draw, 0.5))
+
+    # Stereo overflow of every pair past its limit, from copies at the first place of a segment
+    run.say(seq.cycle, "stereo overflow of every pair past 65535")
+    crowds = [in_order([m.stereo_slot(512 * b)] * m.SLOTS) for b in (1, 3)]
+    seq.send(crowds * SATURATE_CROSSINGS)
+    run.say(seq.cycle, "read the counters")
+    run.read_status(seq.cycle)
 
     # Updates one ring cycle apart: the second finds no snapshot
     run.say(seq.cycle, "three updates on consecutive ring edges: no snapshot is ready")
@@ -681,6 +693,510 @@ def tie_cases():
     return [in_order(c) for c in cases]
 
 
+# Score, slot and merger probes
+PROBE_WORD = m.window_word(-128, 126, -128, 127)
+SKEW_WORD = m.window_word(-40, 126, -40, 127)
+SKEW_ADDRESS = 300
+SLOT_NUMBERS = (10, 21)
+MERGE_SCORES = (255, 0, 170, 85, 204, 51, 240, 15, 129, 126)
+EDGE_MIRROR = {-128: 128, 128: -128, 127: -129, -129: 127}
+
+
+def probe_tables():
+    table = [PROBE_WORD] * m.TABLE_WORDS
+    table[SKEW_ADDRESS] = SKEW_WORD
+    return [list(table) for _ in range(m.PAIRS)]
+
+
+def offset_for(score, word, narrow, side):
+    """Offset of the given score on one side of the window centre, or None."""
+    low, high = m.window_bounds(word, narrow)
+    total = low + high
+    if (score + total) % 2:
+        return None
+    d = (total + side * score) // 2
+    return d if low <= d <= high else None
+
+
+def lone_point(p, score, end):
+    """Axial and stereo cluster that pair alone with the score, at the low (0) or high (1) end of segment p."""
+    side = 1 if end == 0 else -1
+    for width in (0, 7):
+        d = offset_for(score, PROBE_WORD, width == 0, side)
+        if d is not None:
+            x = 512 * p + (10 if end == 0 else 500)
+            return [m.axial_slot(x, width), m.stereo_slot(x + d)]
+    raise ValueError("no offset for score %d" % score)
+
+
+def spread(rng, clusters):
+    """Clusters in order in random slots, with empty slots that hold garbage."""
+    slots = [rng.randrange(1 << 15) for _ in range(m.SLOTS)]
+    for number, word in zip(sorted(rng.sample(range(m.SLOTS), len(clusters))), clusters):
+        slots[number] = word
+    return slots
+
+
+# Model view of the points, for choosing probes
+def point_views(slots, config, tables):
+    """Each point with its nearest position, rank and stereo index, and the crossing's output."""
+    axial, stereo, _ = m.route(slots, config.margin)
+    result = m.crossing(slots, config, tables)
+    views = []
+    for p, points in enumerate(result.partition_points):
+        for k, pt in enumerate(points):
+            x = axial[p][pt.axial_index][2]
+            width = axial[p][pt.axial_index][1]
+            order = m.candidates(x, stereo[p])
+            s = [i for i in order if stereo[p][i][0] == pt.slot][0]
+            low, high = m.window_bounds(tables[p][x & 0x1FF], width <= config.narrow_max[p])
+            ranked = sorted((abs(2 * (stereo[p][i][1] - x) - low - high), i) for i in order
+                            if low <= stereo[p][i][1] - x <= high)
+            r = [i for _, i in ranked].index(s)
+            views.append((p, k, pt, order.index(s), r, s))
+    return result, views
+
+
+def output_of(partition_points):
+    kept, _ = m.settle(partition_points)
+    return m.Result(m.merge(kept), None, None).encode()
+
+
+def changed_point(partition_points, p, index, **fields):
+    """Partition points with one point changed, partition p sorted again."""
+    points = [list(pp) for pp in partition_points]
+    points[p][index] = replace(points[p][index], **fields)
+    points[p].sort(key=lambda pt: (pt.score, pt.axial_index))
+    return points
+
+
+def merge_with_fault(partition_points, p, k, bit, mode):
+    """Merged output when the comparisons of point k of partition p misjudge one score bit,
+    as smaller when both scores have it set or as larger when both have it clear,
+    with equal higher bits. None when two points share a rank."""
+    kept, _ = m.settle(partition_points)
+    entries = [(pt.score, q, order, pt) for q, points in enumerate(kept) for order, pt in enumerate(points)]
+    target = None
+    if k < len(partition_points[p]) and partition_points[p][k] in kept[p]:
+        target = partition_points[p][k]
+    ranks = []
+    for e in entries:
+        ahead = 0
+        for f in entries:
+            if f is e:
+                continue
+            before = f[:3] < e[:3]
+            if target is not None and (e[3] is target or f[3] is target):
+                x, y = (e, f) if e[3] is target else (f, e)
+                high = ~((1 << (bit + 1)) - 1) & 0xFF
+                same = (x[0] & high) == (y[0] & high)
+                both = (x[0] >> bit & 1, y[0] >> bit & 1)
+                if same and ((mode == "smaller" and both == (1, 1)) or (mode == "larger" and both == (0, 0))):
+                    x_first = mode == "smaller"
+                    before = x_first if f is x else not x_first
+            ahead += before
+        ranks.append(ahead)
+    value = 0
+    for rank in range(m.CROSSING_POINTS):
+        holders = [e[3] for e, r in zip(entries, ranks) if r == rank]
+        if len(holders) != 1:
+            return None
+        value |= holders[0].encode() << (20 * rank)
+    return value
+
+
+def cut_ties(slots, config):
+    """Axial clusters whose fourth and fifth nearest stereo clusters are at the same distance."""
+    axial, stereo, _ = m.route(slots, config.margin)
+    ties = []
+    for p in range(m.PAIRS):
+        for a, (_, _, x) in enumerate(axial[p]):
+            order = sorted(range(len(stereo[p])), key=lambda i: (abs(stereo[p][i][1] - x), i))
+            if len(order) > m.NEAREST:
+                s, t = order[m.NEAREST - 1], order[m.NEAREST]
+                if abs(stereo[p][s][1] - x) == abs(stereo[p][t][1] - x):
+                    ys, yt = stereo[p][s][1], stereo[p][t][1]
+                    kind = "same" if ys == yt else "up" if ys > yt else "down"
+                    ties.append((p, a, x, stereo[p], s, t, kind))
+    return ties
+
+
+def output_with_swap(slots, config, tables, x, listing, s, t):
+    """Output when the axial cluster at x in the partition of the stereo list prefers t to s at equal distance."""
+    # Replace the model's nearest search for this one crossing, then put it back
+    original = m.candidates
+
+    def swapped(position, stereo):
+        if position != x or stereo != listing:
+            return original(position, stereo)
+        rank = {s: t, t: s}
+        return sorted(range(len(stereo)), key=lambda i: (abs(stereo[i][1] - position), rank.get(i, i)))[:m.NEAREST]
+    m.candidates = swapped
+    try:
+        return m.crossing(slots, config, tables).encode()
+    finally:
+        m.candidates = original
+
+
+def probe_goals(slots, config, tables):
+    """Score, slot, merger and nearest tie goals that a crossing meets, by the model."""
+    result, views = point_views(slots, config, tables)
+    base = output_of(result.partition_points)
+    goals = set()
+    for p, a, x, listing, s, t, kind in cut_ties(slots, config):
+        if output_with_swap(slots, config, tables, x, listing, s, t) != base:
+            goals.add(("tie", p, a, s, t, kind))
+
+    # Move a candidate at the reach of an 8-bit offset to where a wrong fit test would put it
+    axial, stereo, _ = m.route(slots, config.margin)
+    for p in range(m.PAIRS):
+        for a, (_, _, x) in enumerate(axial[p]):
+            for s in m.candidates(x, stereo[p]):
+                number, y = stereo[p][s]
+                if y - x in EDGE_MIRROR and config.margin == 0:
+                    moved = list(slots)
+                    moved[number] = slots[number] & ~0x7FF | x + EDGE_MIRROR[y - x]
+                    if m.crossing(moved, config, tables).encode() != base:
+                        goals.add(("edge", p, a, s, y - x))
+    for p, k, pt, c, r, s in views:
+        a = pt.axial_index
+        for bit in range(8):
+            value = pt.score >> bit & 1
+            flipped = changed_point(result.partition_points, p, k, score=pt.score ^ 1 << bit)
+            if output_of(flipped) != base:
+                goals.add(("score", p, a, c, r, bit, value))
+            moved = [list(pp) for pp in result.partition_points]
+            moved[p][k] = replace(pt, score=pt.score ^ 1 << bit)
+            if output_of(moved) != base:
+                goals.add(("merge", p, k, bit, value))
+            for mode in ("smaller", "larger"):
+                if merge_with_fault(result.partition_points, p, k, bit, mode) != base:
+                    goals.add(("compare", p, k, bit, mode))
+        for bit in range(5):
+            value = pt.slot >> bit & 1
+            if output_of(changed_point(result.partition_points, p, k, slot=pt.slot ^ 1 << bit)) != base:
+                goals.add(("slot", p, a, c, s, bit, value))
+    return goals, views
+
+
+def all_goals():
+    goals = set()
+    for p in range(m.PAIRS):
+        for bit in range(8):
+            for value in (0, 1):
+                goals.update(("score", p, a, c, r, bit, value) for a in range(6) for c in range(4) for r in range(4))
+                goals.update(("merge", p, k, bit, value) for k in range(6))
+            goals.update(("compare", p, k, bit, mode) for k in range(6) for mode in ("smaller", "larger"))
+        for bit in range(5):
+            for value in (0, 1):
+                goals.update(("slot", p, a, j, s, bit, value) for a in range(6) for j in range(4) for s in range(8))
+        for kind in ("same", "up", "down"):
+            goals.update(("tie", p, a, s, t, kind) for a in range(6) for s in range(8) for t in range(s + 1, 8))
+        goals.update(("edge", p, a, s, d) for a in range(6) for s in range(8) for d in EDGE_MIRROR)
+    return goals
+
+
+def interleave(rng, *lists):
+    """Merge lists at random, keeping the order of each."""
+    heads = [list(items) for items in lists if items]
+    merged = []
+    while heads:
+        items = rng.choice([h for h in heads for _ in h])
+        merged.append(items.pop(0))
+        heads = [h for h in heads if h]
+    return merged
+
+
+def skew_geometries(rng, count):
+    """Four candidates of an axial cluster at the skewed address, by the (nearest position, rank) of each."""
+    pool = {}
+    for _ in range(count):
+        narrow = rng.random() < 0.5
+        low, high = m.window_bounds(SKEW_WORD, narrow)
+        offsets = []
+        while len(offsets) < 4:
+            d = rng.randint(low, high)
+            if d != 0 and all(abs(d - e) >= 3 for e in offsets):
+                offsets.append(d)
+        scores = [abs(2 * d - low - high) for d in offsets]
+        nearest = sorted(range(4), key=lambda i: (abs(offsets[i]), i))
+        ranked = sorted(range(4), key=lambda i: (scores[i], i))
+        for r, i in enumerate(ranked):
+            if all(scores[j] > 2 for j in ranked[:r]):
+                by_score = pool.setdefault((nearest.index(i), r), {})
+                by_score.setdefault(scores[i], []).append((narrow, tuple(offsets), i, scores[i]))
+    return pool
+
+
+def score_probe(rng, p, a, geometry, late=False):
+    """Axial cluster a of partition p wins the chosen candidate, rivals take the better ranked ones,
+    and single points of the next lower and higher score sit in other partitions."""
+    narrow, offsets, winner, score = geometry
+    x = 512 * p + SKEW_ADDRESS
+    low, high = m.window_bounds(SKEW_WORD, narrow)
+    ranked = sorted(range(4), key=lambda i: (abs(2 * offsets[i] - low - high), i))
+    r = ranked.index(winner)
+    rivals = [m.axial_slot(x + offsets[i]) for i in ranked[:r]]
+    ahead = max(0, a + 1 + r - 6) if late else rng.randint(max(0, a + 1 + r - 6), min(r, a))
+    before = rivals[:ahead] + [m.axial_slot(512 * p + 20 + 25 * i) for i in range(a - ahead)]
+    rng.shuffle(before)
+    axials = before + [m.axial_slot(x, 0 if narrow else 7)] + rivals[ahead:]
+    stereo = [m.stereo_slot(x + d) for d in offsets]
+    lower = p + 1 if p < 3 else p - 1
+    upper = p - 1 if p > 0 else p + 1
+    others = []
+    if score > 0:
+        others.append(lone_point(lower, score - 1, 0))
+    if score < 255:
+        others.append(lone_point(upper, score + 1, 1 if upper == lower else 0))
+    return spread(rng, interleave(rng, axials, stereo, *others))
+
+
+def merge_probe(rng, p, k, score):
+    """Point k of partition p at the score, with the scores one below, equal and one above in the other partitions."""
+    clusters = []
+    for i in range(k):
+        x = 512 * p + 320 + 20 * i
+        clusters += [m.axial_slot(x), m.stereo_slot(x - 1)]
+    clusters += lone_point(p, score, 0)
+    others = []
+    for q in range(m.PAIRS):
+        if q == p:
+            continue
+        near = [score, score + 1] if q < p else [score - 1, score]
+        for end, value in enumerate(v for v in near if 0 <= v <= 255):
+            others.append(lone_point(q, value, end))
+    return spread(rng, interleave(rng, clusters, *others))
+
+
+def slot_probe(rng, p, a, j, s, number, q, twin=None):
+    """Axial cluster a of partition p wins its candidate j, a boundary copy at stereo index s and slot number,
+    which partition q also pairs, so that boundary settlement drops one of the two points. A twin copy at the
+    same place and a higher stereo index ties with candidate 3 at the cut of the nearest four."""
+    span = rng.randint(1, 40)
+    extra = 4 if twin is None else 3
+    if q == p + 1:
+        x = 512 * p + rng.randint(450, 505)
+        target = 512 * q + span
+        reach = (-127, 512 * q - 1 - x)
+        far = [512 * p + 200 + 15 * i for i in range(extra)]
+        fillers = [512 * p + 5 + 12 * i for i in range(5)]
+    else:
+        x = 512 * p + rng.randint(6, 61)
+        target = 512 * p - 1 - span
+        reach = (512 * p - x, 127)
+        far = [512 * p + 250 + 15 * i for i in range(extra)]
+        fillers = [512 * p + 450 + 12 * i for i in range(5)]
+    distance = abs(target - x)
+    chosen = [target - x]
+    for _ in range(400):
+        if len(chosen) == 4:
+            break
+        d = rng.randint(*reach)
+        closer = sum(1 for e in chosen[1:] if abs(e) < distance)
+        if abs(d) < distance and closer >= j or abs(d) > distance and len(chosen) - 1 - closer >= 3 - j:
+            continue
+        if d in (0, -1) or abs(d) == distance or any(abs(d - e) < 3 or abs(2 * d + 1) == abs(2 * e + 1) for e in chosen):
+            continue
+        chosen.append(d)
+    if len(chosen) < 4:
+        return None
+    nearest = sorted(chosen, key=abs)
+    rivals = [m.axial_slot(x + d) for d in nearest[:j]]
+    ahead = rng.randint(max(0, a + 1 + j - 6), min(j, a))
+    before = rivals[:ahead] + [m.axial_slot(f) for f in fillers[:a - ahead]]
+    rng.shuffle(before)
+    axials = before + [m.axial_slot(x, 7)] + rivals[ahead:]
+    listing = [m.stereo_slot(x + d) for d in chosen[1:]] + [m.stereo_slot(f) for f in far]
+    rng.shuffle(listing)
+    listing.insert(s, m.stereo_slot(target))
+    if twin is not None:
+        listing.insert(twin, m.stereo_slot(target))
+    if number is None:
+        numbers = sorted(rng.sample(range(m.SLOTS), len(listing)))
+    else:
+        numbers = (sorted(rng.sample(range(number), s)) + [number]
+                   + sorted(rng.sample(range(number + 1, m.SLOTS), len(listing) - 1 - s)))
+    slots = [rng.randrange(1 << 15) for _ in range(m.SLOTS)]
+    for i, word in zip(numbers, listing):
+        slots[i] = word
+    free = sorted(set(range(m.SLOTS)) - set(numbers))
+    rest = interleave(rng, axials, [m.axial_slot(target + 1)])
+    for i, word in zip(sorted(rng.sample(free, len(rest))), rest):
+        slots[i] = word
+    return slots
+
+
+def mirror_probe(rng, p, a, s, t, upward):
+    """Clusters of partition p in which axial cluster a at the skewed address finds stereo clusters s and t
+    at the same distance on either side as its fourth and fifth nearest, one inside its window and one outside."""
+    x = 512 * p + SKEW_ADDRESS
+    reach = rng.randint(44, 55)
+    others = [-d for d in rng.sample(range(1, 40), 3)]
+    others += [d * rng.choice((1, -1)) for d in rng.sample(range(reach + 1, 61), max(t + 1, 5) - 5)]
+    rng.shuffle(others)
+    others.insert(s, reach if upward else -reach)
+    others.insert(t, -reach if upward else reach)
+    axials = [m.axial_slot(512 * p + 20 + 16 * i) for i in range(a)] + [m.axial_slot(x, 7)]
+    return interleave(rng, axials, [m.stereo_slot(x + d) for d in others])
+
+
+def edge_probe(rng, p, a, s, offset):
+    """Clusters of partition p in which axial cluster a has stereo cluster s at the offset, at the reach of
+    its widest window, and the other stereo clusters out of its reach."""
+    x = 512 * p + rng.randint(250, 262)
+    y = x + offset
+    places = [v for v in list(range(512 * p, x - 129)) + list(range(x + 130, 512 * p + 512))
+              if abs(v - x) not in (abs(offset), abs(EDGE_MIRROR[offset]))]
+    listing = [m.stereo_slot(v) for v in rng.sample(places, 7)]
+    listing.insert(s, m.stereo_slot(y))
+    base = 512 * p + (400 if y < x else 20)
+    axials = [m.axial_slot(base + 16 * i) for i in range(a)] + [m.axial_slot(x, 7)]
+    return interleave(rng, axials, listing)
+
+
+def score_probes(rng, tables, config):
+    """Crossings that expose each score bit of each candidate place and rank, axial index and pair."""
+    pool = skew_geometries(rng, 20000)
+    covered = set()
+    crossings = []
+
+    # Skip bit 0 where no order shows it. Pair 0 has no lower pair to tie with, and
+    # pair 3 shows it only at score 3, beside a rival of score 2 behind it.
+    def gain(p, a, c, r, score, missing):
+        total = 0
+        for bit in range(8):
+            value = score >> bit & 1
+            if bit == 0 and ((p, value) == (0, 0) or (p, value) == (3, 1) and score != 3):
+                continue
+            total += ("score", p, a, c, r, bit, value) in missing
+        return total
+
+    for p in range(m.PAIRS):
+        for a in range(m.AXIAL_MAX):
+            for c in range(m.NEAREST):
+                for r in range(m.NEAREST):
+                    want = {("score", p, a, c, r, bit, value) for bit in range(8) for value in (0, 1)}
+                    options = pool[(c, r)]
+                    tried = set()
+                    while want - covered and len(tried) < min(10, len(options)):
+                        missing = want - covered
+                        score = max(sorted(set(options) - tried), key=lambda s: gain(p, a, c, r, s, missing))
+                        tried.add(score)
+                        if gain(p, a, c, r, score, missing) == 0:
+                            break
+                        slots = score_probe(rng, p, a, rng.choice(options[score]), late=(p == 3 and score == 3))
+                        goals, _ = probe_goals(slots, config, tables)
+                        if goals & missing:
+                            crossings.append(slots)
+                            covered |= goals
+    return crossings, covered
+
+
+def merge_probes(rng, tables, config):
+    """Crossings that put each point place of each pair beside near scores of the other pairs."""
+    crossings = []
+    covered = set()
+    for p in range(m.PAIRS):
+        for k in range(m.CYCLE_POINTS):
+            for score in MERGE_SCORES:
+                slots = merge_probe(rng, p, k, score)
+                crossings.append(slots)
+                covered |= probe_goals(slots, config, tables)[0]
+    return crossings, covered
+
+
+def mirror_probes(rng, tables, config):
+    """Crossings with distance ties at the cut of the nearest four between every pair of stereo indices."""
+    crossings = []
+    covered = set()
+    for a in range(m.AXIAL_MAX):
+        for s in range(m.STEREO_MAX):
+            for t in range(s + 1, m.STEREO_MAX):
+                for upward in (True, False):
+                    crossing = []
+                    for p in range(m.PAIRS):
+                        clusters = mirror_probe(rng, p, a, s, t, upward)
+                        if len(crossing) + len(clusters) > m.SLOTS:
+                            crossings.append(spread(rng, crossing))
+                            crossing = []
+                        crossing = interleave(rng, crossing, clusters)
+                    crossings.append(spread(rng, crossing))
+    for slots in crossings:
+        covered |= probe_goals(slots, config, tables)[0]
+    return crossings, covered
+
+
+def edge_probes(rng, tables, config):
+    """Crossings with candidates at the reach of an 8-bit offset at every stereo index."""
+    crossings = []
+    covered = set()
+    for a in range(m.AXIAL_MAX):
+        for s in range(m.STEREO_MAX):
+            for offset in EDGE_MIRROR:
+                for group in ((0, 2), (1, 3)):
+                    clusters = interleave(rng, *(edge_probe(rng, p, a, s, offset) for p in group))
+                    crossings.append(spread(rng, clusters))
+    for slots in crossings:
+        covered |= probe_goals(slots, config, tables)[0]
+    return crossings, covered
+
+
+def twin_probes(rng, tables, config):
+    """Crossings with twin boundary copies that tie at the cut of the nearest four for every pair of stereo indices."""
+    crossings = []
+    covered = set()
+    for p in range(m.PAIRS):
+        for a in range(m.AXIAL_MAX):
+            for s in range(m.STEREO_MAX):
+                for t in range(s + 1, m.STEREO_MAX):
+                    q = p + 1 if p == 0 or (p < 3 and (a + s + t) % 2) else p - 1
+                    for _ in range(6):
+                        slots = slot_probe(rng, p, a, 3, s, None, q, twin=t)
+                        if slots is None:
+                            continue
+                        goals = probe_goals(slots, config, tables)[0]
+                        if ("tie", p, a, s, t, "same") in goals:
+                            crossings.append(slots)
+                            covered |= goals
+                            break
+    return crossings, covered
+
+
+def slot_probes(rng, tables, config):
+    """Crossings that expose each slot number bit of each stereo index, nearest place and axial index."""
+    crossings = []
+    covered = set()
+    for p in range(m.PAIRS):
+        for a in range(m.AXIAL_MAX):
+            for j in range(m.NEAREST):
+                for s in range(m.STEREO_MAX):
+                    for number in SLOT_NUMBERS:
+                        q = p + 1 if p == 0 or (p < 3 and (a + j + s) % 2) else p - 1
+                        want = {("slot", p, a, j, s, bit, number >> bit & 1) for bit in range(5)}
+                        for _ in range(6):
+                            slots = slot_probe(rng, p, a, j, s, number, q)
+                            if slots is None:
+                                continue
+                            goals = probe_goals(slots, config, tables)[0]
+                            if want <= goals:
+                                crossings.append(slots)
+                                covered |= goals
+                                break
+    return crossings, covered
+
+
+def goal_summary(covered):
+    goals = all_goals()
+    kinds = {"score": "rank score bits", "slot": "nearest slot bits", "tie": "nearest ties",
+             "edge": "offset reach", "merge": "merger score bits", "compare": "merger comparisons"}
+    parts = []
+    for kind, name in kinds.items():
+        total = {g for g in goals if g[0] == kind}
+        parts.append("%s %d of %d" % (name, len(total & covered), len(total)))
+    return ", ".join(parts)
+
+
 def run_pairing(seed):
     run = Run("pairing", seed)
     rng = run.rng
@@ -725,7 +1241,49 @@ def run_pairing(seed):
         clusters = track_clusters(rng, plan, config, partitions, (4, 8), (2, 6), boundary=50)
         clusters += track_clusters(rng, plan, config, range(4), (0, 1), (0, 1))
         return place(rng, clusters)
-    seq.until(seq.cycle + 1600, sparse(rng, pooled(rng, crowded, 200), 0.6))
+    crowded_end = seq.cycle + 1600
+
+    # Tables and configuration of the probes, loaded during the overflow traffic
+    probe_config = m.Config(0, [1, 1, 1, 1], [0, 0, 0, 0])
+    tables = probe_tables()
+    fill = edge_after(crowded_end + 30)
+    run.command(fill - RING_LEN, m.OP_FILL, pairs=0xF, data=PROBE_WORD, config=probe_config)
+    skew = run.command(fill + 1, m.OP_WRITE, pairs=0xF, address=SKEW_ADDRESS, data=SKEW_WORD)
+    seq.until(crowded_end, sparse(rng, pooled(rng, crowded, 200), 0.6))
+
+    # Merger order, rank scores, nearest ties and offset reach, without boundary copies
+    merge_crossings, covered = merge_probes(rng, tables, probe_config)
+    score_crossings, more = score_probes(rng, tables, probe_config)
+    covered |= more
+    seq.at(table_ready(fill))
+    run.say(seq.cycle, "merger ties and near ties of every point place")
+    seq.send(merge_crossings)
+    seq.at(cyc(skew) + 60)
+    run.say(seq.cycle, "score bits of every candidate place and rank")
+    seq.send(score_crossings)
+    mirror_crossings, more = mirror_probes(rng, tables, probe_config)
+    covered |= more
+    run.say(seq.cycle, "distance ties on either side at the cut of the nearest four")
+    seq.send(mirror_crossings)
+    edge_crossings, more = edge_probes(rng, tables, probe_config)
+    covered |= more
+    run.say(seq.cycle, "candidates at the reach of an 8-bit offset")
+    seq.send(edge_crossings)
+
+    # Slot numbers and twin copies across the boundaries at the widest margin
+    slot_config = m.Config(63, [1, 1, 1, 1], [0, 0, 0, 0])
+    margin = run.command(max(run.ring_free, edge_after(seq.cycle + 30) - RING_LEN), config=slot_config)
+    slot_crossings, more = slot_probes(rng, tables, slot_config)
+    covered |= more
+    seq.at(cyc(margin) + 20)
+    run.say(seq.cycle, "slot number bits of boundary copies at every stereo index")
+    seq.send(slot_crossings)
+    twin_crossings, more = twin_probes(rng, tables, slot_config)
+    covered |= more
+    run.say(seq.cycle, "twin boundary copies at the cut of the nearest four")
+    seq.send(twin_crossings)
+    run.notes.append(goal_summary(covered))
+
     run.say(seq.cycle, "read the counters")
     run.finish(cyc(run.read_status(seq.cycle)) + 40)
     return run
@@ -793,7 +1351,12 @@ def run_tables(seed):
     seq.send(neighbour_set(200, pairs=(0,)))
     last = run.shift(end + 2, m.ring_config(run.config))
     seq.until(cyc(last) - 30, quiet_traffic)
-    run.finish(cyc(last) + 40)
+    run.say(cyc(last), "dropped and the counters start again after the clear")
+    after = run.update(last)
+    run.update(after + 4)
+    final = run.shift(after + 5, m.ring_config(run.config))
+    seq.until(cyc(final) - 30, quiet_traffic)
+    run.finish(cyc(final) + 40)
     return run
 
 
@@ -850,8 +1413,20 @@ def run_config(seed):
     seq.skip(20)
     run.set_phase(seq.cycle, 1)
     seq.until(seq.cycle + 100, make(configs[3]))
-    run.say(seq.cycle, "read the counters")
-    run.finish(cyc(run.read_status(seq.cycle)) + 40)
+
+    # Clear the counters, then count again from zero
+    run.say(seq.cycle, "read and clear the counters, updates four ring cycles apart")
+    cleared = run.read_status(seq.cycle, clear=1)
+    seq.at(cyc(cleared - RING_LEN) + 20)
+    traffic = sparse(rng, pooled(rng, make(configs[3]), 120), 0.6)
+    seq.until(cyc(cleared) - 30, traffic)
+    early = run.command(cleared, m.OP_NOP)
+    run.update(early + 3)
+    seq.until(cyc(early) - 30, traffic)
+    run.say(cyc(early), "updates three ring cycles apart: no snapshot is ready")
+    spaced = run.update(run.shift(early + 4, m.ring_config(run.config)))
+    run.say(cyc(spaced), "counts since the clear")
+    run.finish(cyc(run.shift(spaced + 1, m.ring_config(run.config))) + 40)
     return run
 
 
@@ -1030,9 +1605,13 @@ def run_reset_alone(seed):
     run.update(junk_edge + 2, quiet=False)
     accepted = run.first_accepted_ring_edge(release)
     run.update(accepted - 1, quiet=False)
-    run.say(cyc(accepted), "update at the first accepted ring edge loads the cleared ring")
-    zero = run.update(accepted)
-    seq.until(cyc(zero) - 30, run.background(overflow=0.6))
+    run.say(cyc(accepted), "update one ring edge early ignored, shift from the first accepted edge")
+
+    # Push the first bits out at ring_out, so that a lost or an extra early shift shows
+    stream = m.ring_config(RESET_CONFIG) << 8 | rng.getrandbits(8) | 1
+    pushed = run.shift(run.shift(accepted, stream & m.RING_MASK), stream >> RING_LEN, bits=8)
+    loaded = run.update(pushed)
+    seq.until(cyc(loaded) - 30, run.background(overflow=0.6))
 
     # Updates while the main domain is in reset
     word, pairs, vector = run.write_vector()
@@ -1129,6 +1708,8 @@ def main():
         print("%-12s %6d cycles %5d crossings %3d ring ops %3d events %6d words %5.1f s -> %s" % (
             name, run.end, len(run.crossings), len(run.ring_ops), len(run.world.events),
             sum(run.sizes.values()) + 16, time.time() - started, os.path.relpath(path, ROOT)), flush=True)
+        for note in run.notes:
+            print("    " + note, flush=True)
 
 
 if __name__ == "__main__":
