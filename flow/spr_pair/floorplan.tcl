@@ -49,13 +49,13 @@ initialize_floorplan -site unithd \
 source $::env(FLOW_HOME)/platforms/sky130hd/make_tracks.tcl
 
 # Place the north pins
-# Router buses come along the channel from the west, and lanes 0 and 2 of the window from the A copy above.
-set north [concat lane_group [bus_bits lane_axial 0 44] [bus_bits stereo 0 135] [bus_bits window 0 31] [bus_bits window 64 95]]
+# The buses to and from the partitions are split between the two channels, because one channel alone cannot carry either direction past the partition row.
+set north [concat lane_group [bus_bits lane_axial 0 44] [bus_bits stereo 0 67] [bus_bits window 0 31] [bus_bits point 0 98]]
 place_edge_pins north $north 0.02 0.98
 
 # Place the south pins
-# Lane 1 of the window comes from the B copy below, and the space points leave toward the merger.
-set south [concat [bus_bits window 32 63] [bus_bits point 0 197]]
+# Lane 1 of the window comes from the B copy below, and lane 2 from either copy.
+set south [concat [bus_bits stereo 68 135] [bus_bits window 32 95] [bus_bits point 99 197]]
 place_edge_pins south $south 0.02 0.98
 
 # Place the ring and control pins at mid-height

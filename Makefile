@@ -1,0 +1,26 @@
+# Procida-SPR build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+# Stage rules of both levels
+include flow/flow.mk
+include flow/top.mk
+
+.PHONY: help cases test clean
+
+help:
+	@echo "make test        CI checks: lock, design, bench, mutants, partition flow to global placement, early checks"
+	@echo "make cases       regenerate tests/cases from the reference model"
+
+# Generated bench cases
+cases:
+	python3 tests/gen_cases.py
+
+# CI checks
+# The sign-off checks of the sources run beside the partition flow, then the floorplan and early checks.
+test:
+	bash scripts/run_tests.sh
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,51 @@
+# Top level configuration
+
+export DESIGN_NAME = spr_top
+export PLATFORM = sky130hd
+export NUM_CORES = 4
+
+PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))../..)
+export WORK_HOME = $(PROJECT_ROOT)/build/spr_top/orfs
+export TOP_BUILD = $(PROJECT_ROOT)/build/spr_top
+CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_VIEWS = $(PROJECT_ROOT)/build/views
+PAIR_VIEWS ?= $(PROJECT_ROOT)/build/spr_pair/views
+
+# Sources
+# The partition's own files stay out, because slang takes the generate
+# variables of a black box it has read for parameters.
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(filter-out $(PROJECT_ROOT)/rtl/spr_pair%,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+export SDC_FILE = $(PROJECT_ROOT)/sdc/spr_top.sdc
+export TOP_SDC = $(SDC_FILE)
+
+# Macros
+export ADDITIONAL_LEFS = $(SRAM_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+                         $(PAIR_VIEWS)/spr_pair.lef
+export ADDITIONAL_LIBS = $(SRAM_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lib \
+                         $(PAIR_VIEWS)/spr_pair_typ.lib
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib \
+                        $(SRAM_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lib \
+                        $(PAIR_VIEWS)/spr_pair_slow.lib
+export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+                        $(SRAM_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lib \
+                        $(PAIR_VIEWS)/spr_pair_fast.lib
+
+# Synthesis
+# The partition is hardened on its own, so its RTL is read but left a black box.
+export SYNTH_BLACKBOXES = spr_pair
+export SYNTH_HIER_SEPARATOR = /
+# The area script with yosys's own adders maps the merger's rank counts without carry chains.
+# With the flow's own delay script and adder map the top had 32,253 cells and placed at -2.17 ns, a ripple of ten full adders in the merger.
+# This mapping gave 41,193 cells and +1.14 ns.
+export ABC_AREA = 1
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 12500
+
+# Floorplan and routing
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met5

@@ -1,0 +1,71 @@
+# Top level flow
+
+TOP_BUILD := build/spr_top
+TOP_CONFIG := flow/spr_top/config.mk
+TOP_STAMP := flow/common/stamp.sh
+TOP_PAIR_VIEWS ?= build/spr_pair/views
+SRAM_VIEW_FILES := build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lib build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+
+# Run the flow's make with the top configuration
+# The caller's make flags stay out, so that its variables cannot leak into the flow's.
+top_orfs = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) PAIR_VIEWS=$(abspath $(TOP_PAIR_VIEWS))
+
+# Run one top stage script with the flow's settings
+top_stage = QT_QPA_PLATFORM=offscreen $(call top_orfs) run RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=$(CURDIR)/flow/spr_top/$(2).tcl
+
+.PHONY: sram-views spr_top-synth spr_top-floorplan spr_top-place spr_top-groute spr_top-picture top-stamp-force
+
+sram-views: $(SRAM_VIEW_FILES)
+spr_top-synth: $(TOP_BUILD)/1_synth.v
+spr_top-floorplan: $(TOP_BUILD)/2_floorplan.odb
+spr_top-place: $(TOP_BUILD)/3_place.odb
+spr_top-groute: $(TOP_BUILD)/5_groute.odb
+
+# Stage inputs
+TOP_VIEWS := $(SRAM_VIEW_FILES) $(TOP_PAIR_VIEWS)/spr_pair.lef \
+  $(TOP_PAIR_VIEWS)/spr_pair_typ.lib $(TOP_PAIR_VIEWS)/spr_pair_slow.lib $(TOP_PAIR_VIEWS)/spr_pair_fast.lib
+TOP_COMMON := $(TOP_CONFIG) flow/spr_top/load.tcl sdc/spr_top.sdc $(TOP_VIEWS)
+TOP_SYNTH_INPUTS := $(filter-out rtl/spr_pair%,$(sort $(wildcard rtl/*.sv))) $(TOP_CONFIG) sdc/spr_top.sdc $(SRAM_VIEW_FILES) \
+  $(TOP_PAIR_VIEWS)/spr_pair_typ.lib
+TOP_FLOORPLAN_INPUTS := $(TOP_BUILD)/1_synth.v flow/spr_top/floorplan.tcl flow/spr_top/pins.tcl $(TOP_COMMON)
+TOP_PLACE_INPUTS := $(TOP_BUILD)/2_floorplan.odb flow/spr_top/place.tcl flow/spr_top/pins.tcl $(TOP_COMMON)
+TOP_GROUTE_INPUTS := $(TOP_BUILD)/3_place.odb flow/spr_top/groute.tcl $(TOP_COMMON)
+
+# Write the SRAM run-time views
+$(SRAM_VIEW_FILES) &: flow/common/sram_views.tcl
+	tclsh flow/common/sram_views.tcl build/views
+
+# Stamp each stage's inputs by content
+# The partition's views come from its own flow, which writes all of them with the typical one last.
+$(TOP_BUILD)/stamps/synth.sha: $(TOP_SYNTH_INPUTS) top-stamp-force
+	@$(TOP_STAMP) $@ $(TOP_SYNTH_INPUTS)
+$(TOP_BUILD)/stamps/floorplan.sha: $(filter-out $(TOP_PAIR_VIEWS)/%,$(TOP_FLOORPLAN_INPUTS)) $(TOP_PAIR_VIEWS)/spr_pair_typ.lib top-stamp-force
+	@$(TOP_STAMP) $@ $(TOP_FLOORPLAN_INPUTS)
+$(TOP_BUILD)/stamps/place.sha: $(filter-out $(TOP_PAIR_VIEWS)/%,$(TOP_PLACE_INPUTS)) $(TOP_PAIR_VIEWS)/spr_pair_typ.lib top-stamp-force
+	@$(TOP_STAMP) $@ $(TOP_PLACE_INPUTS)
+$(TOP_BUILD)/stamps/groute.sha: $(filter-out $(TOP_PAIR_VIEWS)/%,$(TOP_GROUTE_INPUTS)) $(TOP_PAIR_VIEWS)/spr_pair_typ.lib top-stamp-force
+	@$(TOP_STAMP) $@ $(TOP_GROUTE_INPUTS)
+
+# Synthesize with the flow's scripts
+# The stamp already decided that synthesis must run, so the flow's own results are cleared first.
+$(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/stamps/synth.sha
+	$(call top_orfs) clean_synth do-yosys-canonicalize do-yosys
+	cp $(TOP_BUILD)/orfs/results/sky130hd/spr_top/base/1_2_yosys.v $@
+	mkdir -p $(TOP_BUILD)/reports
+	cp $(TOP_BUILD)/orfs/reports/sky130hd/spr_top/base/synth_stat.txt $(TOP_BUILD)/reports/1_synth_stat.txt
+
+# Run the top stages
+# Each stage script writes its database last, so a failed stage leaves none behind.
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/stamps/floorplan.sha
+	$(call top_stage,2_floorplan,floorplan)
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/stamps/place.sha
+	$(call top_stage,3_place,place)
+$(TOP_BUILD)/5_groute.odb: $(TOP_BUILD)/stamps/groute.sha
+	$(call top_stage,5_groute,groute)
+
+# Draw the placed top
+spr_top-picture: runs/spr_top_place.png
+
+runs/spr_top_place.png: $(TOP_BUILD)/3_place.odb flow/spr_top/picture.tcl
+	$(call top_stage,picture,picture)
