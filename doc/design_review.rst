@@ -57,8 +57,12 @@ named by their plusargs (``test=boundary`` is the run started with
      - With 70 um channels the worst vertical cut through the partition row
        needs about 120% of the usable tracks.
      - high
-     - Memory-to-partition channels of 120 um, die 3400 x 1850 um.
-     - Congestion at global route of the first top placement
+     - Memory-to-partition channels of 120 um, die 3400 x 1850 um. The
+       first global route still overflowed (run top-2), so the channels are
+       now 140 um and each partition's buses are split between its two
+       edges, and the die is 3400 x 1980 um.
+     - Global route of runs top-2 and top-3 (``runs/runs.rst``). Top-3
+       still overflows, and the item stays open.
    * - S1
      - A ring reset falls just before the main domain samples the held data
        of a table write of word 5. If the held data were reset, some bits

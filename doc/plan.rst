@@ -271,3 +271,73 @@ partition's insertion delay at each corner. Each memory clock pin is reached
 0 to 0.5 ns after the window registers that it feeds, because the read data
 is held only until the next rising edge. ``ring_clk`` has its own tree. Clock
 gates (``spr_clock_gate``) hold the banks that load once per crossing.
+
+Size
+----
+
+The first synthesis of each level was counted before ``NEAREST`` was set
+(run records pair-1 and pair-2 in ``runs/runs.rst``). With the flow's own
+mapping the partition had 18,335 cells at ``NEAREST`` = 4 and 22,345 at 6,
+so ``NEAREST`` = 4 comes nearest the estimate of 18,000 cells and is kept.
+After the rework of the nearest search the partition has 16,982 cells
+(run pair-3). The top is mapped with the area script, which its merger needs
+for speed, and has 41,193 cells (38,201 without buffers and ties), almost
+three times the estimate of 14,000. The router lists (a crossbar from 32
+slots into 56 list entries for each partition) and the merger's
+twelve-of-24 ranking make most of it. Nothing was added or removed to move
+either count.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - Size or place
+     - Reason
+   * - ``spr_pair`` die
+     - 530.38 x 796.96 um
+     - 1.5 tall, sized for 50% utilization as placed (52% reached)
+   * - Top die
+     - 3400 x 1980 um
+     - 1.72 wide, the height follows from the stack below
+   * - Memory rows
+     - 30 um inside the north and south die edges, 60 um apart
+     - A copies mirrored (MX) north, B copies R0 south, so that ``dout1``
+       and ``clk1`` face the partitions
+   * - Memory-to-partition channels
+     - 140 um
+     - 120 um overflowed at the first global route (run top-2)
+   * - Partition row
+     - ``u_pair0`` to ``u_pair3``, R0, 40 um channels, centred at x = 1730
+     - Channels hold no cells (hard blockage, rows removed)
+   * - Gaps between memories
+     - Soft placement blockage
+     - Keeps the placer from filling the mouths of the gaps
+
+Each memory's top edge sits 0.8 um above a multiple of the 6.9 um
+global-routing cell, since other offsets overflowed at the memories' edges.
+A partition has its inputs on the west part and its points on the east part
+of both its north and south edges, so each channel carries half of every bus
+and a partition's own nets do not cross its middle. Lane 0 of the window
+enters on the north edge, beside the A copies, and lanes 1 and 2 on the
+south edge. The ring, reset, clock and scan pins are on the west and east
+edges at mid-height, where they cross a 40 um channel to the next
+partition.
+
+The vertical cut through the middle of a partition is crossed by 776 to
+1,018 nets (run top-3). Between the memory rows it has 1,289 horizontal
+tracks on met1, met3 and met5 (met5 alone over the partition), 1,031 after
+the global router's 0.2 adjustment. That is the capacity that the channel
+width buys. It is not yet enough in practice, as the run record explains.
+
+Power grid
+----------
+
+The partition has met1 rails and 1.6 um met4 straps at a 27.14 um pitch,
+with its supply pins on met4. The top has met4 straps at a 27.6 um pitch and
+met5 straps at a 27.2 um pitch across the die width, fed at both ends on the
+west and east die edges, and joins the partitions and the memories from
+met5. The IR-drop limits (1% in the partition, 2% at the top, each memory
+taken at 3 mW) are not measured yet.

@@ -1,0 +1,208 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is at
+ss_100C_1v60 with 5% derates and 0.4 ns setup uncertainty, in functional mode
+(``scan_en`` and ``test_mode`` held low by case analysis), with ideal clocks,
+because no clock tree is built yet. Hold is the worst of both corners, before
+any hold repair. ``n/r`` means the stage was not reached, and no run has
+reached detailed routing, so there is no DRC count yet. Cell area is the
+standard-cell area as placed, with its utilization where the level sizes its
+own core. The record of each run follows the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level, commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - pair-1
+     - ``spr_pair``, ``9b3f9e0``
+     - global route
+     - +0.17 placed, -0.15 global route
+     - 0 placed
+     - -0.47
+     - 0
+     - n/r
+     - 230,462 (50.1%)
+   * - pair-2
+     - ``spr_pair``, ``9b3f9e0``
+     - global route
+     - -0.17 placed, -0.93 global route
+     - -2.30 placed, -118.2 global route
+     - -0.46
+     - 0
+     - n/r
+     - 215,673 (52%)
+   * - pair-3
+     - ``spr_pair``, ``18976aa``
+     - global route
+     - -0.15 placed, -1.04 global route
+     - -1.02 placed, -61.9 global route
+     - -0.43
+     - 0
+     - n/r
+     - 213,201 (52%)
+   * - top-1
+     - ``spr_top``, ``9b3f9e0``
+     - placement
+     - -2.17 placed
+     - -152.6 placed
+     - +0.07
+     - stopped
+     - n/r
+     - about 478,000
+   * - top-2
+     - ``spr_top``, ``9b3f9e0``
+     - global route (3 passes)
+     - +1.14 placed
+     - 0 placed
+     - +0.07
+     - 284,823
+     - n/r
+     - about 498,000
+   * - top-3
+     - ``spr_top``, ``e15d640``
+     - global route
+     - +1.29 placed
+     - 0 placed
+     - +0.07
+     - 148,816
+     - n/r
+     - about 489,000
+
+pair-1: first synthesis with the area script
+--------------------------------------------
+
+The partition was synthesized with the mapping that the tool notes give for
+fast sky130hd logic at size (``ABC_AREA = 1``, an empty adder map and
+``SYNTH_ARGS = -noabc``), with ``NEAREST`` = 4. It gave 30,564 cells (29,245
+without buffers and ties), 3,002 flops and 188,005 um2. The same mapping gave
+26,469 cells at ``NEAREST`` = 3 and 39,363 at ``NEAREST`` = 6, so every size
+was far above the estimate of 18,000 cells. The die, sized for 50%
+utilization as placed, came out 561.66 x 843.20 um.
+
+Placed, the functional worst slack was +0.17 ns (a flop to ``scan_out[4]``),
+register to register +2.72 ns. The flow's own view, with ``scan_en`` free,
+read -0.25 ns on ``scan_en`` to the scan-enable pins, a path that sign-off
+holds constant in both modes. Global route had no overflow (met2 at 65%).
+
+pair-2: the flow's own mapping, ``NEAREST`` = 4
+-----------------------------------------------
+
+The flow's default delay script and adder map gave 18,335 cells (17,250
+without buffers and ties), 2,978 flops and 169,578 um2 at ``NEAREST`` = 4, and
+22,345 cells at ``NEAREST`` = 6. ``NEAREST`` = 4 comes nearest the estimate
+of 18,000 cells, so it stays, with this mapping. The die came out
+536.36 x 805.12 um.
+
+Placed, the functional worst slack was -0.17 ns. At global route it fell to
+-0.93 ns, all in stage 7 of the nearest search::
+
+  g_lane[2].u_nearest/candidate_offset[27]$_DFF_P_/D   11.42   12.35   -0.93 (VIOLATED)
+  g_lane[0].u_nearest/candidate_offset[21]$_DFF_P_/D   11.55   12.44   -0.89 (VIOLATED)
+  g_lane[1].u_nearest/candidate_valid[3]$_DFF_PN0_/D   11.41   12.29   -0.88 (VIOLATED)
+
+Stage 7 compared the distances in pairs, counted each candidate's rank and
+selected by rank, about 11.4 ns of logic before wires in this mapping. The
+fix went into the RTL (commit ``18976aa``): stage 6 now registers the 28
+pairwise closer bits, so stage 7 only counts and selects.
+
+The hold figure of every partition run is reset removal from ``ring_rst_n``
+into the ring segment, from the 0.1 ns minimum input delay, and no hold
+repair runs before the clock tree.
+
+pair-3: the reworked nearest search and balanced pin sides
+----------------------------------------------------------
+
+With the stage-7 rework the partition is 16,982 cells (16,104 without
+buffers and ties), 2,798 flops and 166,515 um2, and the die 530.38 x 796.96
+um. The pins are now split between the north and south edges (see top-3).
+Placed, the worst functional path is the output sort at -0.15 ns, and
+stage 7 no longer appears among the failing paths. At global route the sort
+reaches -1.04 ns::
+
+  u_sort/point[87]$_DFF_PN0_/D    11.43   12.47   -1.04 (VIOLATED)
+  u_sort/point[89]$_DFF_PN0_/D    11.43   12.33   -0.90 (VIOLATED)
+  u_sort/point[94]$_DFF_PN0_/D    11.11   12.00   -0.89 (VIOLATED)
+
+The output registers now sit near both pin edges, so the sort's last step
+drives longer wires than before. The sort is the next RTL target, together
+with repair after the tree. Global route had no overflow (met2 at 73%,
+met4 at 59%).
+
+top-1: the flow's own mapping at the top
+----------------------------------------
+
+The top synthesized to 32,253 cells (28,601 without buffers and ties),
+against an estimate of 14,000. Placed on the first floorplan (3400 x 1940
+um, 120 um channels), the worst functional path was the merger's rank
+count, a ripple of ten full adders::
+
+  u_merger/kept_valid[19]$_DFF_PN0_/Q  ...  _53294_/SUM (fa_1) 1.38 ... _53491_/COUT (fa_1) 1.08
+  u_merger/placed_valid[0]$_DFF_PN0_/D   11.90   14.07   -2.17 (VIOLATED)
+
+Its global route was stopped after 16 of 30 overflow passes.
+
+top-2: the area script at the top
+---------------------------------
+
+With ``ABC_AREA = 1``, an empty adder map and ``SYNTH_ARGS = -noabc`` the
+top has 41,193 cells (38,201 without buffers and ties), within 1.5 times the
+28,000 cells that the specification's limits plan, and the worst functional
+path is +1.14 ns, a router list register. This mapping is kept for the top.
+
+Three passes of global route on the same floorplan left 284,823 units of
+overflow, met1 137,557 and met2 77,927. The overflow lay along both
+120 um channels and over the memory rows beside them. The cut report gave
+1,125 to 1,178 nets across a vertical cut through each partition against
+900 derated tracks between the memory rows. All of a partition's inputs were
+on its north edge and all of its points on the south edge, so each channel
+carried one whole direction, and the pins of each partition were spread
+over its whole edge, so its own nets crossed its middle too.
+
+top-3: balanced pin sides and 140 um channels
+---------------------------------------------
+
+Two fixes went into the next run. Each partition now has its inputs on the
+west part and its points on the east part of both its north and south
+edges, so each channel carries half of each bus and a partition's own nets
+do not cross its middle. The memory-to-partition channels grew from 120 to
+140 um, so the die is 3400 x 1980 um (1.72:1). The top's placed functional
+worst slack is +1.29 ns. The global route finished in six overflow passes::
+
+  cut          x_um   met1   met3   met5  tracks   band  derated  demand  used1  used3  used5   used
+  u_pair0     874.4    797    514    437    1748   1289     1031     813    645    279     62    986
+  u_pair1    1444.8    797    514    437    1748   1289     1031     776    658    297     35    990
+  u_pair2    2015.2    797    514    437    1748   1289     1031    1018    898    401     37   1336
+  u_pair3    2585.6    797    514    437    1748   1289     1031     895    781    360     38   1179
+
+  met1   678063   381139   56.21%   12 /  1 / 58915
+  met2   561255   376118   67.01%    2 / 10 / 53558
+  met5    56802    23946   42.16%    3 /  0 /  2454
+  Total 1975852  1100082   55.68%   26 / 18 / 148816
+
+The demand across each cut fell to 776 to 1,018 nets, within the 1,031
+derated tracks, and the overflow halved. It is still not clean. The
+congestion map (``runs/spr_top_congestion.png``) shows both channels red over
+their whole length and the router's area west of ``u_pair0``. The routes
+take met1 for most of the channel traffic (``used1``), where the top's
+placed cells also need it, and hardly use met5 over the partitions
+(``used5`` 35 to 62 of 437 tracks). The top's cells sit in the channels
+themselves, along their buses. These are the causes to work on next: keep
+the top's logic out of the middle of the channels, give met5 over the
+partitions to the long buses, and reduce the window and address wires that
+cross the cut from memories placed up to 330 um away from their partition.
+
+Not checked yet
+---------------
+
+No run has a clock tree, hold repair, detailed route, GDS or parasitics from
+extraction. The partition views that the top reads come from the placed
+partition without a tree, so they carry no insertion delay.

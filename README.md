@@ -1,0 +1,90 @@
+# Procida-SPR
+
+Procida-SPR is the pileup-aware strip-pair rejector of a tracker module's
+concentrator, implemented in sky130 (sky130_fd_sc_hd) at 80 MHz. It takes the
+16 cluster slots that the aggregation block delivers in each cycle, pairs
+every axial cluster with a stereo cluster inside a pointing window read from
+on-chip tables, settles conflicting claims, and sends the best twelve space
+points of each bunch crossing to the output-link block on a 120-bit bus. The
+top level `spr_top` holds the router, the merger, eight 512x32 window SRAMs,
+the configuration ring and a 72-bit raw-readout pass-through. The pairing
+partition `spr_pair` is hardened once and placed four times.
+
+![Placed top level](runs/spr_top_place.png)
+
+**Status: not signed off.** Both levels are synthesized at full size and
+placed on their floorplans. No clock tree, routing or GDS exists yet, so no
+`signoff run` beyond the function, coverage, mutant and early checks has been
+made. Every open item is listed in `signoff/pending`.
+
+## Targets and results
+
+Slack figures are from placement with ideal clocks, since no clock tree is
+built yet. The runs are recorded in `runs/runs.rst`; the bench figures come
+from `signoff run signoff/spr_top.toml --only lock,design,bench,coverage,mutants`
+on commit `59f49ed`.
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Main clock, setup at ss 1.60 V 100 C with OCV | 12.5 ns, 0.4 ns uncertainty | partition -0.15 ns, top +1.29 ns placed (partition -1.04 ns at global route) | pair-3 `18976aa`, top-3 `e15d640` |
+| Hold, both corners | 0 ns, 50 ps uncertainty | partition -0.43 ns (reset removal), top +0.07 ns, no hold repair yet | pair-3, top-3 |
+| Ring clock | 100 ns, 3 ns uncertainty | +45.0 ns partition, +45.2 ns top placed | pair-3, top-3 |
+| Throughput | 2 cycles per crossing | 2.0 | bench, `59f49ed` |
+| Latency, cluster to space point | at most 17 cycles | 17 | bench, `59f49ed` |
+| Raw pass-through | exactly 2 cycles | 2 | bench, `59f49ed` |
+| Insertion delay and skew | 6.0 ns, 0.7 ns | not measured, no clock tree | |
+| Hold buffers | under 8% of cell area | not measured, no hold repair | |
+| Partition outline | 3:2 tall, 50% utilization, met1 to met4 | 530.38 x 796.96 um (1.50), 52% placed, met1 to met4 | pair-3 |
+| Top outline | about 2:1, met5, channels at most 40 um | 3400 x 1980 um (1.72), met5, 40 um | top-3 |
+| Global route overflow | none | partition 0, top 148,816 | pair-3, top-3 |
+| Static IR drop | 3% per rail (1% partition, 2% top) | not measured | |
+| Cells | about 86,000 (18,000 per partition, 14,000 top) | 109,121 (16,982 per partition, 41,193 top) at synthesis | pair-3, top-3 |
+| Coverage | 90% of lines and branches | 99.7% lines, 98.4% branches | `59f49ed` |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | `59f49ed` |
+
+Two control mutants survive because no port shows them: a memory chip
+select left active for an empty lane, whose read data nothing uses, and the
+lost reset of a group flag that the minimum reset length flushes anyway.
+They stay listed until a test can reach them.
+
+The top's global route still overflows along both memory-to-partition
+channels, and the partition's output sort misses the period at global
+route. `signoff/pending` lists every check that cannot pass yet, with its
+figure; the layout checks cannot run before a routed database and a GDS
+exist. The top is almost three times its cell estimate (`doc/plan.rst`,
+Size).
+
+## What you need
+
+- `signoff`, the installed sign-off command. Only its `SIGNOFF PASS` counts
+  as signed off.
+- OpenROAD-flow-scripts in `$FLOW_HOME`, with OpenROAD, Yosys (with
+  `read_slang`) and OpenSTA.
+- Verilator 5 and Icarus Verilog 13.
+- Python 3.11 with its standard library.
+- The sky130A kit in `$PDK_ROOT` (`sky130_fd_sc_hd` and `sky130_sram_macros`).
+
+## Building
+
+| Command | What it does |
+|---|---|
+| `make test` | The CI checks: lock, design, bench and mutants, the partition flow through global placement with its floorplan check, and the early sign-off checks of both levels |
+| `make cases` | Regenerates `tests/cases/` from the reference model |
+| `make spr_pair-route` | Partition: synthesis, floorplan, power grid, scan, placement, global route |
+| `make spr_pair-views` | Partition abstract (LEF) and timing views, one corner per session |
+| `make spr_top-groute` | Top: synthesis, floorplan with power grid, placement, global route |
+
+Every stage writes one database under `build/`, and reruns only when the
+content of its inputs changes.
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/`, `tests/`, `model/` | Top-level bench, generated cases and the reference model |
+| `sdc/` | Constraints of both levels, with a file per mode |
+| `flow/` | Flow settings and Tcl stages of both levels |
+| `signoff/` | Sign-off configurations, the specification's limits and the pending list |
+| `doc/` | Interface specification, plan, port budgets, design review |
+| `runs/` | Run table, run records and layout pictures |
