@@ -111,11 +111,14 @@ module spr_merger
     .gclk    (settle_clk)
   );
 
-  always_ff @(posedge settle_clk or negedge rst_n) begin
+  // Keep the reset flops of this bank on the free-running clock
+  // A gated bank sees no edge while its enable is held low in reset, so a simulation that starts
+  // with the reset already low would never clear these flops.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       kept_valid <= '0;
       kept_matched <= '0;
-    end else begin
+    end else if (phase[13]) begin
       for (int x = 0; x < POINTS; x++) begin
         kept_valid[x] <= point_valid[x] && !drop[x];
       end
@@ -182,10 +185,11 @@ module spr_merger
     .gclk    (rank_clk)
   );
 
-  always_ff @(posedge rank_clk or negedge rst_n) begin
+  // Keep the reset flops on the free-running clock
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       placed_valid <= '0;
-    end else begin
+    end else if (phase[14]) begin
       for (int x = 0; x < POINTS; x++) begin
         placed_valid[x] <= kept_valid[x] && (rank[x] < RANK_W'(CROSSING_POINTS));
       end

@@ -131,10 +131,13 @@ module spr_pair
     .gclk    (stereo_clk)
   );
 
-  always_ff @(posedge stereo_clk or negedge rst_n) begin
+  // Keep the reset flops of this bank on the free-running clock
+  // A gated bank sees no edge while its enable is held low in reset, so a simulation that starts
+  // with the reset already low would never clear these flops.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stereo_valid <= '0;
-    end else begin
+    end else if (stereo_load) begin
       for (int s = 0; s < STEREO_MAX; s++) begin
         stereo_valid[s] <= stereo[STEREO_W*s+STEREO_W-1];
       end
@@ -163,10 +166,11 @@ module spr_pair
     .gclk    (held_clk)
   );
 
-  always_ff @(posedge held_clk or negedge rst_n) begin
+  // Keep the reset flops on the free-running clock
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held_valid <= '0;
-    end else begin
+    end else if (held_load) begin
       held_valid <= stereo_valid;
     end
   end

@@ -60,11 +60,14 @@ module spr_pair_resolver
   logic [LANES-1:0][NEAREST-1:0][SLOT_INDEX_W-1:0]   early_slot;
   logic [LANES-1:0][NEAREST-1:0][STEREO_INDEX_W-1:0] early_index;
 
-  always_ff @(posedge early_clk or negedge rst_n) begin
+  // Keep the reset flops of this bank on the free-running clock
+  // A gated bank sees no edge while its enable is held low in reset, so a simulation that starts
+  // with the reset already low would never clear these flops.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       early_valid <= '0;
       early_ok <= '0;
-    end else begin
+    end else if (early_load) begin
       early_valid <= ranked_valid;
       early_ok <= ranked_ok;
     end
@@ -139,11 +142,12 @@ module spr_pair_resolver
   logic [LANES-1:0][NEAREST-1:0][SLOT_INDEX_W-1:0]   late_slot;
   logic [LANES-1:0][NEAREST-1:0][STEREO_INDEX_W-1:0] late_index;
 
-  always_ff @(posedge first_clk or negedge rst_n) begin
+  // Keep the reset flops on the free-running clock
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       round1_won <= '0;
       late_valid <= '0;
-    end else begin
+    end else if (group_rank) begin
       round1_won <= first_won;
       late_valid <= ranked_valid;
     end
@@ -232,11 +236,12 @@ module spr_pair_resolver
   end
 
   // Register the won candidate of each axial cluster
-  always_ff @(posedge second_clk or negedge rst_n) begin
+  // Keep the reset flops on the free-running clock
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       point_valid <= '0;
       unpaired <= '0;
-    end else begin
+    end else if (round1_fresh) begin
       point_valid <= round1_won | second_won;
       unpaired <= axial_valid & ~round1_won & ~second_won;
     end

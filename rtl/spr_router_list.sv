@@ -129,13 +129,16 @@ module spr_router_list
     .gclk    (first_clk)
   );
 
-  always_ff @(posedge first_clk or negedge rst_n) begin
+  // Keep the reset flops of this bank on the free-running clock
+  // A gated bank sees no edge while its enable is held low in reset, so a simulation that starts
+  // with the reset already low would never clear these flops.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_axial_valid <= '0;
       first_stereo_valid <= '0;
       first_axial_count <= '0;
       first_stereo_count <= '0;
-    end else begin
+    end else if (first_half) begin
       first_axial_valid <= entry_axial_valid;
       first_stereo_valid <= entry_stereo_valid;
       first_axial_count <= axial_count_next;
@@ -189,13 +192,14 @@ module spr_router_list
     .gclk    (second_clk)
   );
 
-  always_ff @(posedge second_clk or negedge rst_n) begin
+  // Keep the reset flops on the free-running clock
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       list_axial_valid <= '0;
       list_stereo_valid <= '0;
       second_axial_count <= '0;
       second_stereo_count <= '0;
-    end else begin
+    end else if (second_half) begin
       list_axial_valid <= first_axial_valid | entry_axial_valid;
       list_stereo_valid <= first_stereo_valid | entry_stereo_valid;
       second_axial_count <= axial_count_next;
