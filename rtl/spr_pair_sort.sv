@@ -83,28 +83,30 @@ module spr_pair_sort
   // Register the valid bits on the free-running clock
   // A gated bank sees no edge while its enable is held low in reset, so a simulation that starts
   // with the reset already low would never clear them.
-  logic [AXIAL_MAX-1:0]                      point_valid_q;
-  logic [AXIAL_MAX-1:0][PAIR_POINT_W-2:0]    point_field_q;
+  logic [AXIAL_MAX-1:0]   sorted_valid;
+  logic [AXIAL_MAX-1:0]   point_valid_q;
+
+  for (genvar j = 0; j < AXIAL_MAX; j++) begin : g_sorted_valid
+    assign sorted_valid[j] = sorted[j][PAIR_POINT_W-1];
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       point_valid_q <= '0;
     end else if (round2_fresh) begin
-      for (int j = 0; j < AXIAL_MAX; j++) begin
-        point_valid_q[j] <= sorted[j][PAIR_POINT_W-1];
-      end
+      point_valid_q <= sorted_valid;
     end
   end
 
   // Register the point fields once per crossing
-  always_ff @(posedge output_clk) begin
-    for (int j = 0; j < AXIAL_MAX; j++) begin
-      point_field_q[j] <= sorted[j][PAIR_POINT_W-2:0];
-    end
-  end
-
   for (genvar j = 0; j < AXIAL_MAX; j++) begin : g_point
-    assign point[PAIR_POINT_W*j +: PAIR_POINT_W] = {point_valid_q[j], point_field_q[j]};
+    logic [PAIR_POINT_W-2:0] field_q;
+
+    always_ff @(posedge output_clk) begin
+      field_q <= sorted[j][PAIR_POINT_W-2:0];
+    end
+
+    assign point[PAIR_POINT_W*j +: PAIR_POINT_W] = {point_valid_q[j], field_q};
   end
 
 endmodule
