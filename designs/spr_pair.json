@@ -65,7 +65,13 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=boundary",
+      "+test=pairing",
+      "+test=tables",
+      "+test=config",
+      "+test=reset_alone",
+      "+test=reset_sweep"
     ],
     "instance": "dut.u_pair0"
   },

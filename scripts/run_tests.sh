@@ -33,7 +33,9 @@ finish() {
 start function signoff run signoff/spr_top.toml --only lock,design,bench,mutants --out build/signoff/ci-function
 start pair_design signoff run signoff/spr_pair.toml --only lock,design --out build/signoff/ci-pair-design
 start pair_flow make --no-print-directory spr_pair-place
+start four_state bash scripts/four_state.sh
 finish pair_design
+finish four_state
 finish pair_flow
 
 # Synthesize the top, which reads the partition's views

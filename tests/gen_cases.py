@@ -558,10 +558,141 @@ def run_workload(seed):
     run.traffic(begin + 2, begin + 2 * crossings, pooled(rng, make, 500), skip_quiet=False)
     run.measure = (begin, begin + 2 * crossings)
 
+    # Status read with traffic between its two updates
+    end = begin + 2 * crossings
+    seq = Sequence(run, end)
+    traffic = pooled(rng, make, 60)
+    first = run.command(max(run.ring_free, edge_after(end + 30)), m.OP_NOP)
+    seq.at(cyc(first) + 20)
+    run.say(seq.cycle, "traffic between the two updates of a status read")
+    seq.send([in_order(lone_axials())])
+    seq.until(cyc(first + 12) - 30, lambda x: unpaired_mix(rng, traffic(x)))
+    second = run.update(first + 12)
+    readout = run.shift(second + 1, m.ring_config(run.config))
+    seq.at(cyc(second) + 20)
+    seq.until(cyc(readout) - 200, traffic)
+
+    # Main reset while every partition holds points
+    stamp = seq.until(cyc(readout) + 20, traffic)
+    run.say(stamp, "main reset while the partitions hold points")
+    release = run.reset("main", stamp)
+    run.set_phase(release + 2)
+    seq.at(release + 2)
+    run.say(seq.cycle, "crossings at the first accepted edges, pairs disabled")
+    seq.send([in_order(lone_axials())] + [unpaired_mix(rng, traffic(0)) for _ in range(16)])
+    seq.until(seq.cycle + 200, traffic)
+    enable = run.command(max(run.ring_free, run.first_accepted_ring_edge(release)), m.OP_NOP)
+    seq.until(cyc(enable) - 30, traffic)
+    counted = run.update(enable + 4)
+    run.shift(counted + 1, m.ring_config(run.config))
+    seq.at(cyc(counted) + 20)
+
+    # Partition order and round-two picks
+    run.say(seq.cycle, "each axial index at each place beside an equal score")
+    seq.send(place_probes(words))
+    run.say(seq.cycle, "round-two picks of each axial index and rank")
+    seq.send(round_two_probes(words))
+
+    # Narrow windows whose high bound has bit 1 clear
+    narrow = m.window_word(-6, 8, -14, 22)
+    fill = run.command(max(run.ring_free, edge_after(seq.cycle + 30) - RING_LEN), m.OP_FILL, pairs=0xF, data=narrow)
+    seq.at(table_ready(fill))
+    run.say(seq.cycle, "offsets just above a narrow high bound of 8 in every lane")
+    seq.send(bound_probes())
+
     # Final status
-    run.say(begin + 2 * crossings, "read the counters")
-    run.finish(cyc(run.read_status(begin + 2 * crossings)) + 40)
+    seq.skip(40)
+    run.say(seq.cycle, "read the counters")
+    run.finish(cyc(run.read_status(seq.cycle)) + 40)
     return run
+
+
+def lone_axials():
+    """One axial cluster in each partition with no stereo cluster."""
+    return [m.axial_slot(512 * p + 256) for p in range(m.PAIRS)]
+
+
+def unpaired_mix(rng, slots):
+    """A crossing with at least one unpaired axial cluster in every partition."""
+    slots = list(slots)
+    free = [i for i, s in enumerate(slots) if not s >> 15 & 1]
+    valid = [i for i, s in enumerate(slots) if s >> 15 & 1]
+    spare = free + valid[::-1]
+    for p, i in zip(range(m.PAIRS), spare):
+        slots[i] = m.axial_slot(512 * p + 256, rng.randrange(8))
+    return slots
+
+
+def score_offset(word, score):
+    """Offset with the given score in the narrow window of a word."""
+    low, high = m.window_bounds(word, True)
+    centre = (low + high) // 2
+    d = centre + score // 2
+    assert (low + high) % 2 == 0 and score % 2 == 0 and low <= d <= high
+    return d
+
+
+def place_probes(words):
+    """Axial cluster a of partition p at place j with score 8, beside a point of partition p + 1 with
+    the same score, so that the merger order shows a wrong score bit 0 of any place."""
+    crossings = []
+    for p in range(m.PAIRS - 1):
+        for a in range(m.AXIAL_MAX):
+            for j in range(m.AXIAL_MAX):
+                n = max(a, j) + 1
+                others = [i for i in range(n) if i != a]
+                scores = {a: 8}
+                for k, i in enumerate(others):
+                    scores[i] = (0, 2, 4, 6, 6)[k] if k < j else (10, 12, 14, 16, 16)[k - j]
+                clusters = []
+                for i in range(n):
+                    x = 512 * p + 60 + 60 * i
+                    clusters += [m.axial_slot(x), m.stereo_slot(x + score_offset(words[p], scores[i]))]
+                x = 512 * (p + 1) + 450
+                clusters += [m.axial_slot(x), m.stereo_slot(x + score_offset(words[p + 1], 8))]
+                crossings.append(in_order(clusters))
+    return crossings
+
+
+def bound_probes():
+    """Every axial place of every partition with a stereo cluster at offset 9 or 10."""
+    crossings = []
+    for d in (9, 10):
+        for group in ((0, 2), (1, 3)):
+            clusters = []
+            for p in group:
+                for i in range(m.AXIAL_MAX):
+                    x = 512 * p + 40 + 70 * i
+                    clusters += [m.axial_slot(x), m.stereo_slot(x + d)]
+            crossings.append(in_order(clusters))
+    return crossings
+
+
+def round_two_probes(words):
+    """Axial cluster a of partition p loses round one, and rivals win its candidates of rank below r,
+    so that it wins its candidate of rank r in round two. Partition p + 1 pairs the stereo cluster of
+    slot 0, so that a wrong slot number of the round-two point makes a false duplicate."""
+    crossings = []
+    for p in range(m.PAIRS - 1):
+        for a in range(m.AXIAL_MAX):
+            for r in range(1, m.NEAREST):
+                x = 512 * (p + 1) + 450
+                clusters = [m.stereo_slot(x + score_offset(words[p + 1], 8)), m.axial_slot(x)]
+                crossings.append(in_order(clusters + round_two_clusters(words[p], p, a, r)))
+    return crossings
+
+
+def round_two_clusters(word, p, a, r):
+    """Clusters of one round-two probe in partition p."""
+    low, high = m.window_bounds(word, True)
+    centre = (low + high) // 2
+    x = 512 * p + 200
+    offsets = [centre + 1 + k for k in range(m.NEAREST)]
+    rivals = [m.axial_slot(x + offsets[k] - centre) for k in range(r)]
+    fillers = [m.axial_slot(512 * p + 20 + 10 * k) for k in range(max(0, a - r))]
+    others = rivals + fillers
+    axials = others[:a] + [m.axial_slot(x)] + others[a:]
+    return axials + [m.stereo_slot(x + d) for d in offsets]
 
 
 # Boundary copies and settlement

@@ -3,6 +3,11 @@
 set design_input $::env(TOP_BUILD)/2_floorplan.odb
 source [file join [file dirname [info script]] load.tcl]
 
+# Swap the flops for their scan twins
+source [file join [file dirname [info script]] ../common/scan.tcl]
+swap_scan_flops
+global_connect
+
 # Tie off constants beside their loads
 repair_tie_fanout -separation 0 sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout -separation 0 sky130_fd_sc_hd__conb_1/HI
@@ -18,6 +23,26 @@ set place_density 0.40
 global_placement -skip_io -density $place_density
 source [file join [file dirname [info script]] pins.tcl]
 global_placement -density $place_density -timing_driven
+
+# Stitch the top's chains by location
+stitch_scan_chains clk {24 25 26 27 28 29 30}
+stitch_scan_chains ring_clk {31}
+
+# Carry each partition's chains to their top ports
+set block [ord::get_db_block]
+for {set pair 0} {$pair < 4} {incr pair} {
+  set inst [$block findInst u_pair$pair]
+  for {set chain 0} {$chain < 6} {incr chain} {
+    set pin [$inst findITerm "scan_out\[$chain\]"]
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "u_pair${pair}_scan_out_$chain"]
+      $pin connect $net
+    }
+    connect_scan_output [$block findBTerm "scan_out\[[expr {6 * $pair + $chain}]\]"] $net
+  }
+}
+global_connect
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
