@@ -279,9 +279,9 @@ The first synthesis of each level was counted before ``NEAREST`` was set
 (run records pair-1 and pair-2 in ``runs/runs.rst``). With the flow's own
 mapping the partition had 18,335 cells at ``NEAREST`` = 4 and 22,345 at 6,
 so ``NEAREST`` = 4 comes nearest the estimate of 18,000 cells and is kept.
-After the rework of the nearest search the partition has 16,982 cells
-(run pair-3). The top is mapped with the area script, which its merger needs
-for speed, and has 41,193 cells (38,201 without buffers and ties), almost
+After the rework of the nearest search the partition has 16,562 cells
+(run pair-5). The top is mapped with the area script, which its merger needs
+for speed, and has 41,500 cells (38,504 without buffers and ties), almost
 three times the estimate of 14,000. The router lists (a crossbar from 32
 slots into 56 list entries for each partition) and the merger's
 twelve-of-24 ranking make most of it. Nothing was added or removed to move
@@ -297,11 +297,11 @@ Floorplan
      - Size or place
      - Reason
    * - ``spr_pair`` die
-     - 530.38 x 796.96 um
-     - 1.5 tall, sized for 50% utilization as placed (52% reached)
+     - 527.62 x 791.52 um
+     - 1.5 tall, sized for 50% utilization as placed (51% reached)
    * - Top die
-     - 3400 x 1980 um
-     - 1.72 wide, the height follows from the stack below
+     - 3400 x 1970 um
+     - 1.73 wide, the height follows from the stack below
    * - Memory rows
      - 30 um inside the north and south die edges, 60 um apart
      - A copies mirrored (MX) north, B copies R0 south, so that ``dout1``
@@ -326,9 +326,9 @@ south edge. The ring, reset, clock and scan pins are on the west and east
 edges at mid-height, where they cross a 40 um channel to the next
 partition.
 
-The vertical cut through the middle of a partition is crossed by 776 to
-1,018 nets (run top-3). Between the memory rows it has 1,289 horizontal
-tracks on met1, met3 and met5 (met5 alone over the partition), 1,031 after
+The vertical cut through the middle of a partition is crossed by 798 to
+1,068 nets (run top-4). Between the memory rows it has 1,279 horizontal
+tracks on met1, met3 and met5 (met5 alone over the partition), 1,023 after
 the global router's 0.2 adjustment. That is the capacity that the channel
 width buys. It is not yet enough in practice, as the run record explains.
 

@@ -41,7 +41,7 @@ own core. The record of each run follows the table.
      - n/r
      - 215,673 (52%)
    * - pair-3
-     - ``spr_pair``, ``18976aa``
+     - ``spr_pair``, tree before ``18976aa``
      - global route
      - -0.15 placed, -1.04 global route
      - -1.02 placed, -61.9 global route
@@ -49,6 +49,24 @@ own core. The record of each run follows the table.
      - 0
      - n/r
      - 213,201 (52%)
+   * - pair-4
+     - ``spr_pair``, ``18976aa``
+     - global route
+     - -0.22 placed, -0.68 global route
+     - -1.19 placed, -20.4 global route
+     - -0.44
+     - 0
+     - n/r
+     - 210,198 (51%)
+   * - pair-5
+     - ``spr_pair``, ``fc75614``
+     - global route
+     - -0.11 placed, -0.60 global route
+     - -0.61 placed, -58.9 global route
+     - -0.44
+     - 0
+     - n/r
+     - 208,042 (51%)
    * - top-1
      - ``spr_top``, ``9b3f9e0``
      - placement
@@ -76,6 +94,15 @@ own core. The record of each run follows the table.
      - 148,816
      - n/r
      - about 489,000
+   * - top-4
+     - ``spr_top``, ``c7e8814``
+     - global route
+     - +1.18 placed
+     - 0 placed
+     - +0.10
+     - 119,248
+     - n/r
+     - about 529,000
 
 pair-1: first synthesis with the area script
 --------------------------------------------
@@ -121,21 +148,43 @@ repair runs before the clock tree.
 pair-3: the reworked nearest search and balanced pin sides
 ----------------------------------------------------------
 
-With the stage-7 rework the partition is 16,982 cells (16,104 without
-buffers and ties), 2,798 flops and 166,515 um2, and the die 530.38 x 796.96
-um. The pins are now split between the north and south edges (see top-3).
-Placed, the worst functional path is the output sort at -0.15 ns, and
-stage 7 no longer appears among the failing paths. At global route the sort
-reaches -1.04 ns::
+This run took the nearest-search rework from the working tree before it was
+committed, and its synthesis differs from the committed RTL (16,982 cells
+against 16,813), so pair-4 replaces its figures. It showed the effect of the
+rework: stage 7 no longer appears among the failing paths, and the worst
+path moved to the output sort. The pins are now split between the north
+and south edges (see top-3).
 
-  u_sort/point[87]$_DFF_PN0_/D    11.43   12.47   -1.04 (VIOLATED)
-  u_sort/point[89]$_DFF_PN0_/D    11.43   12.33   -0.90 (VIOLATED)
-  u_sort/point[94]$_DFF_PN0_/D    11.11   12.00   -0.89 (VIOLATED)
+pair-4: the committed rework
+----------------------------
 
-The output registers now sit near both pin edges, so the sort's last step
-drives longer wires than before. The sort is the next RTL target, together
-with repair after the tree. Global route had no overflow (met2 at 73%,
-met4 at 59%).
+At commit ``18976aa`` the partition is 16,813 cells (15,893 without buffers
+and ties), 2,798 flops and 166,463 um2, and the die stays
+530.38 x 796.96 um. Placed, the worst functional path is the output sort at
+-0.22 ns, within the -0.6 ns that a trial placement allows. At global route
+the sort reaches -0.68 ns::
+
+  u_sort/point[79]$_DFF_PN0_/D    11.40   12.08   -0.68 (VIOLATED)
+  u_sort/point[82]$_DFF_PN0_/D    11.40   12.04   -0.64 (VIOLATED)
+
+The output registers sit near both pin edges, so the sort's last step drives
+long wires. The sort is the next RTL target, together with repair after the
+tree. Global route has no overflow (met2 at 73%, met4 at 59%).
+
+pair-5: reset flops off the gated clocks
+----------------------------------------
+
+Commit ``5be36ed`` moved the reset flops of every gated bank to the
+free-running clock (see the record of the gate-level failure below), and
+``fc75614`` split the sort's output register into a reset valid bank and a
+gated field bank. The partition is 16,562 cells (15,676 without buffers and
+ties), 2,798 flops and 164,712 um2, on a 527.62 x 791.52 um die. Placed, the
+worst functional path is -0.11 ns (TNS -0.61 ns), and at global route
+-0.60 ns (TNS -58.9 ns), still in the output sort::
+
+  u_sort/g_point[5].field_q[1]$_DFF_P_/D    11.61   12.21   -0.60 (VIOLATED)
+
+Global route has no overflow.
 
 top-1: the flow's own mapping at the top
 ----------------------------------------
@@ -199,6 +248,57 @@ themselves, along their buses. These are the causes to work on next: keep
 the top's logic out of the middle of the channels, give met5 over the
 partitions to the long buses, and reduce the window and address wires that
 cross the cut from memories placed up to 330 um away from their partition.
+
+top-4: scan at the top and met5 over the macros
+-----------------------------------------------
+
+The top now swaps its 4,673 flops for scan flops before placement and
+stitches chains 24 to 30 (629 to 630 flops each) and chain 31 (265 flops on
+``ring_clk``) by location after global placement, with each partition's six
+chains carried to their top ports. The floorplan check passes at the top,
+chains included. The RTL of commit ``fc75614`` synthesizes to 41,500 cells
+(38,504 without buffers and ties), and the placed functional worst slack is
++1.18 ns.
+
+The global router had treated every macro as blocked on all layers, met5
+included, although neither abstract obstructs met5: it counted 80,849 met5
+units with the macros in place against 199,975 without them. The route
+stage now presents the macros as covers with obstructions on met1 to met4,
+and restores them afterwards. Overflow fell to 119,248, and the long buses
+now use met5 over the partitions (``used5`` 142 to 251 at the cuts)::
+
+  met4   256028   143179   55.92%   1 /  6 / 39283
+  met5   141408    82168   58.11%   4 /  1 / 13193
+  Total 2057933  1150134   55.89%  22 / 20 / 119248
+
+  cut          x_um   met1   met3   met5  tracks   band  derated  demand  used1  used3  used5   used
+  u_pair0     878.6    782    508    435    1725   1279     1023     886    576    319    195   1090
+  u_pair3    2581.4    782    508    435    1725   1279     1023    1068    693    386    251   1330
+
+The largest overflow is now vertical, on met4, where routes cross the
+partition row north to south through the partitions, which block met4; only
+the 40 um channels and the ends of the row carry vertical wires there. The
+next run must give those routes a way through: pins and top logic arranged
+so that the north and south halves of the top meet at the row's ends, or
+partition pins for the window lanes on the side that faces their memory.
+
+Gate-level simulation from a random start
+-----------------------------------------
+
+The sign-off command's gate-level run of the workload on the partition's
+synthesized netlist failed from one of its three random starts, and the RTL
+failed the same way with that seed::
+
+  BENCH FAIL at 450.0 ns, cycle 35: unexpected points - 1796:48 - - - - - - - - - -
+
+The merger's ``placed_valid`` and the partition's output register kept their
+random start values through the reset. Their banks were on gated clocks
+whose enables are held low in reset, and with the synchronized reset
+already low at the start the simulation never gave them an edge at which to
+reset. Silicon resets them by level, so this was a fault of the model that
+the check must not accept. Commit ``5be36ed`` keeps every reset flop on the
+free-running clock with the bank's load as an enable. All seven runs then
+pass on the RTL from three random starts.
 
 Not checked yet
 ---------------

@@ -22,25 +22,27 @@ made. Every open item is listed in `signoff/pending`.
 Slack figures are from placement with ideal clocks, since no clock tree is
 built yet. The runs are recorded in `runs/runs.rst`; the bench figures come
 from `signoff run signoff/spr_top.toml --only lock,design,bench,coverage,mutants`
-on commit `59f49ed`.
+on commit `59f49ed`, and the mutant figures from the same command on the
+working tree of commit `c7e8814`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Main clock, setup at ss 1.60 V 100 C with OCV | 12.5 ns, 0.4 ns uncertainty | partition -0.15 ns, top +1.29 ns placed (partition -1.04 ns at global route) | pair-3 `18976aa`, top-3 `e15d640` |
-| Hold, both corners | 0 ns, 50 ps uncertainty | partition -0.43 ns (reset removal), top +0.07 ns, no hold repair yet | pair-3, top-3 |
-| Ring clock | 100 ns, 3 ns uncertainty | +45.0 ns partition, +45.2 ns top placed | pair-3, top-3 |
+| Main clock, setup at ss 1.60 V 100 C with OCV | 12.5 ns, 0.4 ns uncertainty | partition -0.11 ns, top +1.18 ns placed (partition -0.60 ns at global route) | pair-5 `fc75614`, top-4 `c7e8814` |
+| Hold, both corners | 0 ns, 50 ps uncertainty | partition -0.44 ns (reset removal), top +0.10 ns, no hold repair yet | pair-5, top-4 |
+| Ring clock | 100 ns, 3 ns uncertainty | +45.0 ns partition, +45.1 ns top placed | pair-5, top-4 |
 | Throughput | 2 cycles per crossing | 2.0 | bench, `59f49ed` |
 | Latency, cluster to space point | at most 17 cycles | 17 | bench, `59f49ed` |
 | Raw pass-through | exactly 2 cycles | 2 | bench, `59f49ed` |
 | Insertion delay and skew | 6.0 ns, 0.7 ns | not measured, no clock tree | |
 | Hold buffers | under 8% of cell area | not measured, no hold repair | |
-| Partition outline | 3:2 tall, 50% utilization, met1 to met4 | 530.38 x 796.96 um (1.50), 52% placed, met1 to met4 | pair-3 |
-| Top outline | about 2:1, met5, channels at most 40 um | 3400 x 1980 um (1.72), met5, 40 um | top-3 |
-| Global route overflow | none | partition 0, top 148,816 | pair-3, top-3 |
+| Partition outline | 3:2 tall, 50% utilization, met1 to met4 | 527.62 x 791.52 um (1.50), 51% placed, met1 to met4 | pair-5 |
+| Top outline | about 2:1, met5, channels at most 40 um | 3400 x 1970 um (1.73), met5, 40 um | top-4 |
+| Global route overflow | none | partition 0, top 119,248 | pair-5, top-4 |
 | Static IR drop | 3% per rail (1% partition, 2% top) | not measured | |
-| Cells | about 86,000 (18,000 per partition, 14,000 top) | 109,121 (16,982 per partition, 41,193 top) at synthesis | pair-3, top-3 |
+| Cells | about 86,000 (18,000 per partition, 14,000 top) | 107,748 (16,562 per partition, 41,500 top) at synthesis | pair-5, top-4 |
 | Coverage | 90% of lines and branches | 99.7% lines, 98.4% branches | `59f49ed` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | `59f49ed` |
+| Mutants, top | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | `c7e8814` |
+| Mutants, partition | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `c7e8814` |
 
 Two control mutants survive because no port shows them: a memory chip
 select left active for an empty lane, whose read data nothing uses, and the
@@ -68,7 +70,7 @@ Size).
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI checks: lock, design, bench and mutants, the partition flow through global placement with its floorplan check, and the early sign-off checks of both levels |
+| `make test` | The CI checks: lock, design, bench and mutants, the four-state reset check, the partition flow through placement with its floorplan check, and the early sign-off checks of both levels |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make spr_pair-route` | Partition: synthesis, floorplan, power grid, scan, placement, global route |
 | `make spr_pair-views` | Partition abstract (LEF) and timing views, one corner per session |
