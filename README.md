@@ -22,17 +22,17 @@ made. Every open item is listed in `signoff/pending`.
 Slack figures are from placement with ideal clocks, since no clock tree is
 built yet. The runs are recorded in `runs/runs.rst`; the bench figures come
 from `signoff run signoff/spr_top.toml --only lock,design,bench,coverage,mutants`
-on commit `59f49ed`, and the mutant figures from the same command on the
-working tree of commit `c7e8814`.
+and `signoff run signoff/spr_pair.toml --only lock,design,bench,mutants,gatesim,size`
+on commit `1da37b4`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Main clock, setup at ss 1.60 V 100 C with OCV | 12.5 ns, 0.4 ns uncertainty | partition -0.11 ns, top +1.18 ns placed (partition -0.60 ns at global route) | pair-5 `fc75614`, top-4 `c7e8814` |
 | Hold, both corners | 0 ns, 50 ps uncertainty | partition -0.44 ns (reset removal), top +0.10 ns, no hold repair yet | pair-5, top-4 |
 | Ring clock | 100 ns, 3 ns uncertainty | +45.0 ns partition, +45.1 ns top placed | pair-5, top-4 |
-| Throughput | 2 cycles per crossing | 2.0 | bench, `59f49ed` |
-| Latency, cluster to space point | at most 17 cycles | 17 | bench, `59f49ed` |
-| Raw pass-through | exactly 2 cycles | 2 | bench, `59f49ed` |
+| Throughput | 2 cycles per crossing | 2.0 | bench, `1da37b4` |
+| Latency, cluster to space point | at most 17 cycles | 17 | bench, `1da37b4` |
+| Raw pass-through | exactly 2 cycles | 2 | bench, `1da37b4` |
 | Insertion delay and skew | 6.0 ns, 0.7 ns | not measured, no clock tree | |
 | Hold buffers | under 8% of cell area | not measured, no hold repair | |
 | Partition outline | 3:2 tall, 50% utilization, met1 to met4 | 527.62 x 791.52 um (1.50), 51% placed, met1 to met4 | pair-5 |
@@ -40,14 +40,18 @@ working tree of commit `c7e8814`.
 | Global route overflow | none | partition 0, top 119,248 | pair-5, top-4 |
 | Static IR drop | 3% per rail (1% partition, 2% top) | not measured | |
 | Cells | about 86,000 (18,000 per partition, 14,000 top) | 107,748 (16,562 per partition, 41,500 top) at synthesis | pair-5, top-4 |
-| Coverage | 90% of lines and branches | 99.7% lines, 98.4% branches | `59f49ed` |
-| Mutants, top | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | `c7e8814` |
-| Mutants, partition | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `c7e8814` |
+| Coverage | 90% of lines and branches | 99.7% lines, 98.5% branches | `1da37b4` |
+| Mutants, top | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | `1da37b4` |
+| Mutants, partition | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | `1da37b4` |
+| Gate-level bench, synthesized partition | every run from three random starts and all ones | 7 of 7 runs pass | `1da37b4` |
 
-Two control mutants survive because no port shows them: a memory chip
-select left active for an empty lane, whose read data nothing uses, and the
-lost reset of a group flag that the minimum reset length flushes anyway.
-They stay listed until a test can reach them.
+Four mutants survive and stay listed until a test reaches them. Two are not
+visible at any port: a memory chip select left active for an empty lane,
+whose read data nothing uses, and the lost reset of a group flag that the
+minimum reset length flushes anyway. Two have no test yet: an inverted bit
+of a router list's first-half stereo count, and `narrow_max` loading when no
+update acts, which the specification's free timing of configuration loads
+makes hard to observe.
 
 The top's global route still overflows along both memory-to-partition
 channels, and the partition's output sort misses the period at global
