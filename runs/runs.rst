@@ -275,12 +275,18 @@ now use met5 over the partitions (``used5`` 142 to 251 at the cuts)::
   u_pair0     878.6    782    508    435    1725   1279     1023     886    576    319    195   1090
   u_pair3    2581.4    782    508    435    1725   1279     1023    1068    693    386    251   1330
 
-The largest overflow is now vertical, on met4, where routes cross the
-partition row north to south through the partitions, which block met4; only
-the 40 um channels and the ends of the row carry vertical wires there. The
-next run must give those routes a way through: pins and top logic arranged
-so that the north and south halves of the top meet at the row's ends, or
-partition pins for the window lanes on the side that faces their memory.
+Only 36 nets have pins both north and south of the partition row within its
+span, so the overflow does not come from routes across the row. Binned by
+place (the first 20,000 entries of the congestion report), horizontal
+overflow gathers in the south channel east of ``u_pair1``
+(x 1600 to 2800 um), where the south halves of the point buses converge on
+the merger, and in the router's area and the west end of the north channel
+(x 200 to 1000 um, y 1000 to 1400 um). Vertical overflow gathers in the same
+two places. The router lists and the merger are each placed as one dense
+block at an end of the row, so every bus fans out or in there. The next
+run should give each partition's router list and merger input stage a
+region beside that partition, so that the buses spread along the channels
+instead of meeting at the ends.
 
 Gate-level simulation from a random start
 -----------------------------------------
