@@ -13,9 +13,11 @@ partition `spr_pair` is hardened once and placed four times.
 ![Placed top level](runs/spr_top_place.png)
 
 **Status: not signed off.** Both levels are synthesized at full size and
-placed on their floorplans. No clock tree, routing or GDS exists yet, so no
-`signoff run` beyond the function, coverage, mutant and early checks has been
-made. Every open item is listed in `signoff/pending`.
+placed on their floorplans, with scan chains stitched, and both stop at
+global route. No clock tree, detailed route or GDS exists yet, so the
+sign-off runs so far pass only the function, coverage, mutant, size,
+gate-level (synthesized netlist) and early checks. Every open item is listed
+in `signoff/pending`.
 
 ## Targets and results
 
