@@ -103,6 +103,15 @@ own core. The record of each run follows the table.
      - 119,248
      - n/r
      - about 529,000
+   * - top-5
+     - ``spr_top``, trial on ``7892a89``
+     - placement, stopped
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
 
 pair-1: first synthesis with the area script
 --------------------------------------------
@@ -287,6 +296,26 @@ block at an end of the row, so every bus fans out or in there. The next
 run should give each partition's router list and merger input stage a
 region beside that partition, so that the buses spread along the channels
 instead of meeting at the ends.
+
+top-5: the merger's registers held in the east column (stopped)
+---------------------------------------------------------------
+
+To keep the point buses of both channels from converging in the south
+channel, a trial run (a script change that was not committed) put the
+merger's 1,349 registers into an inclusive region in the east column
+between the memory rows (x 2870 to 3385 um, y 560 to 1400 um). Global
+placement did not converge: the overflow swung between 0.39 and 0.65 for
+thousands of iterations, and the wire length rose from about 4.6e6 to 1e8
+database units::
+
+  4550 |   0.4570 |  1.059507e+08 |   +2.66% |  9.75e-07 |
+  1840 |   0.3905 |  1.123940e+08 |   -4.82% |  2.56e-07 |
+
+The run was stopped. Only the merger's registers keep their module's name
+in the flat netlist, so the region held them while their logic stayed free,
+and the placer pulled against the region at every iteration. A region for
+the merger needs the whole merger in it, which means synthesizing the top
+with its hierarchy kept, or a region that takes the logic by connectivity.
 
 Gate-level simulation from a random start
 -----------------------------------------
