@@ -71,7 +71,8 @@
       "+test=tables",
       "+test=config",
       "+test=reset_alone",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=ring_reset"
     ],
     "instance": "dut.u_pair0"
   },

@@ -1809,6 +1809,66 @@ def run_reset_sweep(seed):
     return run
 
 
+# Ring reset after an update
+def width_probes():
+    """Axial clusters of every width in every pair, each with one stereo cluster inside only the wide window
+    of the old table word."""
+    crossings = []
+    for widths in ((0, 1, 2, 3), (4, 5, 6, 7)):
+        for d in (12, -15):
+            clusters = []
+            for p in range(m.PAIRS):
+                for i, width in enumerate(widths):
+                    x = 512 * p + 60 + 100 * i
+                    clusters += [m.axial_slot(x, width), m.stereo_slot(x + d)]
+            crossings.append(in_order(clusters))
+    return crossings
+
+
+def copy_probes():
+    """Stereo clusters 14 half-strips inside a boundary, each the only candidate of an axial cluster across it."""
+    down = []
+    up = []
+    for b in (1, 2, 3):
+        down += [m.stereo_slot(512 * b + 14), m.axial_slot(512 * b - 5, 7)]
+        up += [m.stereo_slot(512 * b - 15), m.axial_slot(512 * b + 3, 7)]
+    return [in_order(down), in_order(up)]
+
+
+RING_CUT_CONFIGS = [m.Config(40, [1, 1, 1, 1], [5, 3, 6, 4]),
+                    m.Config(20, [1, 1, 1, 1], [2, 6, 0, 3])]
+
+
+def run_ring_reset(seed):
+    run = ResetRun("ring_reset", seed)
+    start = run.power_up()
+    run.say(start, "fill the tables, narrow_max 1 and margin 12")
+    u = run.command(run.ring_free, m.OP_FILL, pairs=0xF, data=OLD_WINDOW, config=RESET_CONFIG)
+    seq = Sequence(run, table_ready(u))
+    seq.send(width_probes() + copy_probes())
+
+    # Cut an update off with a ring reset, then reset long after one
+    # Each update changes narrow_max, margin and one table word of every pair. The cut-off update must leave
+    # all of them old, so the probes fail a partial update as well as a lost one.
+    ready = run.ring_free
+    for index, (k, config) in enumerate(zip((0, 24), RING_CUT_CONFIGS)):
+        word = 150 + 100 * index
+        vector = m.ring_config(config, m.OP_WRITE, 0xF, word, new_window(index), clear=1)
+        u = run.update(run.shift_command(vector, start=ready))
+        c = cyc(u)
+        seq.until(c - 20, run.background())
+        run.say(c - 20, "ring reset %d cycles after an update of config and word %d" % (k, word))
+        release = run.resets_at("ring", c + 1 + k)
+        ready = run.first_accepted_ring_edge(release)
+        seq.at(c + 20)
+        seq.send(width_probes() + copy_probes() + run.probes(word, 0xF))
+        seq.skip(40)
+    run.config = RING_CUT_CONFIGS[-1].copy()
+    run.say(seq.cycle, "read the counters")
+    run.finish(cyc(run.read_status(seq.cycle)) + 40)
+    return run
+
+
 RUNS = {
     "workload": run_workload,
     "boundary": run_boundary,
@@ -1817,6 +1877,7 @@ RUNS = {
     "config": run_config,
     "reset_alone": run_reset_alone,
     "reset_sweep": run_reset_sweep,
+    "ring_reset": run_ring_reset,
 }
 
 
