@@ -11,7 +11,8 @@ include flow/spr_pair/sources.mk
 pair_openroad = mkdir -p $(PAIR_BUILD)/logs $(PAIR_BUILD)/reports && \
   $(3) openroad -no_splash -exit -threads 4 -log $(PAIR_BUILD)/logs/$(1).log flow/spr_pair/$(2).tcl
 
-.PHONY: spr_pair-synth spr_pair-floorplan spr_pair-power spr_pair-scan spr_pair-place spr_pair-route spr_pair-views
+.PHONY: spr_pair-synth spr_pair-floorplan spr_pair-power spr_pair-scan spr_pair-place spr_pair-cts spr_pair-groute
+.PHONY: spr_pair-droute spr_pair-final spr_pair-gds spr_pair-views spr_pair-views-placed
 .PHONY: spr_pair-check spr_pair-check-test spr_pair-picture pair-stamp-force
 
 spr_pair-synth: $(PAIR_BUILD)/1_synth.odb
@@ -19,8 +20,13 @@ spr_pair-floorplan: $(PAIR_BUILD)/2_floorplan.odb
 spr_pair-power: $(PAIR_BUILD)/3_power.odb
 spr_pair-scan: $(PAIR_BUILD)/4_scan.odb
 spr_pair-place: $(PAIR_BUILD)/5_place.odb
-spr_pair-route: $(PAIR_BUILD)/6_route.odb
+spr_pair-cts: $(PAIR_BUILD)/6_cts.odb
+spr_pair-groute: $(PAIR_BUILD)/7_groute.odb
+spr_pair-droute: $(PAIR_BUILD)/8_droute.odb
+spr_pair-final: $(PAIR_BUILD)/9_final.odb
+spr_pair-gds: $(PAIR_BUILD)/9_final.gds
 spr_pair-views: $(PAIR_BUILD)/views/spr_pair_typ.lib
+spr_pair-views-placed: $(PAIR_BUILD)/views_placed/spr_pair_typ.lib
 
 # Stage inputs
 PAIR_COMMON := flow/spr_pair/settings.tcl flow/common/checks.tcl
@@ -31,9 +37,13 @@ PAIR_POWER_INPUTS := $(PAIR_BUILD)/2_floorplan.odb flow/spr_pair/power.tcl $(PAI
 PAIR_SCAN_INPUTS := $(PAIR_BUILD)/3_power.odb flow/spr_pair/scan.tcl $(PAIR_COMMON) flow/common/scan.tcl
 PAIR_PLACE_INPUTS := $(PAIR_BUILD)/4_scan.odb flow/spr_pair/place.tcl $(PAIR_COMMON) \
   flow/common/corners.tcl flow/common/scan.tcl sdc/spr_pair.sdc
-PAIR_ROUTE_INPUTS := $(PAIR_BUILD)/5_place.odb flow/spr_pair/route.tcl $(PAIR_COMMON) \
-  flow/common/corners.tcl sdc/spr_pair.sdc
-PAIR_VIEWS_INPUTS := $(PAIR_BUILD)/5_place.odb flow/spr_pair/views.tcl $(PAIR_COMMON) sdc/spr_pair.sdc
+PAIR_CTS_INPUTS := $(PAIR_BUILD)/5_place.odb flow/spr_pair/cts.tcl $(PAIR_COMMON) flow/common/corners.tcl sdc/spr_pair.sdc
+PAIR_GROUTE_INPUTS := $(PAIR_BUILD)/6_cts.odb flow/spr_pair/groute.tcl $(PAIR_COMMON) flow/common/corners.tcl sdc/spr_pair.sdc
+PAIR_DROUTE_INPUTS := $(PAIR_BUILD)/7_groute.odb flow/spr_pair/droute.tcl $(PAIR_COMMON) flow/common/corners.tcl sdc/spr_pair.sdc
+PAIR_FINAL_INPUTS := $(PAIR_BUILD)/8_droute.odb flow/spr_pair/final.tcl $(PAIR_COMMON) flow/common/corners.tcl sdc/spr_pair.sdc
+PAIR_GDS_INPUTS := $(PAIR_BUILD)/9_final.odb $(PAIR_CONFIG)
+PAIR_VIEWS_PLACED_INPUTS := $(PAIR_BUILD)/5_place.odb flow/spr_pair/views.tcl $(PAIR_COMMON) sdc/spr_pair.sdc
+PAIR_VIEWS_INPUTS := $(PAIR_BUILD)/9_final.odb flow/spr_pair/views.tcl $(PAIR_COMMON) sdc/spr_pair.sdc
 
 # Stamp each stage's inputs by content
 $(PAIR_BUILD)/stamps/synth.sha: $(PAIR_SYNTH_INPUTS) pair-stamp-force
@@ -46,8 +56,18 @@ $(PAIR_BUILD)/stamps/scan.sha: $(PAIR_SCAN_INPUTS) pair-stamp-force
 	@$(PAIR_STAMP) $@ $(PAIR_SCAN_INPUTS)
 $(PAIR_BUILD)/stamps/place.sha: $(PAIR_PLACE_INPUTS) pair-stamp-force
 	@$(PAIR_STAMP) $@ $(PAIR_PLACE_INPUTS)
-$(PAIR_BUILD)/stamps/route.sha: $(PAIR_ROUTE_INPUTS) pair-stamp-force
-	@$(PAIR_STAMP) $@ $(PAIR_ROUTE_INPUTS)
+$(PAIR_BUILD)/stamps/cts.sha: $(PAIR_CTS_INPUTS) pair-stamp-force
+	@$(PAIR_STAMP) $@ $(PAIR_CTS_INPUTS)
+$(PAIR_BUILD)/stamps/groute.sha: $(PAIR_GROUTE_INPUTS) pair-stamp-force
+	@$(PAIR_STAMP) $@ $(PAIR_GROUTE_INPUTS)
+$(PAIR_BUILD)/stamps/droute.sha: $(PAIR_DROUTE_INPUTS) pair-stamp-force
+	@$(PAIR_STAMP) $@ $(PAIR_DROUTE_INPUTS)
+$(PAIR_BUILD)/stamps/final.sha: $(PAIR_FINAL_INPUTS) pair-stamp-force
+	@$(PAIR_STAMP) $@ $(PAIR_FINAL_INPUTS)
+$(PAIR_BUILD)/stamps/gds.sha: $(PAIR_GDS_INPUTS) pair-stamp-force
+	@$(PAIR_STAMP) $@ $(PAIR_GDS_INPUTS)
+$(PAIR_BUILD)/stamps/views_placed.sha: $(PAIR_VIEWS_PLACED_INPUTS) pair-stamp-force
+	@$(PAIR_STAMP) $@ $(PAIR_VIEWS_PLACED_INPUTS)
 $(PAIR_BUILD)/stamps/views.sha: $(PAIR_VIEWS_INPUTS) pair-stamp-force
 	@$(PAIR_STAMP) $@ $(PAIR_VIEWS_INPUTS)
 
@@ -69,8 +89,26 @@ $(PAIR_BUILD)/4_scan.odb: $(PAIR_BUILD)/stamps/scan.sha
 	$(call pair_openroad,4_scan,scan)
 $(PAIR_BUILD)/5_place.odb: $(PAIR_BUILD)/stamps/place.sha
 	$(call pair_openroad,5_place,place)
-$(PAIR_BUILD)/6_route.odb: $(PAIR_BUILD)/stamps/route.sha
-	$(call pair_openroad,6_route,route)
+$(PAIR_BUILD)/6_cts.odb: $(PAIR_BUILD)/stamps/cts.sha
+	$(call pair_openroad,6_cts,cts)
+$(PAIR_BUILD)/7_groute.odb: $(PAIR_BUILD)/stamps/groute.sha
+	$(call pair_openroad,7_groute,groute)
+$(PAIR_BUILD)/8_droute.odb: $(PAIR_BUILD)/stamps/droute.sha
+	$(call pair_openroad,8_droute,droute)
+$(PAIR_BUILD)/9_final.odb: $(PAIR_BUILD)/stamps/final.sha
+	$(call pair_openroad,9_final,final)
+
+# Stream the layout with the flow's klayout script
+# The DEF lies in the flow's results folder, where the layer map's LEF paths start, so the signal vias stream too.
+$(PAIR_BUILD)/9_final.gds: $(PAIR_BUILD)/stamps/gds.sha
+	env -u MAKEFLAGS -u MFLAGS make -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(PAIR_CONFIG) do-gds
+	cp $(PAIR_BUILD)/orfs/results/sky130hd/spr_pair/base/6_final.gds $@
+
+# Write the placed partition's views for an early start of the top
+$(PAIR_BUILD)/views_placed/spr_pair_typ.lib: $(PAIR_BUILD)/stamps/views_placed.sha
+	$(call pair_openroad,views_placed_slow,views,VIEW_STAGE=place VIEW_CORNER=slow)
+	$(call pair_openroad,views_placed_fast,views,VIEW_STAGE=place VIEW_CORNER=fast)
+	$(call pair_openroad,views_placed_typ,views,VIEW_STAGE=place VIEW_CORNER=typ)
 
 # Write one timing view per corner, each in its own session
 # The typical view comes last, so it stands for the whole set.
@@ -80,14 +118,17 @@ $(PAIR_BUILD)/views/spr_pair_typ.lib: $(PAIR_BUILD)/stamps/views.sha
 	$(call pair_openroad,views_typ,views,VIEW_CORNER=typ)
 
 # Hold the placed partition to the floorplan and scan targets
-spr_pair-check: $(PAIR_BUILD)/5_place.odb
-	python3 scripts/check_floorplan.py spr_pair $(PAIR_BUILD)/5_place.odb
+PAIR_CHECK_DB ?= $(PAIR_BUILD)/5_place.odb
+spr_pair-check: $(PAIR_CHECK_DB)
+	python3 scripts/check_floorplan.py spr_pair $(PAIR_CHECK_DB)
 
 # Show the floorplan check failing on a bad setting
 spr_pair-check-test: $(PAIR_BUILD)/5_place.odb
 	sh scripts/test_check_floorplan.sh $(PAIR_BUILD)/5_place.odb
 
-# Draw the placed partition
-spr_pair-picture: runs/spr_pair_place.png
+# Draw the placed and the routed partition
+spr_pair-picture: runs/spr_pair_place.png runs/spr_pair_final.png
+runs/spr_pair_final.png: $(PAIR_BUILD)/9_final.odb flow/spr_pair/picture_final.tcl
+	$(call pair_openroad,picture_final,picture_final,QT_QPA_PLATFORM=offscreen)
 runs/spr_pair_place.png: $(PAIR_BUILD)/5_place.odb flow/spr_pair/picture.tcl
 	$(call pair_openroad,picture,picture,QT_QPA_PLATFORM=offscreen)

@@ -14,13 +14,18 @@ top_orfs = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOM
 # Run one top stage script with the flow's settings
 top_stage = QT_QPA_PLATFORM=offscreen $(call top_orfs) run RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=$(CURDIR)/flow/spr_top/$(2).tcl
 
-.PHONY: sram-views spr_top-synth spr_top-floorplan spr_top-place spr_top-groute spr_top-picture top-stamp-force
+.PHONY: sram-views spr_top-synth spr_top-floorplan spr_top-place spr_top-cts spr_top-groute spr_top-droute spr_top-final
+.PHONY: spr_top-gds spr_top-check spr_top-picture top-stamp-force
 
 sram-views: $(SRAM_VIEW_FILES)
 spr_top-synth: $(TOP_BUILD)/1_synth.v
 spr_top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 spr_top-place: $(TOP_BUILD)/3_place.odb
+spr_top-cts: $(TOP_BUILD)/4_cts.odb
 spr_top-groute: $(TOP_BUILD)/5_groute.odb
+spr_top-droute: $(TOP_BUILD)/6_droute.odb
+spr_top-final: $(TOP_BUILD)/7_final.odb
+spr_top-gds: $(TOP_BUILD)/7_final.gds
 
 # Stage inputs
 TOP_VIEWS := $(SRAM_VIEW_FILES) $(TOP_PAIR_VIEWS)/spr_pair.lef \
@@ -30,7 +35,11 @@ TOP_SYNTH_INPUTS := $(filter-out rtl/spr_pair%,$(sort $(wildcard rtl/*.sv))) $(T
   $(TOP_PAIR_VIEWS)/spr_pair_typ.lib
 TOP_FLOORPLAN_INPUTS := $(TOP_BUILD)/1_synth.v flow/spr_top/floorplan.tcl flow/spr_top/pins.tcl $(TOP_COMMON)
 TOP_PLACE_INPUTS := $(TOP_BUILD)/2_floorplan.odb flow/spr_top/place.tcl flow/spr_top/pins.tcl flow/common/scan.tcl $(TOP_COMMON)
-TOP_GROUTE_INPUTS := $(TOP_BUILD)/3_place.odb flow/spr_top/groute.tcl flow/spr_top/cuts.tcl $(TOP_COMMON)
+TOP_CTS_INPUTS := $(TOP_BUILD)/3_place.odb flow/spr_top/cts.tcl $(TOP_COMMON)
+TOP_GROUTE_INPUTS := $(TOP_BUILD)/4_cts.odb flow/spr_top/groute.tcl flow/spr_top/cuts.tcl $(TOP_COMMON)
+TOP_DROUTE_INPUTS := $(TOP_BUILD)/5_groute.odb flow/spr_top/droute.tcl $(TOP_COMMON)
+TOP_FINAL_INPUTS := $(TOP_BUILD)/6_droute.odb flow/spr_top/final.tcl $(TOP_COMMON)
+TOP_GDS_INPUTS := $(TOP_BUILD)/7_final.odb $(TOP_CONFIG) $(TOP_PAIR_VIEWS)/../9_final.gds
 
 # Write the SRAM run-time views
 $(SRAM_VIEW_FILES) &: flow/common/sram_views.tcl
@@ -44,8 +53,16 @@ $(TOP_BUILD)/stamps/floorplan.sha: $(filter-out $(TOP_PAIR_VIEWS)/%,$(TOP_FLOORP
 	@$(TOP_STAMP) $@ $(TOP_FLOORPLAN_INPUTS)
 $(TOP_BUILD)/stamps/place.sha: $(filter-out $(TOP_PAIR_VIEWS)/%,$(TOP_PLACE_INPUTS)) $(TOP_PAIR_VIEWS)/spr_pair_typ.lib top-stamp-force
 	@$(TOP_STAMP) $@ $(TOP_PLACE_INPUTS)
+$(TOP_BUILD)/stamps/cts.sha: $(filter-out $(TOP_PAIR_VIEWS)/%,$(TOP_CTS_INPUTS)) $(TOP_PAIR_VIEWS)/spr_pair_typ.lib top-stamp-force
+	@$(TOP_STAMP) $@ $(TOP_CTS_INPUTS)
 $(TOP_BUILD)/stamps/groute.sha: $(filter-out $(TOP_PAIR_VIEWS)/%,$(TOP_GROUTE_INPUTS)) $(TOP_PAIR_VIEWS)/spr_pair_typ.lib top-stamp-force
 	@$(TOP_STAMP) $@ $(TOP_GROUTE_INPUTS)
+$(TOP_BUILD)/stamps/droute.sha: $(filter-out $(TOP_PAIR_VIEWS)/%,$(TOP_DROUTE_INPUTS)) $(TOP_PAIR_VIEWS)/spr_pair_typ.lib top-stamp-force
+	@$(TOP_STAMP) $@ $(TOP_DROUTE_INPUTS)
+$(TOP_BUILD)/stamps/final.sha: $(filter-out $(TOP_PAIR_VIEWS)/%,$(TOP_FINAL_INPUTS)) $(TOP_PAIR_VIEWS)/spr_pair_typ.lib top-stamp-force
+	@$(TOP_STAMP) $@ $(TOP_FINAL_INPUTS)
+$(TOP_BUILD)/stamps/gds.sha: $(TOP_GDS_INPUTS) top-stamp-force
+	@$(TOP_STAMP) $@ $(TOP_GDS_INPUTS)
 
 # Synthesize with the flow's scripts
 # The stamp already decided that synthesis must run, so the flow's own results are cleared first.
@@ -61,11 +78,30 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/stamps/floorplan.sha
 	$(call top_stage,2_floorplan,floorplan)
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/stamps/place.sha
 	$(call top_stage,3_place,place)
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/stamps/cts.sha
+	$(call top_stage,4_cts,cts)
 $(TOP_BUILD)/5_groute.odb: $(TOP_BUILD)/stamps/groute.sha
 	$(call top_stage,5_groute,groute)
+$(TOP_BUILD)/6_droute.odb: $(TOP_BUILD)/stamps/droute.sha
+	$(call top_stage,6_droute,droute)
+$(TOP_BUILD)/7_final.odb: $(TOP_BUILD)/stamps/final.sha
+	$(call top_stage,7_final,final)
 
-# Draw the placed top
-spr_top-picture: runs/spr_top_place.png
+# Stream the layout with the flow's klayout script
+# The DEF lies in the flow's results folder, where the layer map's LEF paths start, so the signal vias stream too.
+$(TOP_BUILD)/7_final.gds: $(TOP_BUILD)/stamps/gds.sha
+	$(call top_orfs) do-gds
+	cp $(TOP_BUILD)/orfs/results/sky130hd/spr_top/base/6_final.gds $@
+
+# Hold the top to its outline, channel and scan targets
+TOP_CHECK_DB ?= $(TOP_BUILD)/3_place.odb
+spr_top-check: $(TOP_CHECK_DB)
+	python3 scripts/check_floorplan.py spr_top $(TOP_CHECK_DB)
+
+# Draw the placed and the routed top
+spr_top-picture: runs/spr_top_place.png runs/spr_top_final.png
+runs/spr_top_final.png: $(TOP_BUILD)/7_final.odb flow/spr_top/picture_final.tcl
+	$(call top_stage,picture_final,picture_final)
 
 runs/spr_top_place.png: $(TOP_BUILD)/3_place.odb flow/spr_top/picture.tcl
 	$(call top_stage,picture,picture)

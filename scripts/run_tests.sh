@@ -30,7 +30,7 @@ finish() {
 }
 
 # Start the sign-off checks of the sources and the partition flow side by side
-start function signoff run signoff/spr_top.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+start function signoff run signoff/spr_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 start pair_design signoff run signoff/spr_pair.toml --only lock,design --out build/signoff/ci-pair-design
 start pair_flow make --no-print-directory spr_pair-place
 start four_state bash scripts/four_state.sh
@@ -38,8 +38,8 @@ finish pair_design
 finish four_state
 finish pair_flow
 
-# Synthesize the top, which reads the partition's views
-start top_synth make --no-print-directory spr_top-synth
+# Synthesize the top, which reads the partition as a black box from its placed views
+start top_synth make --no-print-directory spr_pair-views-placed spr_top-synth TOP_PAIR_VIEWS=build/spr_pair/views_placed
 
 # Hold the placed partition to its floorplan and scan targets
 start pair_floorplan make --no-print-directory spr_pair-check
@@ -49,7 +49,7 @@ finish floorplan_check_fails
 start pair_early signoff run signoff/spr_pair.toml --early build/spr_pair/5_place.odb --out build/signoff/ci-pair-early
 finish pair_early
 finish top_synth
-start top_early signoff run signoff/spr_top.toml --early build/spr_top/1_synth.v --out build/signoff/ci-top-early
+start top_early signoff run signoff/spr_top.toml -D pair_views=build/spr_pair/views_placed --early build/spr_top/1_synth.v --out build/signoff/ci-top-early
 finish top_early
 finish function
 

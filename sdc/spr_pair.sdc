@@ -77,9 +77,24 @@ if {$spr_mode eq "shift"} {
   set scan_input 14.0
   set scan_output 14.5
 }
-set main_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
+set main_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
 set_input_delay {*}$main -max $scan_input $main_scan_inputs
 set_input_delay {*}$main -min 0.1 $main_scan_inputs
+
+# Scan enable
+# Sign-off holds scan_en constant in both modes, and only the flow times it, to size its tree and repair hold on the shift paths. The clock gates sit about 1.7 ns ahead of the mean register clock, so the flow gives scan_en 6.0 ns rather than the port budget.
+set scan_enable_input $scan_input
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set scan_enable_input 6.0
+}
+set_input_delay {*}$main -max $scan_enable_input [get_ports scan_en]
+set_input_delay {*}$main -min 0.1 [get_ports scan_en]
+
+# Leave scan_en to the ring chain untimed in the flow
+# scan_en is static while chain 5 shifts on ring_clk, so the crossing bound from clk that the flow would otherwise apply to it is not a real path.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]
+}
 set_input_delay {*}$ring -max $scan_input [get_ports {scan_in[5]}]
 set_input_delay {*}$ring -min 0.1 [get_ports {scan_in[5]}]
 set main_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]

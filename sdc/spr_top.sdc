@@ -91,7 +91,7 @@ set_output_delay {*}$ring -min 0.0 [get_ports ring_out]
 # Scan and test ports
 # Chains 5, 11, 17, 23 and 31 shift on ring_clk and the others on clk.
 set ring_chains {5 11 17 23 31}
-set main_scan_inputs [get_ports {scan_en test_mode}]
+set main_scan_inputs {}
 set main_scan_outputs {}
 set ring_scan_inputs {}
 set ring_scan_outputs {}
@@ -112,6 +112,18 @@ set_output_delay {*}$main -max $scan_output $main_scan_outputs
 set_output_delay {*}$main -min 0.0 $main_scan_outputs
 set_output_delay {*}$ring -max $scan_output $ring_scan_outputs
 set_output_delay {*}$ring -min 0.0 $ring_scan_outputs
+
+# Scan enable and test mode
+# Sign-off holds both constant in each mode, and only the flow times them, to size their trees across the die and repair hold on the shift paths. They switch only between shift cycles of 40 ns, so the flow gives them 1.0 ns rather than the port budget and leaves their crossing into ring_clk untimed.
+set test_input $scan_input
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set test_input 1.0
+}
+set_input_delay {*}$main -max $test_input [get_ports {scan_en test_mode}]
+set_input_delay {*}$main -min 0.1 [get_ports {scan_en test_mode}]
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks ring_clk]
+}
 
 # Asynchronous resets
 # Both resets assert asynchronously and are released through the synchronizers, or straight in test mode, so each is bounded from its port instead of timed against a clock.

@@ -3,8 +3,8 @@ design = "designs/spr_pair.json"
 
 [files]
 synth = "build/spr_pair/1_synth.v"
-odb = "build/spr_pair/6_final.odb"
-gds = "build/spr_pair/6_final.gds"
+odb = "build/spr_pair/9_final.odb"
+gds = "build/spr_pair/9_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,10 +1,14 @@
 include = "signoff/spr_top.limits.toml"
 design = "designs/spr_top.json"
 
+# The partition's views; early checks may name the placed partition's instead
+[vars]
+pair_views = "build/spr_pair/views"
+
 [files]
 synth = "build/spr_top/1_synth.v"
-odb = "build/spr_top/6_final.odb"
-gds = "build/spr_top/6_final.gds"
+odb = "build/spr_top/7_final.odb"
+gds = "build/spr_top/7_final.gds"
 
 [[mode]]
 name = "func"
@@ -22,9 +26,9 @@ model = ["tb/sram_model.sv"]
 
 [[macro]]
 name = "spr_pair"
-lef = "build/spr_pair/views/spr_pair.lef"
-gds = "build/spr_pair/6_final.gds"
-lib = { slow = "build/spr_pair/views/spr_pair_slow.lib", typical = "build/spr_pair/views/spr_pair_typ.lib", fast = "build/spr_pair/views/spr_pair_fast.lib" }
+lef = "$pair_views/spr_pair.lef"
+gds = "build/spr_pair/9_final.gds"
+lib = { slow = "$pair_views/spr_pair_slow.lib", typical = "$pair_views/spr_pair_typ.lib", fast = "$pair_views/spr_pair_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -38,3 +38,21 @@ set max_fanout 16
 set min_routing_layer met1
 set max_routing_layer met4
 set min_clock_routing_layer met3
+
+# Clock trees
+set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
+set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+set cts_cluster_size 20
+set cts_cluster_diameter 60
+
+# Repair margins
+# Flat timing of the hierarchy reads hold inside a partition a few ps worse than the partition alone.
+set hold_margin 0.08
+set slew_margin 20
+set cap_margin 20
+
+# Detailed route
+set route_threads 8
+
+# Fill
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

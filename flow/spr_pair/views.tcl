@@ -3,7 +3,14 @@
 source flow/spr_pair/settings.tcl
 source flow/common/checks.tcl
 
-read_db $build_dir/5_place.odb
+# Read the routed partition, or the placed one for an early start of the top
+# Views from placement have ideal clocks and estimated wires. They serve the top's synthesis, which reads the partition only as a black box.
+set stage final
+if {[info exists ::env(VIEW_STAGE)]} {
+  set stage $::env(VIEW_STAGE)
+}
+set view_dir [dict get {final views place views_placed} $stage]
+read_db $build_dir/[dict get {final 9_final place 5_place} $stage].odb
 set_thread_count 4
 
 # Load one corner
@@ -16,15 +23,50 @@ source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 
 # Read the constraints without input drivers
 # write_timing_model counts a driving cell into every arc, so the view leaves drivers to the top.
+# The clocks are propagated through the partition's own tree, so the view carries its insertion delay.
 set ::spr_timing_view 1
-read_constraints sdc/spr_pair.sdc
+if {$stage eq "final"} {
+  set ::clock_tree_built 1
+  read_constraints sdc/spr_pair.sdc
+  read_spef $build_dir/9_final.spef
+} else {
+  read_constraints sdc/spr_pair.sdc
+  estimate_parasitics -placement
+}
 
 # Write the Liberty model
-estimate_parasitics -placement
-file mkdir $build_dir/views
-write_timing_model -library_name spr_pair_$role -cell_name spr_pair $build_dir/views/spr_pair_$role.lib
+file mkdir $build_dir/$view_dir
+write_timing_model -library_name spr_pair_$role -cell_name spr_pair $build_dir/$view_dir/spr_pair_$role.lib
 
 # Write the abstract once, from the slow session
 if {$role eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $build_dir/views/spr_pair.lef
+  write_abstract_lef -bloat_occupied_layers $build_dir/$view_dir/spr_pair.lef
+
+  # Add a gate area to every input pin
+  # The abstract carries no antenna values, so the top's router could not see the gates behind the partition's inputs.
+  set channel [open $build_dir/$view_dir/spr_pair.lef r]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set result {}
+  set inputs 0
+  foreach line $lines {
+    if {[regexp {ANTENNA} $line]} {
+      error "views: the abstract already has antenna values"
+    }
+    lappend result $line
+    if {[regexp {^\s*DIRECTION\s+INPUT\s*;} $line]} {
+      lappend result "    ANTENNAGATEAREA 0.06 ;"
+      incr inputs
+    }
+  }
+  if {$inputs == 0} {
+    error "views: no input pins found in the abstract"
+  }
+  set channel [open $build_dir/$view_dir/spr_pair.lef w]
+  puts -nonewline $channel [join $result "\n"]
+  close $channel
+  puts "views: gate area added to $inputs input pins"
 }
+
+# Log the partition's mean register clock arrival
+puts [format "views: mean clk arrival %.3f ns, ring_clk %.3f ns at the %s corner" [mean_clock_arrival clk] [mean_clock_arrival ring_clk] $role]

@@ -22,6 +22,8 @@ export TOP_SDC = $(SDC_FILE)
 # Macros
 export ADDITIONAL_LEFS = $(SRAM_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
                          $(PAIR_VIEWS)/spr_pair.lef
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
+                       $(PAIR_VIEWS)/../9_final.gds
 export ADDITIONAL_LIBS = $(SRAM_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lib \
                          $(PAIR_VIEWS)/spr_pair_typ.lib
 

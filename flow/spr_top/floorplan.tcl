@@ -33,14 +33,15 @@ set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
 puts [format "floorplan: partition %.2f x %.2f um, memory %.2f x %.2f um" $pair_width $pair_height $sram_width $sram_height]
 
 # Stack the rows from the south edge
-# Memory rows sit about 30 um inside the die edges, and 140 um channels
-# separate them from the partition row, which carry the buses past the
-# partitions. With 120 um the first global route overflowed along both
-# channels, where each carries about 500 nets past a partition. Each memory's top edge sits 0.8 um above a multiple of the
-# 6.9 um routing cell, because memories at other offsets overflowed the
-# global router at their edges. The die height follows from the stack.
+# Memory rows sit about 30 um inside the die edges, and 180 um channels
+# separate them from the partition row. The channels carry half of every
+# bus past the partitions, and with 140 um the global route still overflowed
+# where the point buses run to the merger. Each memory's top edge sits 0.8 um
+# above a multiple of the 6.9 um routing cell, because memories at other
+# offsets overflowed the global router at their edges. The die height
+# follows from the stack.
 set edge_gap 30.0
-set memory_channel 140.0
+set memory_channel 180.0
 set gcell 6.9
 proc routing_cell_edge {y} {
   global gcell
@@ -51,7 +52,8 @@ set south_y [expr {$south_top - $sram_height}]
 set north_top [routing_cell_edge [expr {$south_top + 2 * $memory_channel + $pair_height + $sram_height}]]
 set north_y [expr {$north_top - $sram_height}]
 set pair_y [expr {($south_top + $north_y - $pair_height) / 2}]
-set die_width 3400.0
+# The die is widened with the channels to keep the outline near 2:1, and the extra width goes to the merger's east column.
+set die_width 3500.0
 set die_height [expr {10.0 * round(($north_top + $edge_gap) / 10.0)}]
 puts [format "floorplan: die %.0f x %.0f um, memory channels %.2f um" $die_width $die_height [expr {$pair_y - $south_top}]]
 

@@ -1,12 +1,14 @@
 # Top global route
 
-set design_input $::env(TOP_BUILD)/3_place.odb
+set design_input $::env(TOP_BUILD)/4_cts.odb
 source [file join [file dirname [info script]] load.tcl]
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # Route to met5
 # Congestion is kept and reported, so that the placement it comes from can
-# be judged. The first placements still overflowed after 18 extra rounds at
-# a minute each, so five rounds are enough to show where.
+# be judged.
 set routing_adjustment 0.2
 set_global_routing_layer_adjustment met1-met5 $routing_adjustment
 set_routing_layers -signal met1-met5 -clock met3-met5
@@ -40,8 +42,34 @@ foreach master $macro_masters {
 
 # Route globally
 file mkdir $::env(TOP_BUILD)/reports
-global_route -congestion_iterations 5 -allow_congestion -verbose \
+global_route -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file $::env(TOP_BUILD)/reports/5_groute_congestion.rpt
+
+# Report timing before repair
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair slew, setup and hold on routed parasitics
+# Repairs run between incremental routes that only follow the legalization, as in the flow's own script. Repairing inside an incremental route overflowed an edge counter (GRT-0229).
+repair_design -slew_margin 20 -cap_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/reports/5_groute_congestion_repair_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 0.08
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/reports/5_groute_congestion_repair_timing.rpt
+
+# Repair antennas with diodes
+# The ratio margin leaves room for the detailed router's longer wires.
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas
+global_connect
+write_guides $::env(TOP_BUILD)/5_groute.guide
 
 # Restore the macros
 foreach master $macro_masters {
@@ -70,6 +98,9 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
+report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded > $::env(TOP_BUILD)/reports/5_groute_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded > $::env(TOP_BUILD)/reports/5_groute_hold.rpt
 
 write_db $::env(TOP_BUILD)/5_groute.odb

@@ -45,6 +45,8 @@ for {set pair 0} {$pair < 4} {incr pair} {
 global_connect
 
 # Repair slew, capacitance and fanout
+# The fanout limit makes the repair build trees rather than chains for scan_en, test_mode and the resets. Without it, one run chained 60 buffers on scan_en and missed setup by 14 ns.
+set_max_fanout 16 [current_design]
 estimate_parasitics -placement
 repair_design
 

@@ -1,0 +1,132 @@
+# Top clock trees, hold and setup repair
+
+set design_input $::env(TOP_BUILD)/3_place.odb
+source [file join [file dirname [info script]] load.tcl]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_routing_layers -signal met1-met5 -clock met3-met5
+set block [ord::get_db_block]
+
+# Take the memories' clock pins off the tree
+# The tree builder would put the memories on the partitions' macro tree and clock them early, so they join the register tree afterwards.
+set memory_pins {}
+foreach inst [$block getInsts] {
+  if {![string match sky130_sram_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach pin_name {clk0 clk1} {
+    set pin [$inst findITerm $pin_name]
+    lappend memory_pins [list $pin [[$pin getNet] getName]]
+    $pin disconnect
+  }
+}
+
+# Build the trees
+# The partitions' views carry their own insertion delay, which the tree builder balances against the top's registers.
+# Dummy loads are left out, because the tree builder finds no layout for its dummy inverter with two corners loaded (CTS-0118).
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+  -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8} \
+  -sink_clustering_size 20 -sink_clustering_max_diameter 60
+detailed_placement
+
+# Hang each memory clock on the nearest register leaf
+# A clkbuf_1 behind the leaf buffer clocks the memory about 0.2 ns after the registers, inside the 0 to 0.5 ns that the window registers allow.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || [$inst getName] eq ""} {
+    continue
+  }
+  set output [$inst findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set register_loads 0
+  foreach load [[$output getNet] getITerms] {
+    if {[$load isInputSignal] && [[$load getInst] isSequential]} {
+      incr register_loads
+    }
+  }
+  if {$register_loads > 0} {
+    lappend leaves $inst
+  }
+}
+puts "cts: [llength $leaves] register leaf buffers"
+set clock_cell [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_1]
+foreach entry $memory_pins {
+  lassign $entry pin net_name
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set nearest ""
+  set nearest_distance 1e30
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq ""} {
+    error "cts: no register leaf found for [[$pin getInst] getName]/[[$pin getMTerm] getName]"
+  }
+  set name "clkbuf_memory_[regsub -all {[^A-Za-z0-9]} [[$pin getInst] getName]_[[$pin getMTerm] getName] _]"
+  set driver [odb::dbInst_create $block $clock_cell $name]
+  [$driver findITerm A] connect [[$nearest findITerm X] getNet]
+  set memory_net [odb::dbNet_create $block ${name}_net]
+  $memory_net setSigType CLOCK
+  [$driver findITerm X] connect $memory_net
+  $pin connect $memory_net
+  $driver setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $driver setPlacementStatus PLACED
+  puts [format "cts: %s from %s, %.0f um away" $name [$nearest getName] [expr {$nearest_distance / 1000.0}]]
+}
+global_connect
+detailed_placement
+
+# Count port budgets from the built tree
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+estimate_parasitics -placement
+report_clock_skew
+foreach corner {slow fast} {
+  puts "cts: mean clk arrival at the $corner corner [format %.3f [mean_clock_arrival clk $corner]] ns"
+}
+
+# Report arrivals at the partitions and memories
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ne "spr_pair" && ![string match sky130_sram_* $master]} {
+    continue
+  }
+  foreach pin_name {clk clk0 clk1} {
+    if {[$inst findITerm $pin_name] eq "NULL"} {
+      continue
+    }
+    set vertex [lindex [[get_pins [$inst getName]/$pin_name] vertices] 0]
+    dict for {clock corners} [::clock_arrival::at_vertex $vertex rise] {
+      dict for {corner seconds} $corners {
+        puts [format "cts: arrival %-28s %-8s %-5s %.3f ns" [$inst getName]/$pin_name $clock $corner [expr {$seconds * 1e9}]]
+      }
+    }
+  }
+}
+
+# Repair setup, then hold with a margin at the fast corner
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 0.08
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# Report timing with the trees
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded > $::env(TOP_BUILD)/reports/4_cts_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded > $::env(TOP_BUILD)/reports/4_cts_hold.rpt
+report_checks -path_delay max -corner slow
+report_checks -path_delay min -corner fast
+
+write_db $::env(TOP_BUILD)/4_cts.odb

@@ -1,0 +1,22 @@
+# Top detailed route and antenna repair
+
+set design_input $::env(TOP_BUILD)/5_groute.odb
+source [file join [file dirname [info script]] load.tcl]
+read_guides $::env(TOP_BUILD)/5_groute.guide
+set_thread_count 8
+set_routing_layers -signal met1-met5 -clock met3-met5
+
+# Route in detail
+set route_args [list \
+  -output_drc $::env(TOP_BUILD)/reports/6_droute_drc.rpt -droute_end_iter 64 -verbose 1 -drc_report_iter_step 10]
+detailed_route {*}$route_args
+
+# Repair the antennas that remain, then route again
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(TOP_BUILD)/reports/6_droute_antennas.rpt
+report_design_area
+
+write_db $::env(TOP_BUILD)/6_droute.odb

@@ -1,0 +1,47 @@
+#!/bin/bash
+# Full sign-off of both levels
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/checks
+missed=()
+
+# Run one step and note a miss
+step() {
+  local name=$1
+  shift
+  echo "signoff_all: running $name"
+  if "$@" > "build/checks/$name.log" 2>&1; then
+    echo "signoff_all: PASS $name"
+  else
+    echo "signoff_all: MISS $name (build/checks/$name.log)"
+    tail -n 15 "build/checks/$name.log"
+    missed+=("$name")
+  fi
+}
+
+# Build the partition to GDS and its views, then sign it off
+step pair_layout make --no-print-directory spr_pair-gds spr_pair-views
+step pair_signoff signoff run signoff/spr_pair.toml --out build/signoff/spr_pair
+step pair_floorplan make --no-print-directory spr_pair-check PAIR_CHECK_DB=build/spr_pair/9_final.odb
+
+# Build the top to GDS, then sign it off
+step top_layout make --no-print-directory spr_top-gds
+step top_signoff signoff run signoff/spr_top.toml --out build/signoff/spr_top
+step top_floorplan make --no-print-directory spr_top-check TOP_CHECK_DB=build/spr_top/7_final.odb
+
+# Run the project's own checks
+step flat_timing bash scripts/flat_timing.sh build/checks/flat_timing
+step clock_arrival bash scripts/clock_arrival.sh build/checks/clock_arrival
+step pair_hold_buffers bash scripts/hold_buffers.sh spr_pair build/spr_pair/9_final.odb
+step top_hold_buffers bash scripts/hold_buffers.sh spr_top build/spr_top/7_final.odb
+step four_state bash scripts/four_state.sh
+step pair_scan_shift bash scripts/scan_shift.sh spr_pair build/spr_pair/9_final.v
+step top_scan_shift bash scripts/scan_shift.sh spr_top build/spr_top/7_final.v build/spr_pair/9_final.v
+
+# Summarize
+if [ ${#missed[@]} -eq 0 ]; then
+  echo "signoff_all: every step passed"
+  exit 0
+fi
+echo "signoff_all: ${#missed[@]} steps missed: ${missed[*]}"
+exit 1
