@@ -32,11 +32,16 @@ step top_floorplan make --no-print-directory spr_top-check TOP_CHECK_DB=build/sp
 # Run the project's own checks
 step flat_timing bash scripts/flat_timing.sh build/checks/flat_timing
 step clock_arrival bash scripts/clock_arrival.sh build/checks/clock_arrival
+step pair_clock_arrival env LEVEL=spr_pair bash scripts/clock_arrival.sh build/checks/clock_arrival_spr_pair
 step pair_hold_buffers bash scripts/hold_buffers.sh spr_pair build/spr_pair/9_final.odb
-step top_hold_buffers bash scripts/hold_buffers.sh spr_top build/spr_top/7_final.odb
+step top_hold_buffers env PARTITION_ODB=build/spr_pair/9_final.odb bash scripts/hold_buffers.sh spr_top build/spr_top/7_final.odb
 step four_state bash scripts/four_state.sh
 step pair_scan_shift bash scripts/scan_shift.sh spr_pair build/spr_pair/9_final.v
 step top_scan_shift bash scripts/scan_shift.sh spr_top build/spr_top/7_final.v build/spr_pair/9_final.v
+
+# Show each own check failing on a bad input
+step own_checks_fail bash scripts/test_own_checks.sh
+step scan_shift_fails bash scripts/test_scan_shift.sh build/spr_pair/9_final.v
 
 # Summarize
 if [ ${#missed[@]} -eq 0 ]; then

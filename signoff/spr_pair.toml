@@ -56,6 +56,19 @@ modes = ["shift"]
 input_ns = [0.1, 14.0]
 output_ns = [0.0, 14.5]
 
+# Crossings between ring_clk and clk, both qualified by the top's toggle synchronizers
+[[crossing]]
+scheme = "other"
+from = ["u_ring.held_enable", "u_ring.held_narrow_max"]
+to = ["u_status.enable", "u_status.narrow_max"]
+reason = "held configuration, never reset and written only on ring_load; the main domain loads it on cfg_load, which the top raises three ring-to-main synchronizer stages after the request toggle that follows ring_load, so the held bits are stable when sampled"
+
+[[crossing]]
+scheme = "other"
+from = ["u_status.snapshot"]
+to = ["u_ring.shift_bits"]
+reason = "counter snapshot held on clk; the ring loads it only with ring_capture, which the top raises once its two-stage acknowledge synchronizer shows that the snapshot was taken, and the snapshot changes only on the next cfg_load, three synchronizer stages after the update edge at which the ring loaded it"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
