@@ -39,7 +39,7 @@ TOP_CTS_INPUTS := $(TOP_BUILD)/3_place.odb flow/spr_top/cts.tcl $(TOP_COMMON)
 TOP_GROUTE_INPUTS := $(TOP_BUILD)/4_cts.odb flow/spr_top/groute.tcl flow/spr_top/cuts.tcl $(TOP_COMMON)
 TOP_DROUTE_INPUTS := $(TOP_BUILD)/5_groute.odb flow/spr_top/droute.tcl $(TOP_COMMON)
 TOP_FINAL_INPUTS := $(TOP_BUILD)/6_droute.odb flow/spr_top/final.tcl $(TOP_COMMON)
-TOP_GDS_INPUTS := $(TOP_BUILD)/7_final.odb $(TOP_CONFIG) $(TOP_PAIR_VIEWS)/../9_final.gds
+TOP_GDS_INPUTS := $(TOP_BUILD)/7_final.odb $(TOP_CONFIG)
 
 # Write the SRAM run-time views
 $(SRAM_VIEW_FILES) &: flow/common/sram_views.tcl
@@ -61,8 +61,9 @@ $(TOP_BUILD)/stamps/droute.sha: $(filter-out $(TOP_PAIR_VIEWS)/%,$(TOP_DROUTE_IN
 	@$(TOP_STAMP) $@ $(TOP_DROUTE_INPUTS)
 $(TOP_BUILD)/stamps/final.sha: $(filter-out $(TOP_PAIR_VIEWS)/%,$(TOP_FINAL_INPUTS)) $(TOP_PAIR_VIEWS)/spr_pair_typ.lib top-stamp-force
 	@$(TOP_STAMP) $@ $(TOP_FINAL_INPUTS)
+# The partition's layout is stamped but not built from here, since its own flow may be running.
 $(TOP_BUILD)/stamps/gds.sha: $(TOP_GDS_INPUTS) top-stamp-force
-	@$(TOP_STAMP) $@ $(TOP_GDS_INPUTS)
+	@$(TOP_STAMP) $@ $(TOP_GDS_INPUTS) build/spr_pair/9_final.gds
 
 # Synthesize with the flow's scripts
 # The stamp already decided that synthesis must run, so the flow's own results are cleared first.

@@ -14,6 +14,13 @@ check_placement -verbose
 global_connect
 check_supplies $power_net $ground_net
 
+# Write the database, the netlists and the layout for streaming
+# Extraction drops the router's patches, so everything is written before it.
+write_db $build_dir/9_final.odb
+write_verilog $build_dir/9_final.v
+write_verilog -include_pwr_gnd $build_dir/9_final_pg.v
+write_def $build_dir/orfs/results/sky130hd/spr_pair/base/6_final.def
+
 # Extract and report timing at both corners
 # The flow's extraction rules give one set of parasitics, read at both corners.
 define_process_corner -ext_model_index 0 X
@@ -31,9 +38,3 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -format end
 report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 3
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end
 report_checks -path_delay min -scenes fast -digits 3
-
-# Write the database, the netlist and the layout for streaming
-write_db $build_dir/9_final.odb
-write_verilog $build_dir/9_final.v
-write_verilog -include_pwr_gnd $build_dir/9_final_pg.v
-write_def $build_dir/orfs/results/sky130hd/spr_pair/base/6_final.def

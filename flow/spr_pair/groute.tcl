@@ -28,7 +28,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
@@ -37,8 +37,15 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/congest
 # Repair antennas with diodes
 # The ratio margin leaves room for the detailed router's longer wires.
 repair_antennas -iterations 5 -ratio_margin 30
-check_placement -verbose
 check_antennas
+
+# Repair the slew that the diodes cost
+estimate_parasitics -global_routing
+repair_design -slew_margin $antenna_slew_margin -cap_margin $cap_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_antennas.rpt
+check_placement -verbose
 global_connect
 check_supplies $power_net $ground_net
 

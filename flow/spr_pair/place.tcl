@@ -22,6 +22,11 @@ stitch_scan_chains $ring_clock $ring_chains
 global_connect
 check_constraints
 
+# Buffer the ports
+# Each port that switches needs its own buffer, so the top drives one known pin and no port meets logic directly. The tool's own choice was a delay buffer.
+buffer_ports -buffer_cell sky130_fd_sc_hd__buf_4
+global_connect
+
 # Repair slew, capacitance and fanout
 # The fanout limit makes the repair build trees rather than chains for scan_en and the resets, which otherwise missed setup by over 4 ns.
 set_max_fanout $max_fanout [current_design]

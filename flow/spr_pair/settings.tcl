@@ -43,13 +43,17 @@ set min_clock_routing_layer met3
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
 set cts_cluster_size 20
-set cts_cluster_diameter 60
+set cts_cluster_diameter 40
 
 # Repair margins
 # Flat timing of the hierarchy reads hold inside a partition a few ps worse than the partition alone.
 set hold_margin 0.08
 set slew_margin 20
 set cap_margin 20
+set setup_margin 0.1
+
+# Antenna diodes load long nets, so the repair after them keeps a wider slew margin.
+set antenna_slew_margin 40
 
 # Detailed route
 set route_threads 8

@@ -10,6 +10,7 @@ export TOP_BUILD = $(PROJECT_ROOT)/build/spr_top
 CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SRAM_VIEWS = $(PROJECT_ROOT)/build/views
 PAIR_VIEWS ?= $(PROJECT_ROOT)/build/spr_pair/views
+PAIR_GDS ?= $(PROJECT_ROOT)/build/spr_pair/9_final.gds
 
 # Sources
 # The partition's own files stay out, because slang takes the generate
@@ -23,7 +24,7 @@ export TOP_SDC = $(SDC_FILE)
 export ADDITIONAL_LEFS = $(SRAM_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
                          $(PAIR_VIEWS)/spr_pair.lef
 export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
-                       $(PAIR_VIEWS)/../9_final.gds
+                       $(PAIR_GDS)
 export ADDITIONAL_LIBS = $(SRAM_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lib \
                          $(PAIR_VIEWS)/spr_pair_typ.lib
 

@@ -25,32 +25,50 @@ foreach inst [$block getInsts] {
 # Dummy loads are left out, because the tree builder finds no layout for its dummy inverter with two corners loaded (CTS-0118).
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
   -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8} \
-  -sink_clustering_size 20 -sink_clustering_max_diameter 60
+  -sink_clustering_size 20 -sink_clustering_max_diameter 40
+source [file join [file dirname [info script]] ../common/clock_sinks.tcl]
+move_stray_sinks
 detailed_placement
 
-# Hang each memory clock on the nearest register leaf
-# A clkbuf_1 behind the leaf buffer clocks the memory about 0.2 ns after the registers, inside the 0 to 0.5 ns that the window registers allow.
+# Hang each memory clock on the nearest ungated register leaf
+# A clkbuf_4 beside the leaf buffer clocks the memory about 0.2 ns after the registers, inside the 0 to 0.5 ns that the window registers allow. A leaf behind a clock gate would stop the memory whenever the gate closes.
+proc clock_root {net} {
+  for {set hops 0} {$hops < 64} {incr hops} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver $pin
+      }
+    }
+    if {$driver eq "" || ![string match *clkbuf* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+set clock_port_net [[$block findBTerm clk] getNet]
 set leaves {}
 foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]] || [$inst getName] eq ""} {
+  if {![string match *clkbuf* [[$inst getMaster] getName]]} {
     continue
   }
   set output [$inst findITerm X]
-  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+  if {[$output getNet] eq "NULL"} {
     continue
   }
   set register_loads 0
   foreach load [[$output getNet] getITerms] {
-    if {[$load isInputSignal] && [[$load getInst] isSequential]} {
+    if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} {
       incr register_loads
     }
   }
-  if {$register_loads > 0} {
+  if {$register_loads > 0 && [clock_root [$output getNet]] eq $clock_port_net} {
     lappend leaves $inst
   }
 }
-puts "cts: [llength $leaves] register leaf buffers"
-set clock_cell [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_1]
+puts "cts: [llength $leaves] ungated register leaf buffers"
+set clock_cell [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
 foreach entry $memory_pins {
   lassign $entry pin net_name
   lassign [$pin getAvgXY] found pin_x pin_y
@@ -67,14 +85,15 @@ foreach entry $memory_pins {
   if {$nearest eq ""} {
     error "cts: no register leaf found for [[$pin getInst] getName]/[[$pin getMTerm] getName]"
   }
-  set name "clkbuf_memory_[regsub -all {[^A-Za-z0-9]} [[$pin getInst] getName]_[[$pin getMTerm] getName] _]"
+  set name "clkbuf_memory_[regsub -all {[^A-Za-z0-9]+} [[$pin getInst] getName]_[[$pin getMTerm] getName] _]"
   set driver [odb::dbInst_create $block $clock_cell $name]
   [$driver findITerm A] connect [[$nearest findITerm X] getNet]
   set memory_net [odb::dbNet_create $block ${name}_net]
   $memory_net setSigType CLOCK
   [$driver findITerm X] connect $memory_net
   $pin connect $memory_net
-  $driver setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  lassign [$nearest getLocation] leaf_x leaf_y
+  $driver setLocation $leaf_x $leaf_y
   $driver setPlacementStatus PLACED
   puts [format "cts: %s from %s, %.0f um away" $name [$nearest getName] [expr {$nearest_distance / 1000.0}]]
 }

@@ -7,12 +7,13 @@ set_thread_count 8
 set_routing_layers -signal met1-met5 -clock met3-met5
 
 # Route in detail
+# The global route still overflows, so the router stops after six iterations and leaves the remaining violations to the record.
 set route_args [list \
-  -output_drc $::env(TOP_BUILD)/reports/6_droute_drc.rpt -droute_end_iter 64 -verbose 1 -drc_report_iter_step 10]
+  -output_drc $::env(TOP_BUILD)/reports/6_droute_drc.rpt -droute_end_iter 6 -verbose 1 -drc_report_iter_step 10]
 detailed_route {*}$route_args
 
 # Repair the antennas that remain, then route again
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+for {set round 0} {$round < 1 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route {*}$route_args
 }

@@ -8,7 +8,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # Route to met5
 # Congestion is kept and reported, so that the placement it comes from can
-# be judged.
+# be judged. Extra rounds beyond ten removed little of the overflow.
 set routing_adjustment 0.2
 set_global_routing_layer_adjustment met1-met5 $routing_adjustment
 set_routing_layers -signal met1-met5 -clock met3-met5
@@ -42,7 +42,7 @@ foreach master $macro_masters {
 
 # Route globally
 file mkdir $::env(TOP_BUILD)/reports
-global_route -congestion_iterations 30 -allow_congestion -verbose \
+global_route -congestion_iterations 10 -allow_congestion -verbose \
   -congestion_report_file $::env(TOP_BUILD)/reports/5_groute_congestion.rpt
 
 # Report timing before repair

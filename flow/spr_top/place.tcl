@@ -17,9 +17,11 @@ repair_tie_fanout -separation 0 sky130_fd_sc_hd__conb_1/HI
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # Place cells, move pins to them, and place again
-# The top's cells take a sixth of the free area. A low target density
-# spreads them along their buses instead of packing them at the ends.
-set place_density 0.40
+# The top's cells take a tenth of the free area. A low target density
+# spreads them along their buses instead of packing them at the ends. At
+# 0.40 the router's logic still packed into the west end and the global
+# route overflowed there and along both channels.
+set place_density 0.28
 global_placement -skip_io -density $place_density
 source [file join [file dirname [info script]] pins.tcl]
 global_placement -density $place_density -timing_driven
