@@ -46,7 +46,8 @@ named by their plusargs (``test=boundary`` is the run started with
        minimum arc of 0 ns (an estimate). The top tree reaches each memory
        clock pin 0 to 0.5 ns after the window registers it feeds.
      - Hold at the fast corner in sign-off and flat timing, and the
-       clock-arrival table (after the clock tree is built)
+       memory margin that ``scripts/clock_arrival.sh`` reports for every
+       memory clock pin against the registers its read data reaches
    * - R4
      - In ``shift`` a 40 ns ``ring_clk`` cannot carry the ring ports' 45 ns
        budgets.
@@ -58,11 +59,13 @@ named by their plusargs (``test=boundary`` is the run started with
        needs about 120% of the usable tracks.
      - high
      - Memory-to-partition channels of 120 um, die 3400 x 1850 um. The
-       first global route still overflowed (run top-2), so the channels are
-       now 140 um and each partition's buses are split between its two
-       edges, and the die is 3400 x 1980 um.
-     - Global route of runs top-2 and top-3 (``runs/runs.rst``). Top-3
-       still overflows, and the item stays open.
+       first global route still overflowed (run top-2), so each partition's
+       buses are split between its two edges, and the channels are now
+       180 um on a die of 3500 x 2050 um.
+     - Global route of runs top-2 to top-7 (``runs/runs.rst``). The cut
+       through each partition now has demand under its derated tracks, but
+       the global route still overflows inside the channels and at the west
+       end, and the item stays open.
    * - S1
      - A ring reset falls just before the main domain samples the held data
        of a table write of word 5. If the held data were reset, some bits

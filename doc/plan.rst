@@ -300,15 +300,16 @@ Floorplan
      - 527.62 x 791.52 um
      - 1.5 tall, sized for 50% utilization as placed (51% reached)
    * - Top die
-     - 3400 x 1970 um
-     - 1.73 wide, the height follows from the stack below
+     - 3500 x 2050 um
+     - 1.71 wide, the height follows from the stack below
    * - Memory rows
      - 30 um inside the north and south die edges, 60 um apart
      - A copies mirrored (MX) north, B copies R0 south, so that ``dout1``
        and ``clk1`` face the partitions
    * - Memory-to-partition channels
-     - 140 um
-     - 120 um overflowed at the first global route (run top-2)
+     - 180 um
+     - 120 um overflowed at the first global route (run top-2), and 140 um
+       still did (run top-4)
    * - Partition row
      - ``u_pair0`` to ``u_pair3``, R0, 40 um channels, centred at x = 1730
      - Channels hold no cells (hard blockage, rows removed)

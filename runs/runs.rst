@@ -112,6 +112,24 @@ own core. The record of each run follows the table.
      - n/r
      - n/r
      - n/r
+   * - pair-6
+     - ``spr_pair``, ``ce2be57``
+     - GDS, sign-off
+     - -0.022 sign-off (2 endpoints)
+     - -0.039 sign-off
+     - +0.048 flat
+     - 0
+     - 990 (met3 area), 1 (met1 spacing)
+     - 213,539 (54%)
+   * - top-6
+     - ``spr_top``, trials on ``ce2be57``
+     - global route
+     - +0.54 placed
+     - 0 placed
+     - +0.10
+     - 83,260
+     - n/r
+     - about 362,000
 
 pair-1: first synthesis with the area script
 --------------------------------------------
@@ -335,9 +353,82 @@ the check must not accept. Commit ``5be36ed`` keeps every reset flop on the
 free-running clock with the bank's load as an enable. All seven runs then
 pass on the RTL from three random starts.
 
+pair-6: first routed partition and its sign-off run
+---------------------------------------------------
+
+The partition went through its own clock trees, hold repair, global route
+with repair and antenna diodes, detailed route, fill and streaming for the
+first time. The flow's own final timing, with OpenROAD's extraction, read
++0.11 ns setup and +0.05 ns hold; 347 hold buffers went in after the tree,
+most of them on ``ring_rst_n`` removal paths. The detailed route ended with
+no violation and no antenna violation after one round of diodes.
+
+The whole sign-off run (``signoff run signoff/spr_pair.toml``, about five
+minutes) then failed on its own items:
+
+- drc and routing: 990 met3 minimum-area errors and one met1 spacing error.
+  The final stage extracted parasitics before it wrote the database and the
+  DEF, and extraction drops the router's patches.
+- slack: -0.022 ns at ss_100C_1v60 on two endpoints, ``window[39]`` into a
+  score register.
+- clocks: clock-pin slew of 364 ps at the typical corner on 25 registers,
+  and two port registers 0.49 ns before the mean arrival. Both came from
+  registers that the tree builder had left on upper tree levels.
+- electrical: 445 pins over the 0.75 ns slew limit at the slow corner, next
+  to antenna diodes that were placed after the last slew repair, and 126
+  ports that meet logic without a buffer.
+- crossings: the two ring crossings had no entry.
+
+Flat timing of the partition alone passed (setup +0.146 ns, hold +0.048 ns
+at the fast corner), hold buffers took 1.89% of cell area, and the
+clock-arrival check measured 0.711 ns of skew at the slow corner, over the
+0.7 ns target, from the same stray registers (``u_sort/point_valid_q[3]`` at
+1.99 ns against 2.70 ns in the resolver).
+
+pair-7 buffers every port with ``buf_4``, moves stray registers onto the
+nearest leaf of their root (13 registers), repairs slew again after the
+diodes with a 40% margin, repairs setup with a 0.1 ns margin, writes the
+database before extraction, and lists the two ring crossings as scheme
+``other``, since their qualifying synchronizers sit at the top.
+
+top-6: routability, regions and density trials
+----------------------------------------------
+
+Each trial changed one thing against the global route of top-4, with the
+memory channels widened from 140 to 180 um and the die from 3400 x 1970 to
+3500 x 2050 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Result
+   * - Routability-driven placement
+     - Stopped. The placer's own congestion estimate counted 56% of its
+       tiles as overflowed, since it sees the partitions' area as blocked
+       where the global router uses met5, and its inflation tripled the wire
+       length to 4.6e7.
+   * - Placement at density 0.40, 180 um channels
+     - Overflow 87,728 after 30 rounds (119,248 in top-4). The cut through
+       each partition now has 788 to 908 nets against 1,283 derated tracks.
+   * - Regions for each partition's router list and table port (in front of
+       it) and the merger (east end), cells taken by fan-in cone
+     - The placer diverged (GPL-0307) with two boxes a region, and again
+       with one box. With one box and a smaller ``max_phi_coef``, or with
+       one box and no timing-driven mode, it stalled at 0.2 overflow with
+       three times the wire length, and both runs were stopped.
+   * - Placement at density 0.28
+     - Overflow 83,260 after five rounds, +0.54 ns placed.
+
+The overflow stays where the router's logic sits at the west end and along
+both channels, on every layer and most on met4 (30,269). The cut through
+the partitions is no longer the limit, so the next step is structural: the
+router lists can only spread out once the top is synthesized with their
+hierarchy kept (45,816 logic cells that way, over the 42,000 that the
+specification's size limit allows, against 38,504 flat), or once their
+crossbar moves into the partitions. The top-6 regions script was not kept.
+
 Not checked yet
 ---------------
 
-No run has a clock tree, hold repair, detailed route, GDS or parasitics from
-extraction. The partition views that the top reads come from the placed
-partition without a tree, so they carry no insertion delay.
+The top has no routed layout from a finished run yet.
