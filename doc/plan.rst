@@ -342,3 +342,15 @@ met5 straps at a 27.2 um pitch across the die width, fed at both ends on the
 west and east die edges, and joins the partitions and the memories from
 met5. The IR-drop limits (1% in the partition, 2% at the top, each memory
 taken at 3 mW) are not measured yet.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``fc75614``, the last commit that changed
+``rtl/``. The checks of the first routed partition (bench, coverage,
+mutants, gate-level runs, equivalence and the four-state reset check) call
+for no further change, and coverage (90% of lines and branches) runs in CI
+with the other function checks. From here on an RTL change needs a reason
+from a report, a review or a failing test, named in its commit. The top's
+global route is such a report: if the router lists' crossbar has to move
+to relieve it, that change is made under this rule.

@@ -130,6 +130,24 @@ own core. The record of each run follows the table.
      - 83,260
      - n/r
      - about 362,000
+   * - pair-7
+     - ``spr_pair``, ``bec8865``
+     - GDS, sign-off
+     - -0.103 sign-off (1 endpoint)
+     - -0.103 sign-off
+     - +0.046 sign-off
+     - 0
+     - 0
+     - 223,521 (56.9%)
+   * - top-7
+     - ``spr_top``, ``bec8865``
+     - global route, repair running
+     - -0.06 after the tree, -3.31 global route
+     - -0.06 after the tree
+     - +0.06 after the tree, -0.89 global route
+     - 75,962
+     - n/r
+     - about 400,000
 
 pair-1: first synthesis with the area script
 --------------------------------------------
@@ -428,7 +446,71 @@ hierarchy kept (45,816 logic cells that way, over the 42,000 that the
 specification's size limit allows, against 38,504 flat), or once their
 crossbar moves into the partitions. The top-6 regions script was not kept.
 
+pair-7: ports buffered, stray sinks moved
+-----------------------------------------
+
+With the fixes of pair-6 the whole sign-off run of the partition fails
+only three items, and every layout check passes: DRC 0, LVS, antennas,
+routing (no router violation), IR drop 0.0074% (0.134 mV, limit 1%),
+crossings, equivalence of the final netlist with the synthesized one and
+with the RTL, and the gate-level bench. The clock tree now has 2.58 ns of
+insertion and 0.347 ns of skew at the slow corner, 148 ps of clock slew at
+the typical corner (limit 150) and 0.188 ns of port skew. Power is 19.9 mW
+over the workload. The sign-off figures::
+
+  setup_slack_func_ss_100C_1v60_ns=-0.103  hold_slack_func_ff_n40C_1v95_ns=0.0461
+  clock_latency_ns=2.5809  clock_skew_ns=0.3474  clock_slew_ps=148.309
+  utilisation_pct=56.88  drc_violations=0  ir_drop_pct=0.0074
+
+The three items left:
+
+- slack: -0.103 ns on one endpoint, ``u_resolver/unpaired[1]`` to
+  ``u_status/count[14]``, a sixteen-bit status counter whose adder ripples
+  through eleven half adders, launched 0.48 ns late by the resolver's gated
+  bank. Flat timing of the partition reads -0.022 ns on it.
+- electrical: 19 pins over the 0.75 ns slew limit (worst 0.85 ns). The
+  detailed route's two antenna rounds added 90 diodes after the last slew
+  repair.
+- record: no row in ``runs/signoff.csv`` until a run passes.
+
+The own checks on the same layout: clock arrival passes (2.33 to 2.65 ns at
+the slow corner), hold buffers are 0.76% of cell area (159 cells, against
+403 in pair-6, since the port buffers delay the reset inputs), the
+scan shift simulation passes on all six chains, and the outline check fails
+on utilization, 56.9% against 47 to 53%.
+
+An ECO stage on the routed database (repair_design and repair_timing, then
+an incremental route) was tried on pair-7 and did not finish: the
+incremental global route left diagonal segments on the reopened nets that
+the detailed router refused (DRT-1010, 30 nets), and a whole global route
+on top of the detailed wires failed with congestion (GRT-0116). It was not
+kept. pair-8 instead repairs setup with a 0.25 ns margin at global route,
+keeps a 50% slew margin after the diodes, and gives the global route's
+antenna repair a 50% ratio margin so that fewer diodes come late.
+
+top-7: first top clock tree
+---------------------------
+
+The top was placed at density 0.28 with the views of the routed partition
+of pair-6, and its trees were built with the memories' clock pins taken
+off and hung on ungated register leaves afterwards; 168 registers moved
+from upper tree levels onto leaves. After the tree, setup is -0.06 ns and
+hold +0.06 ns on placement parasitics, with 2,466 hold buffers. The mean
+register arrival is 6.65 ns at the slow corner (2.54 ns fast), over the
+6.0 ns insertion target before any partition register is counted; the
+partition pins arrive at 4.77 to 5.29 ns, so with the partition's own
+2.0 ns their registers sit at 6.8 to 7.3 ns, and the memory clocks arrive at
+7.4 to 8.0 ns. The tree crosses 3.5 mm from the west clock pin, and the
+register tree is eight levels deep.
+
+The global route after the tree overflows by 75,962 (met4 most), and on its
+parasitics setup reads -3.31 ns and hold -0.89 ns before repair. Its repair
+and the detailed route were still running when this record was written, so
+the top has no routed layout, GDS or whole sign-off run.
+
 Not checked yet
 ---------------
 
-The top has no routed layout from a finished run yet.
+The top has no routed layout, so flat timing across the hierarchy, the
+clock-arrival table through the partitions, the top's hold-buffer share and
+its scan shift simulation have not run on the whole chip.

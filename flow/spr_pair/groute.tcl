@@ -36,7 +36,7 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/congest
 
 # Repair antennas with diodes
 # The ratio margin leaves room for the detailed router's longer wires.
-repair_antennas -iterations 5 -ratio_margin 30
+repair_antennas -iterations 5 -ratio_margin 50
 check_antennas
 
 # Repair the slew that the diodes cost

@@ -50,10 +50,10 @@ set cts_cluster_diameter 40
 set hold_margin 0.08
 set slew_margin 20
 set cap_margin 20
-set setup_margin 0.1
+set setup_margin 0.25
 
 # Antenna diodes load long nets, so the repair after them keeps a wider slew margin.
-set antenna_slew_margin 40
+set antenna_slew_margin 50
 
 # Detailed route
 set route_threads 8
