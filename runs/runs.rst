@@ -284,7 +284,7 @@ worst slack is +1.29 ns. The global route finished in six overflow passes::
 
 The demand across each cut fell to 776 to 1,018 nets, within the 1,031
 derated tracks, and the overflow halved. It is still not clean. The
-congestion map (``runs/spr_top_congestion.png``) shows both channels red over
+congestion map of this run (since replaced by that of top-6) showed both channels red over
 their whole length and the router's area west of ``u_pair0``. The routes
 take met1 for most of the channel traffic (``used1``), where the top's
 placed cells also need it, and hardly use met5 over the partitions
@@ -436,7 +436,8 @@ memory channels widened from 140 to 180 um and the die from 3400 x 1970 to
        one box and no timing-driven mode, it stalled at 0.2 overflow with
        three times the wire length, and both runs were stopped.
    * - Placement at density 0.28
-     - Overflow 83,260 after five rounds, +0.54 ns placed.
+     - Overflow 83,260 after five rounds, +0.54 ns placed. Its congestion
+       map is ``runs/spr_top_congestion.png``.
 
 The overflow stays where the router's logic sits at the west end and along
 both channels, on every layer and most on met4 (30,269). The cut through

@@ -10,7 +10,9 @@ top level `spr_top` holds the router, the merger, eight 512x32 window SRAMs,
 the configuration ring and a 72-bit raw-readout pass-through. The pairing
 partition `spr_pair` is hardened once and placed four times.
 
-![Routed partition](runs/spr_pair_final.png)
+![Routed partition, run pair-7](runs/spr_pair_final.png)
+
+![Top global-route congestion, run top-6 at density 0.28](runs/spr_top_congestion.png)
 
 **Status: not signed off.** The partition `spr_pair` is built to GDS and has
 been through the whole sign-off run, which fails on the items listed in
