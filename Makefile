@@ -26,7 +26,7 @@ test:
 # Full sign-off
 # Every step runs, and the target fails if any of them missed.
 signoff:
-	bash scripts/signoff_all.sh
+	TOP_PAIR_VIEWS=$(TOP_PAIR_VIEWS) bash scripts/signoff_all.sh
 
 clean:
 	rm -rf build/*

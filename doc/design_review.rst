@@ -60,12 +60,15 @@ named by their plusargs (``test=boundary`` is the run started with
      - high
      - Memory-to-partition channels of 120 um, die 3400 x 1850 um. The
        first global route still overflowed (run top-2), so each partition's
-       buses are split between its two edges, and the channels are now
-       180 um on a die of 3500 x 2050 um.
-     - Global route of runs top-2 to top-7 (``runs/runs.rst``). The cut
-       through each partition now has demand under its derated tracks, but
-       the global route still overflows inside the channels and at the west
-       end, and the item stays open.
+       buses are split between its two edges. With 180 um channels on a
+       die of 3500 x 2050 um the cut beside ``u_pair0`` still used 99% of
+       its derated tracks (run top-7), so the channels are now 300 um on a
+       die of 3500 x 2290 um, with met4 straps at 55.2 um.
+     - Global route of runs top-2 to top-8 (``runs/runs.rst``). With 300 um
+       channels the placement judge read 38,254 overflow against 75,962
+       (run top-8); the global route still overflows where the router's
+       outputs enter the north channel at the west end, and the item stays
+       open.
    * - S1
      - A ring reset falls just before the main domain samples the held data
        of a table write of word 5. If the held data were reset, some bits

@@ -272,6 +272,21 @@ partition's insertion delay at each corner. Each memory clock pin is reached
 is held only until the next rising edge. ``ring_clk`` has its own tree. Clock
 gates (``spr_clock_gate``) hold the banks that load once per crossing.
 
+At the top the stock tree builder is steered in four places
+(``flow/spr_top/cts.tcl``). A ``clkbuf_16`` beside the ``clk`` pin drives
+the wire to the tree's root, which the port's ``buf_4`` drove in 1.3 to
+1.5 ns at the slow corner. Each clock gate moves to the middle of its
+registers before the tree is built, since a gate left beside its enable
+logic drove up to 0.33 pF of wire into its own tree. The builder pads every
+branch to its latest one with delay buffers and overshoots behind clock
+gates (table-port registers came 1.1 ns after the latest unpadded branch),
+so a balancing step of its own removes surplus delay buffers, round by
+round, wherever every sink below one stays within 0.6 ns before the latest
+unpadded arrival and some lie more than 0.1 ns after it; a partition pin
+counts with the partition's latency from its slow view. The memory clock
+pins are taken off before the tree and hang on the nearest leaf buffer of
+the ungated register tree after it, each through a ``clkbuf_4``.
+
 Size
 ----
 
@@ -300,16 +315,17 @@ Floorplan
      - 527.62 x 791.52 um
      - 1.5 tall, sized for 50% utilization as placed (51% reached)
    * - Top die
-     - 3500 x 2050 um
-     - 1.71 wide, the height follows from the stack below
+     - 3500 x 2290 um
+     - 1.53 wide, the height follows from the stack below
    * - Memory rows
      - 30 um inside the north and south die edges, 60 um apart
      - A copies mirrored (MX) north, B copies R0 south, so that ``dout1``
        and ``clk1`` face the partitions
    * - Memory-to-partition channels
-     - 180 um
-     - 120 um overflowed at the first global route (run top-2), and 140 um
-       still did (run top-4)
+     - 300 um
+     - 120 um overflowed at the first global route (run top-2), 140 um
+       still did (run top-4), and 180 um left the cut beside ``u_pair0`` at
+       99% of its derated tracks (run top-7)
    * - Partition row
      - ``u_pair0`` to ``u_pair3``, R0, 40 um channels, centred at x = 1730
      - Channels hold no cells (hard blockage, rows removed)
@@ -327,17 +343,18 @@ south edge. The ring, reset, clock and scan pins are on the west and east
 edges at mid-height, where they cross a 40 um channel to the next
 partition.
 
-The vertical cut through the middle of a partition is crossed by 798 to
-1,068 nets (run top-4). Between the memory rows it has 1,279 horizontal
-tracks on met1, met3 and met5 (met5 alone over the partition), 1,023 after
-the global router's 0.2 adjustment. That is the capacity that the channel
-width buys. It is not yet enough in practice, as the run record explains.
+The vertical cut through the middle of a partition is crossed by 888 to
+1,501 nets (run top-8's placement judge). Between the memory rows it has
+2,546 horizontal tracks on met1, met3 and met5 (met5 alone over the
+partition), 2,037 after the global router's 0.2 adjustment. That is the
+capacity that the channel width buys. It is not yet enough where the
+router's outputs enter the north channel, as the run record explains.
 
 Power grid
 ----------
 
 The partition has met1 rails and 1.6 um met4 straps at a 27.14 um pitch,
-with its supply pins on met4. The top has met4 straps at a 27.6 um pitch and
+with its supply pins on met4. The top has met4 straps at a 55.2 um pitch and
 met5 straps at a 27.2 um pitch across the die width, fed at both ends on the
 west and east die edges, and joins the partitions and the memories from
 met5. The IR-drop limits (1% in the partition, 2% at the top, each memory

@@ -1,6 +1,6 @@
 # Top level flow
 
-TOP_BUILD := build/spr_top
+TOP_BUILD ?= build/spr_top
 TOP_CONFIG := flow/spr_top/config.mk
 TOP_STAMP := flow/common/stamp.sh
 TOP_PAIR_VIEWS ?= build/spr_pair/views
@@ -9,7 +9,7 @@ SRAM_VIEW_FILES := build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lib build/views
 # Run the flow's make with the top configuration
 # The caller's make flags stay out, so that its variables cannot leak into the flow's.
 top_orfs = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) PAIR_VIEWS=$(abspath $(TOP_PAIR_VIEWS))
+  DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) PAIR_VIEWS=$(abspath $(TOP_PAIR_VIEWS)) TOP_BUILD=$(abspath $(TOP_BUILD))
 
 # Run one top stage script with the flow's settings
 top_stage = QT_QPA_PLATFORM=offscreen $(call top_orfs) run RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=$(CURDIR)/flow/spr_top/$(2).tcl
@@ -87,6 +87,12 @@ $(TOP_BUILD)/6_droute.odb: $(TOP_BUILD)/stamps/droute.sha
 	$(call top_stage,6_droute,droute)
 $(TOP_BUILD)/7_final.odb: $(TOP_BUILD)/stamps/final.sha
 	$(call top_stage,7_final,final)
+
+# Judge a placement at global route, without repair
+# Trials stop here; the stage writes judge.odb and its reports beside the placement.
+.PHONY: spr_top-judge
+spr_top-judge: $(TOP_BUILD)/3_place.odb flow/spr_top/judge.tcl
+	$(call top_stage,judge,judge)
 
 # Stream the layout with the flow's klayout script
 # The DEF lies in the flow's results folder, where the layer map's LEF paths start, so the signal vias stream too.

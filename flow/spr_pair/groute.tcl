@@ -40,8 +40,12 @@ repair_antennas -iterations 5 -ratio_margin 50
 check_antennas
 
 # Repair the slew that the diodes cost
+# With the repair's margin widened to 50% here, it had not ended after 40
+# minutes, and on placement parasitics it crashed (run pair-8). The slew
+# pins that pair-7 left lie beside diodes of the detailed route's antenna
+# rounds, which this repair does not see in any case.
 estimate_parasitics -global_routing
-repair_design -slew_margin $antenna_slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_antennas.rpt

@@ -52,8 +52,6 @@ set slew_margin 20
 set cap_margin 20
 set setup_margin 0.25
 
-# Antenna diodes load long nets, so the repair after them keeps a wider slew margin.
-set antenna_slew_margin 50
 
 # Detailed route
 set route_threads 8

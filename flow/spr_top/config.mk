@@ -5,8 +5,9 @@ export PLATFORM = sky130hd
 export NUM_CORES = 4
 
 PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))../..)
-export WORK_HOME = $(PROJECT_ROOT)/build/spr_top/orfs
-export TOP_BUILD = $(PROJECT_ROOT)/build/spr_top
+# A trial passes its own TOP_BUILD (an absolute path), so that trials run side by side.
+export TOP_BUILD ?= $(PROJECT_ROOT)/build/spr_top
+export WORK_HOME = $(TOP_BUILD)/orfs
 CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SRAM_VIEWS = $(PROJECT_ROOT)/build/views
 PAIR_VIEWS ?= $(PROJECT_ROOT)/build/spr_pair/views

@@ -20,18 +20,68 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Buffer the clock port at its pin
+# The port's buf_4 driver otherwise drives the wire to the tree's root in the
+# middle of the die, which took 1.3 to 1.5 ns at the slow corner (run top-7).
+# A clkbuf_16 beside the pin drives it instead, and the tree is built below it.
+set clock_port [$block findBTerm clk]
+set port_net [$clock_port getNet]
+set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] clkbuf_port_clk]
+set buffered_net [odb::dbNet_create $block clk_port_buffered]
+$buffered_net setSigType CLOCK
+foreach load [$port_net getITerms] {
+  $load disconnect
+  $load connect $buffered_net
+}
+[$port_buffer findITerm A] connect $port_net
+[$port_buffer findITerm X] connect $buffered_net
+set pin_box [$clock_port getBBox]
+set core [$block getCoreArea]
+$port_buffer setLocation [expr {[$core xMin] + 2000}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+$port_buffer setPlacementStatus PLACED
+global_connect
+
+# Put each clock gate in the middle of its registers
+source [file join [file dirname [info script]] ../common/clock_sinks.tcl]
+center_clock_gates
+detailed_placement
+
 # Build the trees
+# clkbuf_8 and clkbuf_16 only: with clkbuf_4 and clkbuf_8, clkbuf_8s drove 0.2 to 0.3 pF of tree wire at 0.5 to 0.8 ns a level, and the mean register arrival was 6.95 ns at the slow corner; with these it was 6.04 (run top-8, trials c2 and c3 on run top-7's placement).
 # The partitions' views carry their own insertion delay, which the tree builder balances against the top's registers.
 # Dummy loads are left out, because the tree builder finds no layout for its dummy inverter with two corners loaded (CTS-0118).
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
-  -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8} \
+  -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -sink_clustering_size 20 -sink_clustering_max_diameter 40
-source [file join [file dirname [info script]] ../common/clock_sinks.tcl]
 move_stray_sinks
+
+# Balance the branches by removing the builder's surplus delay buffers
+# The partition's latency is the mean of its slow view's shortest and longest clock tree paths.
+proc partition_latency {} {
+  set lib_file [lsearch -inline $::env(SLOW_LIB_FILES) *spr_pair_slow.lib]
+  set stream [open $lib_file]
+  set text [read $stream]
+  close $stream
+  set start [string first {pin("clk")} $text]
+  set values {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set at [string first "timing_type : $kind" $text $start]
+    if {$start < 0 || $at < 0 || ![regexp -start $at {cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> value]} {
+      error "cts: no $kind on the partition's clk pin in $lib_file"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+set ::partition_latency [partition_latency]
+puts [format "cts: partition latency %.3f ns at the slow corner" $::partition_latency]
+# Trimmed so, the mean register arrival fell from 6.04 to 5.70 ns (run top-8, trial c4).
+trim_delay_buffers $::partition_latency 0.6 0.1
 detailed_placement
 
 # Hang each memory clock on the nearest ungated register leaf
 # A clkbuf_4 beside the leaf buffer clocks the memory about 0.2 ns after the registers, inside the 0 to 0.5 ns that the window registers allow. A leaf behind a clock gate would stop the memory whenever the gate closes.
+# Only the builder's leaf buffers count: an upper buffer that also drives a register clocked two memories 3 ns early (run top-7's placement).
 proc clock_root {net} {
   for {set hops 0} {$hops < 64} {incr hops} {
     set driver ""
@@ -63,7 +113,7 @@ foreach inst [$block getInsts] {
       incr register_loads
     }
   }
-  if {$register_loads > 0 && [clock_root [$output getNet]] eq $clock_port_net} {
+  if {$register_loads > 0 && [string match clkbuf_leaf_* [$inst getName]] && [clock_root [$output getNet]] eq $clock_port_net} {
     lappend leaves $inst
   }
 }

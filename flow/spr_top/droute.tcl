@@ -3,7 +3,8 @@
 set design_input $::env(TOP_BUILD)/5_groute.odb
 source [file join [file dirname [info script]] load.tcl]
 read_guides $::env(TOP_BUILD)/5_groute.guide
-set_thread_count 8
+# Six threads, so that the partition's eight-thread route can run beside it on the 15 cores.
+set_thread_count 6
 set_routing_layers -signal met1-met5 -clock met3-met5
 
 # Route in detail

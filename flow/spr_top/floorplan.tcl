@@ -33,15 +33,19 @@ set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
 puts [format "floorplan: partition %.2f x %.2f um, memory %.2f x %.2f um" $pair_width $pair_height $sram_width $sram_height]
 
 # Stack the rows from the south edge
-# Memory rows sit about 30 um inside the die edges, and 180 um channels
+# Memory rows sit about 30 um inside the die edges, and 300 um channels
 # separate them from the partition row. The channels carry half of every
-# bus past the partitions, and with 140 um the global route still overflowed
-# where the point buses run to the merger. Each memory's top edge sits 0.8 um
+# bus past the partitions. With 140 um the global route overflowed where
+# the point buses run to the merger; with 180 um it overflowed by 75,962
+# after the trees (run top-7), and the cut beside u_pair0 used 99% of its
+# derated tracks. With 300 um the same placement judge read 41,553 (run
+# top-8, trial t1). Each memory's top edge sits 0.8 um
 # above a multiple of the 6.9 um routing cell, because memories at other
 # offsets overflowed the global router at their edges. The die height
-# follows from the stack.
+# follows from the stack, rounded up, because a north gap under 30 um left
+# met4 channels that pdngen could not repair (PDN-0179).
 set edge_gap 30.0
-set memory_channel 180.0
+set memory_channel 300.0
 set gcell 6.9
 proc routing_cell_edge {y} {
   global gcell
@@ -54,7 +58,7 @@ set north_y [expr {$north_top - $sram_height}]
 set pair_y [expr {($south_top + $north_y - $pair_height) / 2}]
 # The die is widened with the channels to keep the outline near 2:1, and the extra width goes to the merger's east column.
 set die_width 3500.0
-set die_height [expr {10.0 * round(($north_top + $edge_gap) / 10.0)}]
+set die_height [expr {10.0 * ceil(($north_top + $edge_gap) / 10.0)}]
 puts [format "floorplan: die %.0f x %.0f um, memory channels %.2f um" $die_width $die_height [expr {$pair_y - $south_top}]]
 
 # Size the die and rows
@@ -144,12 +148,15 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the top grid
-# met5 straps run the full die width and are fed at both ends. Offsets
+# met5 straps run the full die width and are fed at both ends. met4 straps
+# stand 55.2 um apart: met4 carried the most global-route overflow, and
+# at 27.6 um the straps took about a seventh of its tracks (the judge read
+# 41,553 with 27.6 um and 38,254 with 55.2 um, run top-8, trials t1 and t2). Offsets
 # count from the core origin to the strap center, which puts each met5
 # strap on a track, so that it costs one routing track.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer met1 -width 0.48 -followpins
-add_pdn_stripe -grid top -layer met4 -width 1.6 -pitch 27.6 -offset 14.26
+add_pdn_stripe -grid top -layer met4 -width 1.6 -pitch 55.2 -offset 14.26
 add_pdn_stripe -grid top -layer met5 -width 1.6 -pitch 27.2 -offset 14.62 -extend_to_boundary
 add_pdn_connect -grid top -layers {met1 met4}
 add_pdn_connect -grid top -layers {met4 met5}

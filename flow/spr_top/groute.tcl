@@ -40,6 +40,19 @@ foreach master $macro_masters {
   $master setType COVER
 }
 
+# Take the tree's non-default rules off
+# With the route overflowing, the global router gave up the clock nets'
+# double spacing two nets at a time, each after ten more rounds of two to
+# three minutes, and had not ended after 45 minutes (run top-8).
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "groute: non-default rules taken off $ndr_nets nets"
+
 # Route globally
 file mkdir $::env(TOP_BUILD)/reports
 global_route -congestion_iterations 10 -allow_congestion -verbose \
@@ -50,18 +63,28 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair slew, setup and hold on routed parasitics
-# Repairs run between incremental routes that only follow the legalization, as in the flow's own script. Repairing inside an incremental route overflowed an edge counter (GRT-0229).
+# Repair slew, setup and hold on placement parasitics
+# Each repair runs on placement parasitics and is followed by a
+# legalization and a whole new global route. On global-route parasitics
+# every new buffer sent the router through its whole graph again, and the
+# first repair had not ended after 15 minutes; an incremental route after
+# the repairs did not end in three hours (runs top-7 and top-8).
+proc reroute {name} {
+  global_route -congestion_iterations 10 -allow_congestion \
+    -congestion_report_file $::env(TOP_BUILD)/reports/5_groute_congestion_$name.rpt
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
+}
+estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/reports/5_groute_congestion_repair_design.rpt
-estimate_parasitics -global_routing
+reroute repair_design
+estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.08
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/reports/5_groute_congestion_repair_timing.rpt
+reroute repair_timing
 
 # Repair antennas with diodes
 # The ratio margin leaves room for the detailed router's longer wires.
