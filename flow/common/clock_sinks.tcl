@@ -1,19 +1,19 @@
 # Clock sink placement on the tree
 
+# Find the driver of a net
+proc net_driver {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return $pin
+    }
+  }
+  return ""
+}
+
 # Move registers off upper tree levels onto the nearest leaf
 # The tree builder leaves a few registers on nets that also drive clock buffers. Such a register sees the slow edge of a long net and arrives early, so it moves to the nearest leaf net below the same root. Clock gates and macros stay where the tree put them.
 proc move_stray_sinks {} {
   set block [ord::get_db_block]
-
-  # Find the driver of a net
-  proc net_driver {net} {
-    foreach pin [$net getITerms] {
-      if {[$pin isOutputSignal]} {
-        return $pin
-      }
-    }
-    return ""
-  }
 
   # Sort the clock nets into leaves and upper levels by root
   set leaves {}
@@ -146,14 +146,6 @@ proc center_clock_gates {} {
 proc trim_delay_buffers {partition_latency low high {rounds 12}} {
   set block [ord::get_db_block]
 
-  proc driver_pin {net} {
-    foreach pin [$net getITerms] {
-      if {[$pin isOutputSignal]} {
-        return $pin
-      }
-    }
-    return ""
-  }
   proc slow_arrival {pin_name} {
     set vertex [lindex [[get_pins $pin_name] vertices] 0]
     set arrivals [::clock_arrival::at_vertex $vertex rise]
@@ -220,7 +212,7 @@ proc trim_delay_buffers {partition_latency low high {rounds 12}} {
       set net [$clock_pin getNet]
       set padded 0
       for {set hops 0} {$hops < 64} {incr hops} {
-        set driver [driver_pin $net]
+        set driver [net_driver $net]
         if {$driver eq ""} {
           break
         }

@@ -54,8 +54,10 @@ foreach net [$block getNets] {
 puts "groute: non-default rules taken off $ndr_nets nets"
 
 # Route globally
+# Five rounds of congestion repair: each takes two to three minutes here, and
+# ten rounds removed little more of the overflow (run top-8).
 file mkdir $::env(TOP_BUILD)/reports
-global_route -congestion_iterations 10 -allow_congestion -verbose \
+global_route -congestion_iterations 5 -allow_congestion -verbose \
   -congestion_report_file $::env(TOP_BUILD)/reports/5_groute_congestion.rpt
 
 # Report timing before repair
@@ -63,34 +65,24 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair slew, setup and hold on placement parasitics
-# Each repair runs on placement parasitics and is followed by a
-# legalization and a whole new global route. On global-route parasitics
-# every new buffer sent the router through its whole graph again, and the
-# first repair had not ended after 15 minutes; an incremental route after
-# the repairs did not end in three hours (runs top-7 and top-8).
-proc reroute {name} {
-  global_route -congestion_iterations 10 -allow_congestion \
-    -congestion_report_file $::env(TOP_BUILD)/reports/5_groute_congestion_$name.rpt
-  estimate_parasitics -global_routing
-  report_worst_slack -max
-  report_worst_slack -min
-}
+# Repair slew, setup and hold on placement parasitics, then route again
+# On global-route parasitics every new buffer sent the router through its
+# whole graph again, and the first repair had not ended after 15 minutes;
+# an incremental route after the repairs did not end in three hours (runs
+# top-7 and top-8). The repairs therefore run on placement parasitics, and
+# a whole new global route follows them.
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
-detailed_placement
-reroute repair_design
-estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.08
 detailed_placement
-reroute repair_timing
+global_route -congestion_iterations 5 -allow_congestion \
+  -congestion_report_file $::env(TOP_BUILD)/reports/5_groute_congestion_repair.rpt
 
-# Repair antennas with diodes
-# The ratio margin leaves room for the detailed router's longer wires.
-repair_antennas -iterations 5 -ratio_margin 30
+# Antennas are repaired after the detailed route
+# Here the antenna repair inserted 8,237 diodes and its incremental route had
+# not ended after 20 minutes (run top-8).
 check_placement -verbose
-check_antennas
 global_connect
 write_guides $::env(TOP_BUILD)/5_groute.guide
 
