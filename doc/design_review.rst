@@ -63,7 +63,7 @@ named by their plusargs (``test=boundary`` is the run started with
        buses are split between its two edges. With 180 um channels on a
        die of 3500 x 2050 um the cut beside ``u_pair0`` still used 99% of
        its derated tracks (run top-7), so the channels are now 300 um on a
-       die of 3500 x 2290 um, with met4 straps at 55.2 um.
+       die of 3500 x 2300 um, with met4 straps at 55.2 um.
      - Global route of runs top-2 to top-8 (``runs/runs.rst``). With 300 um
        channels the placement judge read 38,254 overflow against 75,962
        (run top-8); the global route still overflows where the router's

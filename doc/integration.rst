@@ -59,10 +59,14 @@ Start-up
 Hand-off state
 --------------
 
-Both levels are synthesized and placed at full size, and both stop at
-global route. No clock tree, detailed route, GDS, extracted parasitics,
-netlist after layout, final Liberty or LEF exists yet, so no hand-off view is
-delivered. The partition's views under ``build/spr_pair/views`` are written
-from the placed partition without a clock tree and serve only the top's
-placement. The memory's timing comes from its typical-only view with a 10%
-derate, so every figure that rests on it is an estimate.
+Both levels are built to GDS by ``make signoff`` (runs pair-8 and top-8 in
+``runs/runs.rst``), and neither is signed off. The partition's GDS, LEF,
+netlist, SPEF and its Liberty views (one corner per session) lie under
+``build/spr_pair`` and ``build/spr_pair/views``; it misses the slew limit on
+94 pins and the clock slew limit by 2 ps. The top's GDS, netlist and SPEF
+lie under ``build/spr_top``, from a first pass whose global route still
+overflows: it has 384,227 detailed-route violations and misses setup by
+5.7 ns, so it is no hand-off view, and its scan outputs follow the chains in
+functional operation instead of staying low. ``signoff/pending`` lists every
+open item with its figure. The memory's timing comes from its typical-only
+view with a 10% derate, so every figure that rests on it is an estimate.

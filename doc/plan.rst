@@ -315,8 +315,8 @@ Floorplan
      - 527.62 x 791.52 um
      - 1.5 tall, sized for 50% utilization as placed (51% reached)
    * - Top die
-     - 3500 x 2290 um
-     - 1.53 wide, the height follows from the stack below
+     - 3500 x 2300 um
+     - 1.52 wide, the height follows from the stack below; this misses the required shape of about 2:1 (see the pending list)
    * - Memory rows
      - 30 um inside the north and south die edges, 60 um apart
      - A copies mirrored (MX) north, B copies R0 south, so that ``dout1``

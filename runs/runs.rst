@@ -3,12 +3,15 @@ Runs
 
 Each row is one run of the flow that decided something. Slack is at
 ss_100C_1v60 with 5% derates and 0.4 ns setup uncertainty, in functional mode
-(``scan_en`` and ``test_mode`` held low by case analysis), with ideal clocks,
-because no clock tree is built yet. Hold is the worst of both corners, before
-any hold repair. ``n/r`` means the stage was not reached, and no run has
-reached detailed routing, so there is no DRC count yet. Cell area is the
-standard-cell area as placed, with its utilization where the level sizes its
-own core. The record of each run follows the table.
+(``scan_en`` and ``test_mode`` held low by case analysis). Before a level has
+a clock tree (pair-1 to pair-5, top-1 to top-6) the clocks are ideal; after
+it they are propagated, and each figure names the stage and tool it comes
+from ("sign-off" is the whole ``signoff run`` on the final layout, the rest
+are OpenROAD's own reports). Hold is the worst of both corners. ``n/r``
+means the stage was not reached. The DRC column counts the detailed
+router's violations, or the kit deck's in a sign-off run. Cell area is the
+standard-cell area as placed, with its utilization where the level sizes
+its own core. The record of each run follows the table.
 
 .. list-table::
    :header-rows: 1
@@ -148,6 +151,24 @@ own core. The record of each run follows the table.
      - 75,962
      - n/r
      - about 400,000
+   * - pair-8
+     - ``spr_pair``, ``ec21568``
+     - GDS, sign-off
+     - +0.191 sign-off
+     - 0 sign-off
+     - +0.051 sign-off
+     - 0
+     - 0
+     - 218,974 (55.8%)
+   * - top-8
+     - ``spr_top``, ``ec21568``, ``d240450``
+     - GDS, sign-off
+     - -0.01 after the tree, -4.47 global route
+     - -0.01 after the tree, -847.7 global route
+     - +0.07 after the tree, -1.23 global route
+     - 44,499
+     - 384,227 router, 25,917 sign-off deck
+     - about 638,000
 
 pair-1: first synthesis with the area script
 --------------------------------------------
@@ -509,9 +530,205 @@ parasitics setup reads -3.31 ns and hold -0.89 ns before repair. Its repair
 and the detailed route were still running when this record was written, so
 the top has no routed layout, GDS or whole sign-off run.
 
+pair-8: setup margin, antenna margin
+------------------------------------
+
+pair-8 repairs setup with a 0.25 ns margin at global route and gives the
+global route's antenna repair a 50% ratio margin. The 50% slew margin
+planned for the repair after the diodes was dropped: on global-route
+parasitics that repair had not ended after 40 minutes, because each new
+buffer sent the global router through its whole graph again (seen in a
+debugger: ``updateDirtyRoutes`` under ``repair_design``), and on placement
+parasitics it crashed with a segmentation fault. The repair after the
+diodes keeps the common 20% margin, as in pair-7. At the end of global
+route OpenROAD read -0.02 ns setup and +0.08 ns hold at 56% utilization.
+
+The whole sign-off run passes setup (+0.191 ns at ss_100C_1v60, worst
+path ``u_resolver/point_score[40]`` to ``scan_out[2]``), hold (+0.051 ns at
+ff_n40C_1v95), DRC, LVS, antennas, routing, IR drop (0.0065%), crossings,
+equivalence, the gate-level bench, coverage and mutants. Three items stay
+open:
+
+- electrical: 94 pins over the 0.75 ns slew limit (worst 1.055 ns, on
+  ``output5574/A`` and the diode ``ANTENNA_1311``). The detailed route's
+  antenna round added 78 diodes after the last slew repair; the 50% ratio
+  margin of the global route's antenna repair did not keep them away, and
+  the count rose from 19 in pair-7.
+- clocks: clock slew 151.95 ps at tt_025C_1v80 against 150 ps, 25 of 2,798
+  clock pins over (pair-7: 148 ps).
+- record: no row in ``runs/signoff.csv`` until a run passes.
+
+The clock tree has 2.55 ns of insertion and 0.299 ns of skew at the slow
+corner, and power is 19.65 mW over the workload. The own checks on the same
+layout: clock arrival passes, hold buffers are 0.77% of cell area, the scan
+shift simulation passes on all six chains, and the outline check fails on
+utilization, 55.8% against 47 to 53%. The worst paths are in
+``runs/spr_pair_worst_paths.txt``.
+
+top-8: 300 um channels and an own balancing of the top tree
+----------------------------------------------------------
+
+Placement judges (``make spr_top-judge``: the first global route of a
+placement, five rounds, no repair) on the synthesized netlist of top-7,
+with the views of pair-7, each changing one thing against the 180 um
+channels of top-7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Overflow
+     - Reading
+   * - t1: memory channels 300 um, die 3500 x 2300 um
+     - 41,553 (met4 18,117)
+     - The cut beside ``u_pair0`` now has 2,037 derated tracks for 1,501
+       nets. The overflow sits where the router's outputs enter the north
+       channel at the west end.
+   * - t2: t1 with met4 straps at 55.2 um instead of 27.6 um
+     - 38,254 (met4 15,642)
+     - The straps took about a seventh of met4, the layer with the most
+       overflow. Kept.
+   * - t3: t1 with the macros 300 um further east (die 3800 um wide)
+     - 48,103
+     - More room for the router spread it further.
+   * - t4: memory channels 400 um
+     - 63,113
+     - The placer spread the router's logic into the wider channels.
+   * - t5: t2 with soft placement blockages over both channels along the
+       partition row
+     - 394,838
+     - The logic packed into the two end columns; met2 at 98%.
+
+In the judges' placements the router lists' registers lie all over the
+west end and the north channel (``g_list[0]`` from x = 0 to 1,500 um), the
+table engine and the ring head sit in the middle of the north channel, and
+no trial moved the overflow away from the north channel's west mouth. The
+router lists are one flat crossbar of about 28,000 cells; with only the four router lists
+kept as modules, synthesis gives 47,708 cells with buffers (41,512 flat),
+which leaves the lists placeable as groups but sits at the specification's
+size limit.
+
+Clock tree trials on top-7's placement (mean register arrival at the slow
+corner, with ``flow/spr_top/cts.tcl``'s arrival report):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Mean arrival
+     - Reading
+   * - c1: a ``clkbuf_16`` at the ``clk`` pin
+     - 6.86 ns
+     - The port itself fell from 1.47 to 0.62 ns, but the builder padded
+       every branch with delay buffers (seven on the register tree,
+       2.5 ns) to the latest one: ``g_list[2]``'s gated tree, whose gate
+       drove 0.33 pF with a 1.46 ns slew.
+   * - c2: c1 with each clock gate moved to the middle of its registers
+     - 6.95 ns
+     - The merger's rank gate became the latest branch, with ``clkbuf_8``
+       cells driving 0.2 to 0.3 pF at 0.5 to 0.8 ns a level.
+   * - c3: c2 with ``clkbuf_8`` and ``clkbuf_16`` only
+     - 6.04 ns
+     - The latest unpadded branch came at 5.86 ns, but table-port
+       registers behind eleven delay buffers came at 6.97 ns.
+   * - c4: c3 with the surplus delay buffers removed by the flow's own
+       balancing step
+     - 5.70 ns
+     - 18 delay buffers removed in six rounds; sinks from 5.05 to 6.38 ns.
+
+The main run took t2's placement and c4's tree. After the tree: 14 delay
+buffers removed, mean register arrival 5.90 ns at the slow corner (2.35 ns
+fast), partition pins at 3.79 to 4.50 ns (so their registers at 5.80 to
+6.51 ns with the partition's 2.01 ns), memory clocks at 5.95 to 6.85 ns,
+setup -0.01 ns and hold +0.07 ns on placement parasitics, 1,450 hold
+buffers. The memories' port-0 clock pins face the die edge, so their
+nearest register leaf is 420 to 530 um away.
+
+Global route: the router disabled the tree's non-default rules two nets at
+a time, each after ten more rounds of two to three minutes, and was
+stopped after 45 minutes; the flow now takes them off (88 nets) before
+routing. The repairs on global-route parasitics re-routed the graph for
+every buffer (seen in a debugger) and the antenna repair inserted 8,237
+diodes and did not finish its incremental route in 20 minutes, so the
+repairs now run on placement parasitics between whole routes, and antennas
+are left to the detailed route. The first route overflows by 44,499 (met4
+17,382); setup reads -4.47 ns (TNS -848 ns) and hold -1.23 ns on the
+routes after repair. The worst setup paths run from the port registers
+through the router lists' compaction (``u_port_in/slot_axial[37]`` to
+``g_list[2].u_list/list_axial_data[3][4]``): twelve levels of logic over
+wires that detour around the congestion, launched 0.8 ns late by the
+register tree. The detailed route's first pass left 454,928 violations
+after 17 minutes, so it stops after two iterations.
+
+The detailed route ended with 384,227 violations after two iterations
+(454,928 after the first pass), and 2,803 nets break an antenna rule.
+OpenROAD's extraction read setup -5.12 ns and hold -1.74 ns. The layout is
+``runs/spr_top_final.png``, the worst paths ``runs/spr_top_worst_paths.txt``.
+
+The whole sign-off run of the top (``signoff run signoff/spr_top.toml``,
+run by ``make signoff`` with the partition's pair-8 views, netlist,
+parasitics and GDS) gives:
+
+- Pass: lock, design, size, structure, equivalence with the synthesized
+  netlist, crossings (the four top entries verified structurally), bench,
+  coverage, mutants, grid, placement, macros, parasitics, corners, sdc,
+  constrained, exceptions, goals.
+- slack: setup -5.739 ns at ss_100C_1v60 (``u_port_in/slot_axial[35]`` to
+  ``g_list[2].u_list/list_axial_data[3][4]``, 1,351 of 11,031 endpoints),
+  hold -2.061 ns at ss_100C_1v60 and -0.598 ns at ff_n40C_1v95 (823 and
+  948 endpoints), output setup -1.938 ns to ``scan_out[28]``.
+- clocks: port skew 1.867 ns (limit 0.5), clock slew 1,236 ps (limit 150),
+  insertion 7.63 ns and skew 3.56 ns.
+- electrical: 5,952 pins over the slew limit (worst 4.31 ns), 102 over
+  their capacitance limit.
+- routing: the sign-off router check reads 54,966 violations; antenna: 2,803
+  nets; drc: 25,917 deck violations (9,405 of them m1.2); lvs: 1,545 shorts
+  and faults at the memories' and partitions' edges. The GDS matches the
+  database.
+- gatesim: every test fails at cycle 37, see below; power and ir have no
+  figure, since the workload fails the same way.
+- rtl: 316 of 4,990 registers' next states and 128 of 1,660 partition
+  inputs differ from the RTL, all in the router lists, and 216 final
+  registers have no partner, while the final netlist equals the synthesized
+  one. This is not diagnosed yet.
+- levels: the partition's run is open; record: see ``runs/signoff.csv``.
+
+Utilization is 58.0% of the core, standard-cell area 587,381 um2 with
+62,642 placed cells.
+
+The own checks on the final layouts of both levels (``make signoff``):
+
+- Flat timing (both netlists, each partition copy's parasitics by
+  ``-path``): setup -5.116 ns and hold -1.744 ns in ``func`` at the slow
+  corner, hold -0.765 ns at the fast corner; ``shift`` meets setup (+1.41
+  ns slow) and misses hold by the same figures.
+- Clock arrival through the partitions: insertion 9.22 ns and skew 3.21 ns
+  at the slow corner (3.66 and 1.29 ns fast). By class at the slow corner:
+  partition pins 4.33 to 5.72 ns, partition registers 6.42 to 8.25 ns,
+  memory clocks 6.92 to 8.41 ns, top registers 6.00 to 9.22 ns,
+  pass-through registers 6.73 to 6.96 ns. Two of the sixteen memory clocks
+  come 0 to 0.5 ns after their window registers at the slow corner, eight
+  at the fast one (-1.00 to +1.67 ns). Before routing the same tree read
+  5.90 ns mean: the routed clock nets detour around the congestion (1.24 ns
+  clock slew at the typical corner).
+- Hold buffers: 1.51% of the standard-cell area.
+- Scan shift: all 32 chains deliver their patterns on the final netlists,
+  the 24 partition chains through the top included.
+
+The sign-off gate-level bench found a fault of the layout flow: the
+stitched chains drive ``scan_out`` directly, so in functional operation
+``scan_out`` follows the last flop of each chain, while the interface
+specification keeps it low there (``scan_out[30]`` was 1 at cycle 37 of
+every test). The stitching needs an AND with ``scan_en`` in front of each
+top-level scan output. The bench stops at that first failure, so the rest
+of the gate-level function of the top is not yet known from this run.
+
+
 Not checked yet
 ---------------
 
-The top has no routed layout, so flat timing across the hierarchy, the
-clock-arrival table through the partitions, the top's hold-buffer share and
-its scan shift simulation have not run on the whole chip.
+The top's gate-level function beyond cycle 37, its power and its static
+IR drop have no figure, since the bench stops at the first ``scan_out``
+failure. The router lists' difference from the RTL in the ``rtl`` check is
+not diagnosed. The partition's flat timing inside the hierarchy is judged
+only together with the failing top.

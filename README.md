@@ -10,48 +10,71 @@ top level `spr_top` holds the router, the merger, eight 512x32 window SRAMs,
 the configuration ring and a 72-bit raw-readout pass-through. The pairing
 partition `spr_pair` is hardened once and placed four times.
 
-![Routed partition, run pair-7](runs/spr_pair_final.png)
+![Routed top with its four partitions and eight memories, run top-8](runs/spr_top_final.png)
 
-![Top global-route congestion, run top-6 at density 0.28](runs/spr_top_congestion.png)
+The routed partition (`runs/spr_pair_final.png`, run pair-8), both
+placements and the top's congestion map after its repairs
+(`runs/spr_top_congestion.png`, run top-8) lie beside it in `runs/`.
 
-**Status: not signed off.** The partition `spr_pair` is built to GDS and has
-been through the whole sign-off run, which fails on the items listed in
-`signoff/pending` (three items: one setup endpoint at -0.103 ns, 19 slew pins, and the figure record). The top level `spr_top` is placed with its
-clock trees (setup -0.06 ns, hold +0.06 ns after the tree) but its global
-route still overflows (75,962), so it has no
-routed layout, GDS or whole sign-off run yet. The RTL is frozen at `fc75614`
-(`doc/plan.rst`, RTL freeze).
+**Status: not signed off.** Both levels are built to GDS, each has been
+through the whole sign-off run with a row in `runs/signoff.csv`, and
+`make signoff` has run end to end on them (runs pair-8 and top-8). The
+partition `spr_pair` fails on two items: 94 pins over the slew limit beside
+diodes that the detailed route's antenna round added, and a clock slew of
+151.95 ps against 150 ps. The top `spr_top` is a first, dirty pass: its
+global route still overflows (44,499), the detailed route stopped after two
+iterations with 384,227 violations, setup misses by 5.7 ns, and the layout
+flow's scan stitching leaves `scan_out` following the chains in functional
+operation. Every miss is listed with its figure in `signoff/pending`. The
+RTL is frozen at `fc75614` (`doc/plan.rst`, RTL freeze).
 
 ## Targets and results
 
 Figures come from the runs recorded in `runs/runs.rst`. The partition's
-come from the whole sign-off run of pair-7 (`signoff run signoff/spr_pair.toml` on the layout of commit `bec8865`) and the own checks on the same layout; the function figures from
-`signoff run signoff/spr_top.toml --only lock,design,bench,coverage,mutants`
-and the partition's whole run.
+come from the whole sign-off run of pair-8 (`signoff run
+signoff/spr_pair.toml` on the layout of commit `ec21568`), the top's from
+its whole sign-off run of top-8 (floorplan to clock tree from commit `ec21568`, global and detailed route from `d240450`)
+and the project's own checks on both final layouts, run by `make signoff`.
+The top was built against the partition views of pair-7, whose abstract is
+identical to pair-8's; its sign-off run and the own checks read pair-8's
+views, netlist, parasitics and GDS.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Partition setup at ss 1.60 V 100 C with OCV | 12.5 ns, 0.4 ns uncertainty | -0.103 ns on 1 endpoint (sign-off), -0.022 ns flat | pair-7 |
-| Partition hold, all corners | 0 ns, 50 ps uncertainty | +0.046 ns at ff | pair-7 |
-| Partition clock | insertion 6.0 ns, skew 0.7 ns, slew 150 ps | 2.58 ns, 0.347 ns, 148 ps (sign-off); 2.65 ns and 0.31 ns (own check) | pair-7 |
-| Partition slew | 0.75 ns | 19 pins over, worst 0.85 ns | pair-7 |
-| Partition DRC, LVS, antennas, crossings, equivalence | clean | clean | pair-7 |
-| Partition static IR drop | 1% | 0.0074% | pair-7 |
-| Partition outline | 3:2 tall, 50% utilization, met1 to met4 | 527.62 x 791.52 um (1.50), 56.9% final (51% placed), met1 to met4 | pair-7 |
-| Partition hold buffers | under 8% of cell area | 0.76% | pair-7 |
-| Partition scan shift | every chain | 6 of 6 chains pass | pair-7 |
+| Partition setup at ss 1.60 V 100 C with OCV | 12.5 ns, 0.4 ns uncertainty | +0.191 ns (sign-off) | pair-8 |
+| Partition hold, all corners | 0 ns, 50 ps uncertainty | +0.051 ns at ff | pair-8 |
+| Partition clock | insertion 6.0 ns, skew 0.7 ns, slew 150 ps | 2.55 ns, 0.299 ns, 151.95 ps (sign-off), so slew missed | pair-8 |
+| Partition slew | 0.75 ns | 94 pins over, worst 1.055 ns | pair-8 |
+| Partition DRC, LVS, antennas, crossings, equivalence, gate-level bench | clean | clean | pair-8 |
+| Partition static IR drop | 1% | 0.0065% | pair-8 |
+| Partition power | | 19.65 mW over the workload | pair-8 |
+| Partition outline | 3:2 tall, 50% utilization, met1 to met4 | 527.62 x 791.52 um (1.50), 55.8% final, met1 to met4 | pair-8 |
+| Partition hold buffers | under 8% of cell area | 0.77% | pair-8 |
+| Partition scan shift | every chain | 6 of 6 chains pass | pair-8 |
 | Four-state reset check | no unknown control output | passes | CI |
-| Coverage | 90% of lines and branches | 99.3% lines, 98.6% branches | pair-7 |
-| Top, setup and hold after the tree | 12.5 ns, 0 ns | -0.06 ns, +0.06 ns (OpenROAD, placement parasitics), 2,466 hold buffers | top-7 |
-| Top insertion delay | 6.0 ns | mean register arrival 6.65 ns at the slow corner after the tree, so missed; memory clocks 7.4 to 8.0 ns | top-7 |
+| Coverage | 90% of lines and branches | 99.3% lines, 98.6% branches | pair-8 |
 | Throughput | 2 cycles per crossing | 2.0 | bench |
 | Latency, cluster to space point | at most 17 cycles | 17 | bench |
 | Raw pass-through | exactly 2 cycles | 2 | bench |
-| Top outline | about 2:1, met5, channels at most 40 um | 3500 x 2050 um (1.71), met5, 40 um | top-7 |
-| Top global route overflow | none | 75,962 after the tree | top-7 |
-| Cells | about 86,000 (18,000 per partition, 14,000 top) | 16,562 per partition, 41,500 top at synthesis | pair-7, top-7 |
+| Top global route overflow | none | 44,499 | top-8 |
+| Top detailed route | no violation | 384,227 router violations, 2,803 antenna nets | top-8 |
+| Top sign-off setup, hold | 0 ns | setup -5.739 ns at ss (1,351 of 11,031 endpoints), hold -2.061 ns at ss, -0.598 ns at ff | top-8 |
+| Top clock | port skew 0.5 ns, slew 150 ps | port skew 1.867 ns, clock slew 1,236 ps, insertion 7.63 ns and skew 3.56 ns (sign-off) | top-8 |
+| Top slew and capacitance | 0.75 ns, Liberty limits | 5,952 pins over the slew limit, 102 over capacitance | top-8 |
+| Top DRC, LVS, antennas | clean | 25,917 deck violations, 1,545 shorts, 2,803 antenna nets | top-8 |
+| Top crossings, equivalence with synthesis, grid, placement, macros, constraints | clean | clean | top-8 |
+| Top gate-level bench | every test | fails at cycle 37 of every test: `scan_out` follows the chains in functional operation | top-8 |
+| Top netlist against RTL | equal | 316 of 4,990 registers differ in the router lists, not diagnosed | top-8 |
+| Top power, IR drop | 2% drop | not measured: the workload fails on the final netlist | top-8 |
+| Flat timing, whole hierarchy | 0 ns setup and hold | setup -5.116 ns (func, slow), hold -1.744 ns (slow) and -0.765 ns (fast) | top-8 |
+| Clock arrival through the partitions | insertion 6.0 ns, skew 0.7 ns | 9.22 ns and 3.21 ns at the slow corner (3.66 and 1.29 fast); after the tree, before routing, the mean register arrival was 5.90 ns | top-8 |
+| Memory clocks | 0 to 0.5 ns after their window registers | 2 of 16 pins inside at the slow corner (-1.00 to +1.67 ns), 8 of 16 at the fast corner | top-8 |
+| Top hold buffers | under 8% of cell area | 1.51% | top-8 |
+| Top scan shift | every chain | 32 of 32 chains pass, the partitions' 24 included | top-8 |
+| Top outline | about 2:1, met5, partition channels at most 40 um | 3500 x 2300 um (1.52), so the 2:1 shape is missed, met5, 40 um | top-8 |
+| Cells | about 86,000 (18,000 per partition, 14,000 top) | 16,562 per partition, 41,512 top at synthesis | pair-8, top-8 |
 | Mutants, top | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | `59c93f1` |
-| Mutants, partition | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | pair-7 |
+| Mutants, partition | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | pair-8 |
 
 Three top mutants survive, and none of them can change a port under the
 specification. An inverted bit of a router list's first-half stereo count
@@ -63,14 +86,18 @@ adds a read whose data no valid lane uses. The lost reset of a group flag
 is overwritten by its reset-held input at the first clock edge of any
 reset.
 
-The top's global route overflows where the router's logic packs at the west
-end and along both memory channels. Wider channels, a lower density and
-placement regions did not remove it (run top-6); the next step is
-structural, and `signoff/pending` lists every open check with its figure.
-The project's own checks (`scripts/flat_timing.sh`, `clock_arrival.sh`,
-`hold_buffers.sh`, `scan_shift.sh`, `four_state.sh` and
-`check_floorplan.py`) run in `make signoff` and each has a bad-input test;
-they stand for the targets that `signoff` does not measure.
+The top's global route overflows where the router's outputs enter the
+north memory channel at the west end. Wider channels (300 um) and sparser
+met4 straps halved it; a wider west column, 400 um channels and blockages
+over the channels made it worse (run top-8). The router lists are one flat
+crossbar whose registers the placer scatters over the west end and the
+north channel, and the congestion takes the clock tree with it: built at
+5.90 ns mean arrival, it reads 9.22 ns at its latest sink once routed. The
+next step is structural (`runs/runs.rst`, top-8). The project's own checks
+(`scripts/flat_timing.sh`, `clock_arrival.sh`, `hold_buffers.sh`,
+`scan_shift.sh`, `four_state.sh` and `check_floorplan.py`) run in
+`make signoff` and each has a bad-input test; they stand for the targets
+that `signoff` does not measure.
 
 ## What you need
 
@@ -95,6 +122,9 @@ they stand for the targets that `signoff` does not measure.
 
 Every stage writes one database under `build/`, and reruns only when the
 content of its inputs changes.
+`make signoff TOP_PAIR_VIEWS=DIR` builds the top against the partition views
+in `DIR` instead of the partition's own; run top-8 was built so, against a
+copy of pair-7's views.
 
 ## Repository
 
