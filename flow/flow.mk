@@ -37,7 +37,7 @@ PAIR_POWER_INPUTS := $(PAIR_BUILD)/2_floorplan.odb flow/spr_pair/power.tcl $(PAI
 PAIR_SCAN_INPUTS := $(PAIR_BUILD)/3_power.odb flow/spr_pair/scan.tcl $(PAIR_COMMON) flow/common/scan.tcl
 PAIR_PLACE_INPUTS := $(PAIR_BUILD)/4_scan.odb flow/spr_pair/place.tcl $(PAIR_COMMON) \
   flow/common/corners.tcl flow/common/scan.tcl sdc/spr_pair.sdc
-PAIR_CTS_INPUTS := $(PAIR_BUILD)/5_place.odb flow/spr_pair/cts.tcl $(PAIR_COMMON) flow/common/corners.tcl sdc/spr_pair.sdc
+PAIR_CTS_INPUTS := $(PAIR_BUILD)/5_place.odb flow/spr_pair/cts.tcl flow/common/clock_sinks.tcl $(PAIR_COMMON) flow/common/corners.tcl sdc/spr_pair.sdc
 PAIR_GROUTE_INPUTS := $(PAIR_BUILD)/6_cts.odb flow/spr_pair/groute.tcl $(PAIR_COMMON) flow/common/corners.tcl sdc/spr_pair.sdc
 PAIR_DROUTE_INPUTS := $(PAIR_BUILD)/7_groute.odb flow/spr_pair/droute.tcl $(PAIR_COMMON) flow/common/corners.tcl sdc/spr_pair.sdc
 PAIR_FINAL_INPUTS := $(PAIR_BUILD)/8_droute.odb flow/spr_pair/final.tcl $(PAIR_COMMON) flow/common/corners.tcl sdc/spr_pair.sdc

@@ -323,12 +323,17 @@ def is_scan_cell(directions, cell):
 
 
 # Find a buffer's or inverter's output pin
-def follower(directions, cell):
+# Along a chain an and2 is followed from its A input too: the top gates each
+# scan output with scan_en on B, and the shift simulation shows whether that
+# gate passes the chain with scan_en high. Clock tracing takes no and2.
+def follower(directions, cell, and_gate=False):
     pins = directions.get(cell)
     if pins is None:
         return None
-    inputs = [pin for pin, kind in pins.items() if kind == "input"]
+    inputs = sorted(pin for pin, kind in pins.items() if kind == "input")
     outputs = [pin for pin, kind in pins.items() if kind == "output"]
+    if and_gate and "__and2_" in cell and inputs == ["A", "B"] and outputs == ["X"]:
+        return "X"
     if inputs != ["A"] or len(outputs) != 1 or outputs[0] not in ("X", "Y"):
         return None
     return outputs[0]
@@ -450,7 +455,7 @@ class Tracer:
                 if bit == "SCD" and is_scan_cell(self.directions, cell):
                     found.append(("flop", (index, bit), inverted))
                     continue
-                output = follower(self.directions, cell) if bit == "A" else None
+                output = follower(self.directions, cell, and_gate=True) if bit == "A" else None
                 if output and output in bits:
                     pending.append((graph.find(bits[output]), inverted ^ (output == "Y"), depth + 1))
         return found

@@ -45,6 +45,46 @@ for {set pair 0} {$pair < 4} {incr pair} {
   }
 }
 global_connect
+# Hold scan_out low in functional operation
+# The interface keeps scan_out low outside scan shift, but the stitched
+# chains drove it in functional operation, and the gate-level bench failed
+# at cycle 37 of every test (run top-8). An and2 with scan_en stands in
+# front of each output's buffer, so the chains reach the ports only in shift.
+set scan_enable [[$block findBTerm scan_en] getNet]
+foreach load [$scan_enable getITerms] {
+  set master [[$load getInst] getMaster]
+  if {[$load isInputSignal] && [string match *__buf_* [$master getName]] && [llength [$scan_enable getITerms]] == 1} {
+    set scan_enable [[[$load getInst] findITerm X] getNet]
+  }
+}
+set and_master [[ord::get_db] findMaster sky130_fd_sc_hd__and2_1]
+for {set bit 0} {$bit < 32} {incr bit} {
+  set port_net [[$block findBTerm "scan_out\[$bit\]"] getNet]
+  set driver ""
+  foreach pin [$port_net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set driver $pin
+    }
+  }
+  if {$driver eq "" || ![string match *__buf_* [[[$driver getInst] getMaster] getName]]} {
+    error "place: scan_out\[$bit\] has no output buffer to gate"
+  }
+  set buffer [$driver getInst]
+  set buffer_input [$buffer findITerm A]
+  set chain_net [$buffer_input getNet]
+  set gate [odb::dbInst_create $block $and_master "scan_out_gate_$bit"]
+  set gated_net [odb::dbNet_create $block "scan_out_gated_$bit"]
+  $buffer_input disconnect
+  [$gate findITerm A] connect $chain_net
+  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm X] connect $gated_net
+  $buffer_input connect $gated_net
+  lassign [$buffer getLocation] buffer_x buffer_y
+  $gate setLocation $buffer_x $buffer_y
+  $gate setPlacementStatus PLACED
+}
+puts "place: 32 scan outputs gated with scan_en"
+global_connect
 
 # Repair slew, capacitance and fanout
 # The fanout limit makes the repair build trees rather than chains for scan_en, test_mode and the resets. Without it, one run chained 60 buffers on scan_en and missed setup by 14 ns.

@@ -1,0 +1,50 @@
+# Global-route setup shared by the top's global route and its judge
+
+# Route to met5 with the router's stock adjustment
+# The cut table (cuts.tcl) derates the tracks by the same adjustment.
+set ::routing_adjustment 0.2
+proc set_top_routing_layers {} {
+  set_global_routing_layer_adjustment met1-met5 $::routing_adjustment
+  set_routing_layers -signal met1-met5 -clock met3-met5
+}
+
+# Open met5 over the macros to the global router
+# The router blocks every layer over a CLASS BLOCK macro, met5 too, although
+# neither abstract obstructs met5. The macros are routed as COVER instead,
+# with routing obstructions over their whole area on met1 to met4, and are
+# restored afterwards. The detailed router reads the abstracts' own
+# obstructions. Returns what restore_macros needs.
+proc open_macros {} {
+  set block [ord::get_db_block]
+  set masters {}
+  set walls {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    if {$master ni $masters} {
+      lappend masters $master
+    }
+    set box [$inst getBBox]
+    foreach layer_name {met1 met2 met3 met4} {
+      set layer [[ord::get_db_tech] findLayer $layer_name]
+      lappend walls [odb::dbObstruction_create $block $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach master $masters {
+    $master setType COVER
+  }
+  return [list $masters $walls]
+}
+
+# Give the macros back their class and remove the obstructions
+proc restore_macros {opened} {
+  lassign $opened masters walls
+  foreach master $masters {
+    $master setType BLOCK
+  }
+  foreach wall $walls {
+    odb::dbObstruction_destroy $wall
+  }
+}
