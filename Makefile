@@ -13,6 +13,7 @@ help:
 	@echo "make test        CI checks: lock, design, bench, mutants, partition flow to global placement, early checks"
 	@echo "make cases       regenerate tests/cases from the reference model"
 	@echo "make signoff     build both levels to GDS, run signoff on each and the project's own checks"
+	@echo "make worst-paths the worst-path excerpts and pictures of both levels from their last sign-off runs"
 
 # Generated bench cases
 cases:
@@ -30,3 +31,16 @@ signoff:
 
 clean:
 	rm -rf build/*
+
+# Worst-path excerpts and pictures of both levels from their last whole sign-off runs
+# Generated into runs/ by scripts/worst_paths.py, flow/common/worst_path_cells.tcl and scripts/worst_path_svg.py.
+.PHONY: worst-paths
+worst-paths:
+	python3 scripts/worst_paths.py "Worst paths of the partition from its whole sign-off run (signoff run signoff/spr_pair.toml), copied from the timing reports by scripts/worst_paths.py: func mode, worst setup path at ss_100C_1v60 and worst hold path at ff_n40C_1v95." \
+	  build/signoff/spr_pair/timing/func/ss_100C_1v60/setup.rpt build/signoff/spr_pair/timing/func/ff_n40C_1v95/hold.rpt > runs/spr_pair_worst_paths.txt
+	python3 scripts/worst_paths.py "Worst paths of the top from its whole sign-off run (signoff run signoff/spr_top.toml), copied from the timing reports by scripts/worst_paths.py: func mode, worst setup and worst hold path at ss_100C_1v60, the corner where hold is worst." \
+	  build/signoff/spr_top/timing/func/ss_100C_1v60/setup.rpt build/signoff/spr_top/timing/func/ss_100C_1v60/hold.rpt > runs/spr_top_worst_paths.txt
+	PICTURE_ODB=build/spr_pair/9_final.odb PICTURE_PATHS=runs/spr_pair_worst_paths.txt openroad -no_splash -exit flow/common/worst_path_cells.tcl \
+	  | python3 scripts/worst_path_svg.py "Worst paths of spr_pair from its whole sign-off run" runs/spr_pair_worst_paths.svg
+	PICTURE_ODB=build/spr_top/7_final.odb PICTURE_PATHS=runs/spr_top_worst_paths.txt openroad -no_splash -exit flow/common/worst_path_cells.tcl \
+	  | python3 scripts/worst_path_svg.py "Worst paths of spr_top from its whole sign-off run" runs/spr_top_worst_paths.svg

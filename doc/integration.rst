@@ -67,6 +67,7 @@ netlist, SPEF and its Liberty views (one corner per session) lie under
 lie under ``build/spr_top``, from a first pass whose global route still
 overflows: it has 384,227 detailed-route violations and misses setup by
 5.7 ns, so it is no hand-off view, and its scan outputs follow the chains in
-functional operation instead of staying low. ``signoff/pending`` lists every
+functional operation instead of staying low (the placement now gates them
+with ``scan_en``, which is not yet in a routed top). ``signoff/pending`` lists every
 open item with its figure. The memory's timing comes from its typical-only
 view with a 10% derate, so every figure that rests on it is an estimate.

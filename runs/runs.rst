@@ -719,16 +719,22 @@ The sign-off gate-level bench found a fault of the layout flow: the
 stitched chains drive ``scan_out`` directly, so in functional operation
 ``scan_out`` follows the last flop of each chain, while the interface
 specification keeps it low there (``scan_out[30]`` was 1 at cycle 37 of
-every test). The stitching needs an AND with ``scan_en`` in front of each
-top-level scan output. The bench stops at that first failure, so the rest
-of the gate-level function of the top is not yet known from this run.
+every test). The bench stops at that first failure. The top's placement
+now puts an ``and2`` with ``scan_en`` in front of each scan output's buffer
+(``flow/spr_top/place.tcl``, after run top-8). On a placement of the same
+floorplan with that gate, the sign-off gate-level bench passed every test
+(``signoff run --only gatesim`` on the placed netlist, 16 of 16 items), so
+the top's netlist function holds apart from the scan outputs, and the scan
+shift simulation passes all 32 chains through the gates on that placement.
+The gated placement has not been routed yet.
 
 
 Not checked yet
 ---------------
 
-The top's gate-level function beyond cycle 37, its power and its static
-IR drop have no figure, since the bench stops at the first ``scan_out``
-failure. The router lists' difference from the RTL in the ``rtl`` check is
+The routed top's gate-level function beyond cycle 37, its power and its
+static IR drop have no figure, since the bench stops at the first
+``scan_out`` failure; the gated placement passes the gate-level bench, but
+it has no routed layout yet. The router lists' difference from the RTL in the ``rtl`` check is
 not diagnosed. The partition's flat timing inside the hierarchy is judged
 only together with the failing top.

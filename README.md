@@ -14,7 +14,10 @@ partition `spr_pair` is hardened once and placed four times.
 
 The routed partition (`runs/spr_pair_final.png`, run pair-8), both
 placements and the top's congestion map after its repairs
-(`runs/spr_top_congestion.png`, run top-8) lie beside it in `runs/`.
+(`runs/spr_top_congestion.png`, run top-8) lie beside it in `runs/`, with
+the worst setup and hold paths of both levels' sign-off runs as report
+excerpts and pictures (`runs/spr_*_worst_paths.txt` and `.svg`, written by
+`make worst-paths`).
 
 **Status: not signed off.** Both levels are built to GDS, each has been
 through the whole sign-off run with a row in `runs/signoff.csv`, and
@@ -23,9 +26,9 @@ partition `spr_pair` fails on two items: 94 pins over the slew limit beside
 diodes that the detailed route's antenna round added, and a clock slew of
 151.95 ps against 150 ps. The top `spr_top` is a first, dirty pass: its
 global route still overflows (44,499), the detailed route stopped after two
-iterations with 384,227 violations, setup misses by 5.7 ns, and the layout
-flow's scan stitching leaves `scan_out` following the chains in functional
-operation. Every miss is listed with its figure in `signoff/pending`. The
+iterations with 384,227 violations, setup misses by 5.7 ns, and its scan
+stitching left `scan_out` following the chains in functional operation,
+which the placement now gates with `scan_en` (not yet routed). Every miss is listed with its figure in `signoff/pending`. The
 RTL is frozen at `fc75614` (`doc/plan.rst`, RTL freeze).
 
 ## Targets and results
@@ -63,7 +66,7 @@ views, netlist, parasitics and GDS.
 | Top slew and capacitance | 0.75 ns, Liberty limits | 5,952 pins over the slew limit, 102 over capacitance | top-8 |
 | Top DRC, LVS, antennas | clean | 25,917 deck violations, 1,545 shorts, 2,803 antenna nets | top-8 |
 | Top crossings, equivalence with synthesis, grid, placement, macros, constraints | clean | clean | top-8 |
-| Top gate-level bench | every test | fails at cycle 37 of every test: `scan_out` follows the chains in functional operation | top-8 |
+| Top gate-level bench | every test | fails at cycle 37 of every test: `scan_out` follows the chains in functional operation; with the scan outputs gated by `scan_en` (placement only, not routed) it passes every test | top-8 |
 | Top netlist against RTL | equal | 316 of 4,990 registers differ in the router lists, not diagnosed | top-8 |
 | Top power, IR drop | 2% drop | not measured: the workload fails on the final netlist | top-8 |
 | Flat timing, whole hierarchy | 0 ns setup and hold | setup -5.116 ns (func, slow), hold -1.744 ns (slow) and -0.765 ns (fast) | top-8 |
@@ -116,6 +119,7 @@ that `signoff` does not measure.
 | `make test` | The CI checks: lock, design, bench, coverage and mutants, the four-state reset check, the partition flow through placement with its floorplan check, and the early sign-off checks of both levels |
 | `make signoff` | Both levels to GDS, `signoff` on each, and the own checks: flat timing, clock arrival, hold buffers, outline and channels, four-state reset, scan shift; fails if any misses |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
+| `make worst-paths` | Writes the worst-path excerpts and pictures of both levels from their last sign-off runs |
 | `make spr_pair-gds` | Partition: synthesis, floorplan, power grid, scan, placement, clock trees, global and detailed route, fill, GDS |
 | `make spr_pair-views` | Partition abstract (LEF) and timing views from the routed partition, one corner per session |
 | `make spr_top-gds` | Top: synthesis, floorplan with power grid, placement, clock trees, global and detailed route, fill, GDS |
