@@ -55,7 +55,7 @@ views, netlist, parasitics and GDS.
 | Partition hold buffers | under 8% of cell area | 0.77% | pair-8 |
 | Partition scan shift | every chain | 6 of 6 chains pass | pair-8 |
 | Four-state reset check | no unknown control output | passes | CI |
-| Coverage | 90% of lines and branches | 99.3% lines, 98.6% branches | pair-8 |
+| Coverage | 90% of lines and branches | 99.7% lines, 98.5% branches (top), 99.3% and 98.6% (partition) | top-8, pair-8 |
 | Throughput | 2 cycles per crossing | 2.0 | bench |
 | Latency, cluster to space point | at most 17 cycles | 17 | bench |
 | Raw pass-through | exactly 2 cycles | 2 | bench |
@@ -76,7 +76,7 @@ views, netlist, parasitics and GDS.
 | Top scan shift | every chain | 32 of 32 chains pass, the partitions' 24 included | top-8 |
 | Top outline | about 2:1, met5, partition channels at most 40 um | 3500 x 2300 um (1.52), so the 2:1 shape is missed, met5, 40 um | top-8 |
 | Cells | about 86,000 (18,000 per partition, 14,000 top) | 16,562 per partition, 41,512 top at synthesis | pair-8, top-8 |
-| Mutants, top | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | `59c93f1` |
+| Mutants, top | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | top-8 |
 | Mutants, partition | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | pair-8 |
 
 Three top mutants survive, and none of them can change a port under the
