@@ -546,7 +546,7 @@ route OpenROAD read -0.02 ns setup and +0.08 ns hold at 56% utilization.
 The whole sign-off run passes setup (+0.191 ns at ss_100C_1v60, worst
 path ``u_resolver/point_score[40]`` to ``scan_out[2]``), hold (+0.051 ns at
 ff_n40C_1v95), DRC, LVS, antennas, routing, IR drop (0.0065%), crossings,
-equivalence, the gate-level bench, coverage and mutants. Three items stay
+equivalence, the gate-level bench, coverage and mutants. Two items stay
 open:
 
 - electrical: 94 pins over the 0.75 ns slew limit (worst 1.055 ns, on
@@ -556,7 +556,10 @@ open:
   the count rose from 19 in pair-7.
 - clocks: clock slew 151.95 ps at tt_025C_1v80 against 150 ps, 25 of 2,798
   clock pins over (pair-7: 148 ps).
-- record: no row in ``runs/signoff.csv`` until a run passes.
+
+A second whole run with ``--record`` wrote the partition's figures to
+``runs/signoff.csv``, and a third one, with that row, ends SIGNOFF OPEN:
+26 checks pass, clocks and electrical stay open.
 
 The clock tree has 2.55 ns of insertion and 0.299 ns of skew at the slow
 corner, and power is 19.65 mW over the workload. The own checks on the same
@@ -691,7 +694,8 @@ parasitics and GDS) gives:
   inputs differ from the RTL, all in the router lists, and 216 final
   registers have no partner, while the final netlist equals the synthesized
   one. This is not diagnosed yet.
-- levels: the partition's run is open; record: see ``runs/signoff.csv``.
+- levels: the partition's run is open. A second whole run with
+  ``--record`` wrote the top's figures to ``runs/signoff.csv``.
 
 Utilization is 58.0% of the core, standard-cell area 587,381 um2 with
 62,642 placed cells.

@@ -21,7 +21,10 @@ excerpts and pictures (`runs/spr_*_worst_paths.txt` and `.svg`, written by
 
 **Status: not signed off.** Both levels are built to GDS, each has been
 through the whole sign-off run with a row in `runs/signoff.csv`, and
-`make signoff` has run end to end on them (runs pair-8 and top-8). The
+`make signoff` has run end to end on them (runs pair-8 and top-8; 5 of its
+16 steps missed: the partition's and the top's outline checks, the top's
+sign-off run, flat timing and clock arrival). It reused the stages already
+built, so it was not a rebuild from a clean checkout. The
 partition `spr_pair` fails on two items: 94 pins over the slew limit beside
 diodes that the detailed route's antenna round added, and a clock slew of
 151.95 ps against 150 ps. The top `spr_top` is a first, dirty pass: its
