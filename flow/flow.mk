@@ -12,7 +12,7 @@ pair_openroad = mkdir -p $(PAIR_BUILD)/logs $(PAIR_BUILD)/reports && \
   $(3) openroad -no_splash -exit -threads 4 -log $(PAIR_BUILD)/logs/$(1).log flow/spr_pair/$(2).tcl
 
 .PHONY: spr_pair-synth spr_pair-floorplan spr_pair-power spr_pair-scan spr_pair-place spr_pair-cts spr_pair-groute
-.PHONY: spr_pair-droute spr_pair-final spr_pair-gds spr_pair-views spr_pair-views-placed
+.PHONY: spr_pair-droute spr_pair-eco spr_pair-final spr_pair-gds spr_pair-views spr_pair-views-placed
 .PHONY: spr_pair-check spr_pair-check-test spr_pair-picture pair-stamp-force
 
 spr_pair-synth: $(PAIR_BUILD)/1_synth.odb
@@ -23,6 +23,7 @@ spr_pair-place: $(PAIR_BUILD)/5_place.odb
 spr_pair-cts: $(PAIR_BUILD)/6_cts.odb
 spr_pair-groute: $(PAIR_BUILD)/7_groute.odb
 spr_pair-droute: $(PAIR_BUILD)/8_droute.odb
+spr_pair-eco: $(PAIR_BUILD)/8_eco.odb
 spr_pair-final: $(PAIR_BUILD)/9_final.odb
 spr_pair-gds: $(PAIR_BUILD)/9_final.gds
 spr_pair-views: $(PAIR_BUILD)/views/spr_pair_typ.lib
@@ -40,7 +41,8 @@ PAIR_PLACE_INPUTS := $(PAIR_BUILD)/4_scan.odb flow/spr_pair/place.tcl $(PAIR_COM
 PAIR_CTS_INPUTS := $(PAIR_BUILD)/5_place.odb flow/spr_pair/cts.tcl flow/common/clock_sinks.tcl $(PAIR_COMMON) flow/common/corners.tcl sdc/spr_pair.sdc
 PAIR_GROUTE_INPUTS := $(PAIR_BUILD)/6_cts.odb flow/spr_pair/groute.tcl $(PAIR_COMMON) flow/common/corners.tcl sdc/spr_pair.sdc
 PAIR_DROUTE_INPUTS := $(PAIR_BUILD)/7_groute.odb flow/spr_pair/droute.tcl $(PAIR_COMMON) flow/common/corners.tcl sdc/spr_pair.sdc
-PAIR_FINAL_INPUTS := $(PAIR_BUILD)/8_droute.odb flow/spr_pair/final.tcl $(PAIR_COMMON) flow/common/corners.tcl sdc/spr_pair.sdc
+PAIR_ECO_INPUTS := $(PAIR_BUILD)/8_droute.odb flow/spr_pair/eco.tcl $(PAIR_COMMON) flow/common/corners.tcl sdc/spr_pair.sdc
+PAIR_FINAL_INPUTS := $(PAIR_BUILD)/8_eco.odb flow/spr_pair/final.tcl $(PAIR_COMMON) flow/common/corners.tcl sdc/spr_pair.sdc
 PAIR_GDS_INPUTS := $(PAIR_BUILD)/9_final.odb $(PAIR_CONFIG)
 PAIR_VIEWS_PLACED_INPUTS := $(PAIR_BUILD)/5_place.odb flow/spr_pair/views.tcl $(PAIR_COMMON) sdc/spr_pair.sdc
 PAIR_VIEWS_INPUTS := $(PAIR_BUILD)/9_final.odb flow/spr_pair/views.tcl $(PAIR_COMMON) sdc/spr_pair.sdc
@@ -62,6 +64,8 @@ $(PAIR_BUILD)/stamps/groute.sha: $(PAIR_GROUTE_INPUTS) pair-stamp-force
 	@$(PAIR_STAMP) $@ $(PAIR_GROUTE_INPUTS)
 $(PAIR_BUILD)/stamps/droute.sha: $(PAIR_DROUTE_INPUTS) pair-stamp-force
 	@$(PAIR_STAMP) $@ $(PAIR_DROUTE_INPUTS)
+$(PAIR_BUILD)/stamps/eco.sha: $(PAIR_ECO_INPUTS) pair-stamp-force
+	@$(PAIR_STAMP) $@ $(PAIR_ECO_INPUTS)
 $(PAIR_BUILD)/stamps/final.sha: $(PAIR_FINAL_INPUTS) pair-stamp-force
 	@$(PAIR_STAMP) $@ $(PAIR_FINAL_INPUTS)
 $(PAIR_BUILD)/stamps/gds.sha: $(PAIR_GDS_INPUTS) pair-stamp-force
@@ -95,6 +99,8 @@ $(PAIR_BUILD)/7_groute.odb: $(PAIR_BUILD)/stamps/groute.sha
 	$(call pair_openroad,7_groute,groute)
 $(PAIR_BUILD)/8_droute.odb: $(PAIR_BUILD)/stamps/droute.sha
 	$(call pair_openroad,8_droute,droute)
+$(PAIR_BUILD)/8_eco.odb: $(PAIR_BUILD)/stamps/eco.sha
+	$(call pair_openroad,8_eco,eco)
 $(PAIR_BUILD)/9_final.odb: $(PAIR_BUILD)/stamps/final.sha
 	$(call pair_openroad,9_final,final)
 

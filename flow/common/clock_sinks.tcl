@@ -296,3 +296,40 @@ proc trim_delay_buffers {partition_latency low high {rounds 12}} {
   }
   puts "delay buffers: $removed_total removed in all"
 }
+
+# Give heavy leaf nets the strongest clock buffer
+# A leaf behind a clock gate drove 25 registers from a clkbuf_8 and read a
+# clock slew of 151.95 ps at the typical corner against the 150 ps limit
+# (run pair-8, u_resolver/point_position[26]). Every leaf buffer that drives
+# more than max_sinks clock pins becomes the given master; a detailed
+# placement legalizes the wider cells.
+proc upsize_heavy_leaves {max_sinks strong_master} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $strong_master]
+  if {$master eq "NULL"} {
+    error "clock_sinks: no master $strong_master"
+  }
+  set upsized 0
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![string match *__clkbuf_* $name] || $name eq $strong_master} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set sinks 0
+    foreach pin [$net getITerms] {
+      if {[$pin isInputSignal]} {
+        incr sinks
+      }
+    }
+    if {$sinks > $max_sinks} {
+      $inst swapMaster $master
+      incr upsized
+    }
+  }
+  puts "clock_sinks: $upsized leaf buffers with more than $max_sinks sinks became $strong_master"
+  return $upsized
+}

@@ -17,6 +17,7 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
 source flow/common/clock_sinks.tcl
 move_stray_sinks
+upsize_heavy_leaves 20 sky130_fd_sc_hd__clkbuf_16
 detailed_placement
 
 # Count port budgets from the built tree

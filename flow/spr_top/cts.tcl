@@ -2,6 +2,7 @@
 
 set design_input $::env(TOP_BUILD)/3_place.odb
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] groups.tcl]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_routing_layers -signal met1-met5 -clock met3-met5
 set block [ord::get_db_block]
@@ -44,6 +45,7 @@ global_connect
 # Put each clock gate in the middle of its registers
 source [file join [file dirname [info script]] ../common/clock_sinks.tcl]
 center_clock_gates
+fence_adopt_cells
 detailed_placement
 
 # Build the trees
@@ -77,6 +79,7 @@ set ::partition_latency [partition_latency]
 puts [format "cts: partition latency %.3f ns at the slow corner" $::partition_latency]
 # Trimmed so, the mean register arrival fell from 6.04 to 5.70 ns (run top-8, trial c4).
 trim_delay_buffers $::partition_latency 0.6 0.1
+fence_adopt_cells
 detailed_placement
 
 # Hang each memory clock on the nearest ungated register leaf
@@ -148,6 +151,7 @@ foreach entry $memory_pins {
   puts [format "cts: %s from %s, %.0f um away" $name [$nearest getName] [expr {$nearest_distance / 1000.0}]]
 }
 global_connect
+fence_adopt_cells
 detailed_placement
 
 # Count port budgets from the built tree
@@ -181,6 +185,7 @@ foreach inst [$block getInsts] {
 # Repair setup, then hold with a margin at the fast corner
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.08
+fence_adopt_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -8,14 +8,18 @@ set_thread_count 6
 set_routing_layers -signal met1-met5 -clock met3-met5
 
 # Route in detail
-# The global route still overflows (44,499 in run top-8), and the first
-# detailed pass left 454,928 violations after 17 minutes, each further
-# iteration taking about 19. The router therefore stops after two
-# iterations and leaves the remaining violations, and the antennas, to the
-# record; an antenna round on such a route would cost another pass.
+# Over the 44,499 overflow of top-8 the first pass left 454,928 violations
+# and each iteration took about 19 minutes, so that run stopped after two.
+# With the overflow a third of that (top-9) the router runs up to 24
+# iterations, and one antenna round follows if the global route's repair
+# left any.
 set route_args [list \
-  -output_drc $::env(TOP_BUILD)/reports/6_droute_drc.rpt -droute_end_iter 2 -verbose 1 -drc_report_iter_step 10]
+  -output_drc $::env(TOP_BUILD)/reports/6_droute_drc.rpt -droute_end_iter 24 -verbose 1 -drc_report_iter_step 10]
 detailed_route {*}$route_args
+if {[check_antennas]} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
 check_antennas -report_file $::env(TOP_BUILD)/reports/6_droute_antennas.rpt
 report_design_area
 

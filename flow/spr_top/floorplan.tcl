@@ -56,8 +56,14 @@ set south_y [expr {$south_top - $sram_height}]
 set north_top [routing_cell_edge [expr {$south_top + 2 * $memory_channel + $pair_height + $sram_height}]]
 set north_y [expr {$north_top - $sram_height}]
 set pair_y [expr {($south_top + $north_y - $pair_height) / 2}]
-# The die is widened with the channels to keep the outline near 2:1, and the extra width goes to the merger's east column.
-set die_width 3500.0
+# The die is widened to keep the outline near 2:1. The partition and memory
+# rows stay on the die's axis, so the width beyond them goes to the router's
+# fence at the west end and the merger's at the east end (groups.tcl).
+# A trial may set TOP_DIE_WIDTH.
+set die_width 4400.0
+if {[info exists ::env(TOP_DIE_WIDTH)]} {
+  set die_width $::env(TOP_DIE_WIDTH)
+}
 set die_height [expr {10.0 * ceil(($north_top + $edge_gap) / 10.0)}]
 puts [format "floorplan: die %.0f x %.0f um, memory channels %.2f um" $die_width $die_height [expr {$pair_y - $south_top}]]
 
@@ -68,7 +74,7 @@ initialize_floorplan -site unithd -die_area [list 0 0 $die_width $die_height] \
 source $::env(PLATFORM_DIR)/make_tracks.tcl
 
 # Center the partition and memory rows on the plan's axis
-set row_center 1730.0
+set row_center [expr {10.0 * round($die_width / 20.0)}]
 set pair_channel 40.0
 set sram_gap 60.0
 set pair_x0 [expr {$row_center - (4 * $pair_width + 3 * $pair_channel) / 2}]

@@ -2,6 +2,7 @@
 
 set design_input $::env(TOP_BUILD)/4_cts.odb
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] groups.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -49,13 +50,19 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.08
+fence_adopt_cells
 detailed_placement
 global_route -congestion_iterations 5 -allow_congestion \
   -congestion_report_file $::env(TOP_BUILD)/reports/5_groute_congestion_repair.rpt
 
-# Antennas are repaired after the detailed route
-# Here the antenna repair inserted 8,237 diodes and its incremental route had
-# not ended after 20 minutes (run top-8).
+# Repair antennas on the global routes
+# In top-8, over a global route that overflowed by 44,499, the antenna repair
+# inserted 8,237 diodes and its incremental route had not ended after 20
+# minutes, so that run had none. With the router and merger at the ends of
+# a 4400 um die the overflow is a third of that (top-9), and the repair
+# runs here again, with a 30% ratio margin.
+repair_antennas -iterations 5 -ratio_margin 30
+check_antennas
 check_placement -verbose
 global_connect
 write_guides $::env(TOP_BUILD)/5_groute.guide

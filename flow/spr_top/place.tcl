@@ -16,6 +16,45 @@ repair_tie_fanout -separation 0 sky130_fd_sc_hd__conb_1/HI
 # A conb_1 that abuts some cells breaks npc.2.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# Hold the router at the west end and the merger at the east end
+# Each fence spans the band between the memory rows, 20 um clear of the
+# memories, and runs from the core's edge to 20 um short of the partition row.
+source [file join [file dirname [info script]] groups.tcl]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set band_bottom 0
+set band_top [expr {[$core yMax] / double($dbu)}]
+set row_west 1e9
+set row_east 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[string match sky130_sram_* [$master getName]]} {
+    if {[$box yMin] < [$core yMax] / 2} {
+      set band_bottom [expr {max($band_bottom, [$box yMax] / double($dbu))}]
+    } else {
+      set band_top [expr {min($band_top, [$box yMin] / double($dbu))}]
+    }
+  } else {
+    set row_west [expr {min($row_west, [$box xMin] / double($dbu))}]
+    set row_east [expr {max($row_east, [$box xMax] / double($dbu))}]
+  }
+}
+set fence_y1 [expr {$band_bottom + 20}]
+set fence_y2 [expr {$band_top - 20}]
+set fences [dict create \
+  west [list [expr {[$core xMin] / double($dbu)}] $fence_y1 [expr {$row_west - 20}] $fence_y2] \
+  east [list [expr {$row_east + 20}] $fence_y1 [expr {[$core xMax] / double($dbu)}] $fence_y2]]
+if {[info exists ::env(TOP_FENCES)] && $::env(TOP_FENCES)} {
+  foreach line [fence_create $block $fences] {
+    puts $line
+  }
+}
+
 # Place cells, move pins to them, and place again
 # The top's cells take a tenth of the free area. A low target density
 # spreads them along their buses instead of packing them at the ends. At
@@ -93,6 +132,7 @@ estimate_parasitics -placement
 repair_design
 
 # Legalize
+fence_adopt_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose
