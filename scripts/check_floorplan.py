@@ -336,6 +336,11 @@ def is_buffer(inst):
     return re.search(r"__(buf|clkbuf|dlygate\w*|dlymetal\w*)_\d+$", inst.getMaster().getName()) is not None
 
 
+# The top gates each scan output with scan_en in an and2, entered at A (flow/spr_top/place.tcl)
+def is_and2(inst):
+    return re.search(r"__and2_\d+$", inst.getMaster().getName()) is not None
+
+
 # Find where a net's shift data goes: scan flops, block scan inputs and scan output ports, through buffers
 def shift_loads(net, seen=None):
     seen = seen or set()
@@ -349,7 +354,7 @@ def shift_loads(net, seen=None):
             found.append(("flop", inst))
         elif inst.getMaster().isBlock() and re.match(r"scan_in\[\d+\]$", pin):
             found.append(("block", iterm))
-        elif is_buffer(inst):
+        elif is_buffer(inst) or (is_and2(inst) and pin == "A"):
             output = inst.findITerm("X")
             if output and output.getNet() and output.getNet().getId() not in seen:
                 seen.add(output.getNet().getId())

@@ -66,14 +66,44 @@ proc eco_cells {block} {
   return $cells
 }
 
-# Route in detail, taking the wires off nets that the router cannot read
+# Take the wires off nets whose stored wires hold short or virtual segments
 # After the repair, the router stopped at its first iteration with DRT-1010
-# (a non-orthogonal wire) on nets that the ECO had not touched and whose
-# stored wires hold no such segment (run pair-8's route, read by a decoder).
-# Those nets are routed again from their guides.
+# (a non-orthogonal wire) on nets that the ECO had not touched. The detailed
+# route holds no short or virtual segment, but after the ECO's edits 1,692
+# nets did, and half of the 176 nets that the router refused in pair-9 were
+# among them (read with a wire decoder). Those nets are routed again from
+# their guides.
+proc eco_take_off_odd_wires {} {
+  set block [ord::get_db_block]
+  set odd 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+      if {$op == $::odb::dbWireDecoder_SHORT || $op == $::odb::dbWireDecoder_VWIRE} {
+        odb::dbWire_destroy $wire
+        incr odd
+        break
+      }
+    }
+  }
+  puts "eco: wires taken off $odd nets with short or virtual segments"
+  return $odd
+}
+
+# Route in detail, taking the wires off nets that the router cannot read
+# The rest of the refused nets are taken from the router's own errors.
 proc eco_detailed_route {route_args} {
   set block [ord::get_db_block]
-  for {set attempt 0} {$attempt < 16} {incr attempt} {
+  eco_take_off_odd_wires
+  for {set attempt 0} {$attempt < 30} {incr attempt} {
     utl::redirectStringBegin
     set failed [catch {detailed_route {*}$route_args} message]
     set text [utl::redirectStringEnd]

@@ -10,16 +10,14 @@ set_routing_layers -signal met1-met5 -clock met3-met5
 # Route in detail
 # Over the 44,499 overflow of top-8 the first pass left 454,928 violations
 # and each iteration took about 19 minutes, so that run stopped after two.
-# With the overflow a third of that (top-9) the router runs up to 24
-# iterations, and one antenna round follows if the global route's repair
-# left any.
+# In top-9 (overflow 14,745) the first nine iterations went 86,865, 83,261,
+# 25,349, 13,192, 10,168, 8,613, 8,068, 7,288 and 6,871 violations, at 4 to
+# 13 minutes each: past the seventh an iteration gains little, so the router
+# stops there, and the antennas that the global route's jumpers left stay
+# in the record rather than cost another pass.
 set route_args [list \
-  -output_drc $::env(TOP_BUILD)/reports/6_droute_drc.rpt -droute_end_iter 24 -verbose 1 -drc_report_iter_step 10]
+  -output_drc $::env(TOP_BUILD)/reports/6_droute_drc.rpt -droute_end_iter 7 -verbose 1 -drc_report_iter_step 10]
 detailed_route {*}$route_args
-if {[check_antennas]} {
-  repair_antennas
-  detailed_route {*}$route_args
-}
 check_antennas -report_file $::env(TOP_BUILD)/reports/6_droute_antennas.rpt
 report_design_area
 

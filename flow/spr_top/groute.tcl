@@ -55,13 +55,18 @@ detailed_placement
 global_route -congestion_iterations 5 -allow_congestion \
   -congestion_report_file $::env(TOP_BUILD)/reports/5_groute_congestion_repair.rpt
 
-# Repair antennas on the global routes
+# Repair antennas on the global routes with jumpers only
 # In top-8, over a global route that overflowed by 44,499, the antenna repair
 # inserted 8,237 diodes and its incremental route had not ended after 20
-# minutes, so that run had none. With the router and merger at the ends of
-# a 4400 um die the overflow is a third of that (top-9), and the repair
-# runs here again, with a 30% ratio margin.
-repair_antennas -iterations 5 -ratio_margin 30
+# minutes, so that run had none. In top-9 the repair ran with
+# -allow_congestion (without it, its incremental route had not ended after
+# 29 minutes): jumpers took the 4,116 violating nets to 1,668, but five
+# rounds of diodes added 20,619 cells, still left 321 nets, and put up to
+# 7.7 ns on single gates (setup -5.45 ns at the slow corner, against -0.10
+# after the tree). Here the repair only moves wires up a layer; the diodes
+# come in the detailed route's antenna round, on the violations of the
+# detailed wires.
+repair_antennas -jumper_only -allow_congestion
 check_antennas
 check_placement -verbose
 global_connect
