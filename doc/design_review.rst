@@ -63,12 +63,16 @@ named by their plusargs (``test=boundary`` is the run started with
        buses are split between its two edges. With 180 um channels on a
        die of 3500 x 2050 um the cut beside ``u_pair0`` still used 99% of
        its derated tracks (run top-7), so the channels are now 300 um on a
-       die of 3500 x 2300 um, with met4 straps at 55.2 um.
-     - Global route of runs top-2 to top-8 (``runs/runs.rst``). With 300 um
+       die of 3500 x 2300 um, with met4 straps at 55.2 um. Most of what
+       still overflowed lay over the partitions, where nets crossed the
+       row on met5 alone, so the die is now 4400 um wide and the router and
+       the merger sit at its ends.
+     - Global route of runs top-2 to top-9 (``runs/runs.rst``). With 300 um
        channels the placement judge read 38,254 overflow against 75,962
-       (run top-8); the global route still overflows where the router's
-       outputs enter the north channel at the west end, and the item stays
-       open.
+       (run top-8), and 12,981 on the 4400 um die (run top-9, trial f1);
+       the main run's global route overflows by 14,745, mostly where the
+       merger's and the table ports' nets still cross the partition row,
+       and the item stays open.
    * - S1
      - A ring reset falls just before the main domain samples the held data
        of a table write of word 5. If the held data were reset, some bits

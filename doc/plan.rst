@@ -315,8 +315,11 @@ Floorplan
      - 527.62 x 791.52 um
      - 1.5 tall, sized for 50% utilization as placed (51% reached)
    * - Top die
-     - 3500 x 2300 um
-     - 1.52 wide, the height follows from the stack below; this misses the required shape of about 2:1 (see the pending list)
+     - 4400 x 2300 um
+     - 1.91 wide, the height follows from the stack below. The width beyond
+       the rows gives the router's and the merger's logic about 1,050 um at
+       each end, where the placer puts them (run top-9; 1.52 wide and
+       3500 um in top-8)
    * - Memory rows
      - 30 um inside the north and south die edges, 60 um apart
      - A copies mirrored (MX) north, B copies R0 south, so that ``dout1``
@@ -327,7 +330,7 @@ Floorplan
        still did (run top-4), and 180 um left the cut beside ``u_pair0`` at
        99% of its derated tracks (run top-7)
    * - Partition row
-     - ``u_pair0`` to ``u_pair3``, R0, 40 um channels, centred at x = 1730
+     - ``u_pair0`` to ``u_pair3``, R0, 40 um channels, centred on the die
      - Channels hold no cells (hard blockage, rows removed)
    * - Gaps between memories
      - Soft placement blockage

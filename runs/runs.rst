@@ -169,6 +169,15 @@ its own core. The record of each run follows the table.
      - 44,499
      - 384,227 router, 25,917 sign-off deck
      - about 638,000
+   * - top-9
+     - ``spr_top``, ``4386562``
+     - GDS, sign-off
+     - -0.10 after the tree, -1.42 global route, -2.290 sign-off
+     - -0.12 after the tree, -62.4 global route
+     - +0.06 after the tree, -0.81 global route, -1.417 sign-off
+     - 14,745
+     - 8,068 router, 3,926 sign-off deck
+     - 593,940 (sign-off)
 
 pair-1: first synthesis with the area script
 --------------------------------------------
@@ -569,7 +578,7 @@ utilization, 55.8% against 47 to 53%. The worst paths are in
 ``runs/spr_pair_worst_paths.txt``.
 
 top-8: 300 um channels and an own balancing of the top tree
-----------------------------------------------------------
+-----------------------------------------------------------
 
 Placement judges (``make spr_top-judge``: the first global route of a
 placement, five rounds, no repair) on the synthesized netlist of top-7,
@@ -733,12 +742,150 @@ shift simulation passes all 32 chains through the gates on that placement.
 The gated placement has not been routed yet.
 
 
+top-9: a 4400 um die
+--------------------
+
+Reading top-8's placement judge (trial t2) by place: two thirds of its
+global-route overflow lay over the partitions and memory ``a0``, where only
+met5 runs and only east-west. About 400 nets crossed the partition row
+there: the merger's registers sat on both sides of the row, and the table
+ports' write data for the B memories came from registers in the north
+channel. The rest lay at the west end, where the router lists' crossbar
+met the channels.
+
+Placement judges (``make spr_top-judge``), same netlist and views as top-8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Overflow
+     - Reading
+   * - f1: die 4400 x 2300 um (1.91:1), partition and memory rows on the
+       die's axis, so that each end gets about 1,050 um
+     - 12,981 (met4 6,717, met2 4,986)
+     - Three quarters of the router's and the merger's cells now sit in the
+       ends without being told to. 76% of what overflows is vertical, over
+       the partitions: the merger's ``placed_data`` registers and the table
+       ports still straddle the row. Kept.
+   * - f2: die 3500 um with the cells labelled as in f3 (regions the placer
+       did not read)
+     - 33,300
+     - The 20 um shift of the rows alone changes little against t2.
+   * - f3: f1 with exclusive fences for the router (west end) and the
+       merger (east end), each cell labelled by the registers it feeds
+       (``flow/spr_top/groups.tcl``, ``TOP_FENCES=1``)
+     - 69,612
+     - The placer converged and setup read -0.13 ns placed (f1: -1.95),
+       but the wire length rose by 58% and the overflow by five times.
+       Not kept; the fences stay a trial option.
+
+f1 put cells in regions that the placer never read: the placers take a
+region only through a group (``odb::dbGroup``), which f3 has. f1 and the
+main run without regions placed alike.
+
+The main run took f1's floorplan without regions. Global route, first
+pass: overflow 14,745, setup -1.44 ns and hold -0.57 ns before repair.
+
+The antenna repair on the global routes first ran without
+``-allow_congestion``, and its incremental route had not ended after 29
+minutes, as in top-8; that flag lets it finish. Then jumpers took the
+violating nets from 4,116 to 1,668, but five rounds of diodes added 20,619
+cells and still left 321 nets, and single gates drove up to 7.7 ns (setup
+-5.45 ns at the slow corner on the routes, against -0.10 ns after the
+tree). The global route therefore keeps only the jumpers: 2,786 violating
+nets before, 1,145 after, setup -1.42 ns and hold -0.81 ns on the routes.
+
+A trial global route with met1's adjustment at 0.6 instead of 0.2 (to take
+wires off met1, where most of the detailed route's shorts lay) overflowed
+by 54,459 and was not kept.
+
+Detailed route (6 threads): 137,435 violations after the first pass, then
+86,865, 83,261, 25,349, 13,192, 10,168, 8,613 and 8,068 after the seventh
+iteration, where it stops (4 to 15 minutes an iteration); a first run of
+the same route, with 24 iterations allowed, went on to 7,288 and 6,871
+after the eighth and ninth before it was stopped for time. 1,632 nets break an antenna rule. OpenROAD's
+extraction read setup -1.77 ns and hold -1.25 ns.
+
+The whole sign-off run (``signoff run signoff/spr_top.toml --record``,
+with pair-8's views, netlist, parasitics and GDS, since pair-9 had not
+reached its views) gives:
+
+- Pass: lock, design, size, structure, equivalence with the synthesized
+  netlist, bench, coverage, grid, placement, parasitics, corners,
+  crossings, exceptions, constrained, macros, sdc, mutants, goals.
+- gatesim, power and ir now pass on their own items (the gate-level bench
+  16 of 16; 212.5 mW over the workload, 138.4 mW of it the memories; static
+  drop 0.80% on VDD and 0.77% on VSS), and failed only because their
+  pending rows no longer held; the rows are removed.
+- slack: setup -2.290 ns at ss_100C_1v60 (``u_port_in/slot_stereo[37]`` to
+  ``g_list[2].u_list/first_stereo_valid[1]``, 545 of 11,031 endpoints),
+  hold -1.417 ns at ss_100C_1v60, -0.835 ns at tt_025C_1v80 and -0.497 ns
+  at ff_n40C_1v95 (``g_port[3].u_table_port/b_port1_addr[2]`` into the
+  merger's scan input).
+- clocks: port skew 0.892 ns (limit 0.5), clock slew 1,647.7 ps at the
+  typical corner (428 of 4,673 pins; the router list's gated leaves).
+- electrical: 4,150 pins over the slew limit at the slow corner (worst
+  2.47 ns), 14 over capacitance.
+- routing: the sign-off router check reads 11,584 violations (met4 shorts
+  3,471, met3 minimum area 3,061, met1 shorts 1,780) and 1,971 shorts;
+  antenna: 1,632 nets; drc: 3,926 deck violations; lvs: 71 shorts, 52
+  faults at the memories' edges and 5 at the partitions'. The GDS matches
+  the database.
+- rtl: as in top-8, 316 registers of the router lists differ from the RTL
+  while equiv passes; not diagnosed.
+- levels: the partition's run is open.
+
+The own checks on the final layouts (the steps of ``make signoff``, run one
+by one on stages already built):
+
+- Flat timing: setup -1.769 ns and hold -1.251 ns in ``func`` at the slow
+  corner, hold -0.678 ns at the fast corner; ``shift`` meets setup.
+- Clock arrival: insertion 8.17 ns and skew 1.87 ns at the slow corner
+  (3.55 and 1.08 ns fast). By class at the slow corner: partition pins
+  4.71 to 5.31 ns, partition registers 6.88 to 7.65 ns, memory clocks 6.78
+  to 7.94 ns, top registers 6.30 to 8.17 ns, pass-through registers 6.47
+  to 6.94 ns. Eight of the sixteen memory clocks come 0 to 0.5 ns after
+  their window registers at the slow corner, nine at the fast one.
+- Hold buffers: 1.48% of the standard-cell area. Scan shift: 32 of 32
+  chains. Floorplan check: passes (4400 x 2300 um, 1.91), after the check
+  learned to follow the scan outputs' ``and2`` gates; its first run on this
+  layout failed every chain at that gate.
+
+pair-9: leaf clock buffers and a routed ECO
+-------------------------------------------
+
+Commit ``008f5ab`` gives leaf clock buffers with more than 20 sinks a
+``clkbuf_16`` (pair-8's clock slew miss was a 25-sink leaf behind a clock
+gate) and adds an ECO stage on the routed database (``flow/spr_pair/eco.tcl``):
+extraction with the kit's maximum rules, slew and capacitance repair, only
+new and resized cells moved, and the nets whose pins changed rerouted.
+
+On pair-8's route the ECO's extraction found the 94 slew misses that
+sign-off reported (without ``write_spef`` and ``read_spef`` after
+``extract_parasitics`` the timer had seen no wires and counted none). The
+repair then made 158 to 180 cells new or resized, but the detailed route
+refused nets with DRT-1010 (a non-orthogonal wire) that the ECO had not
+touched. The refused nets lose their wires and the route runs again; after
+the repair 1,692 nets held short or virtual wire segments that the routed
+database had not, and those lose their wires first. On pair-9's route the
+router still refused one to twenty nets an attempt, its first pass read
+about 1.5 million violations, and after 30 attempts (100 minutes) the stage
+stopped. The ECO stage is therefore left out of the chain (``make
+spr_pair-eco`` runs it alone), and the final stage reads the detailed route
+again.
+
+A trial with the die sized for a placement growth of 1.24 instead of 1.11
+(557.52 x 837.76 um) read 47% utilization placed and 51% at global route,
+against pair-8's 55.8% final; it was not built further in this run.
+
+
 Not checked yet
 ---------------
 
-The routed top's gate-level function beyond cycle 37, its power and its
-static IR drop have no figure, since the bench stops at the first
-``scan_out`` failure; the gated placement passes the gate-level bench, but
-it has no routed layout yet. The router lists' difference from the RTL in the ``rtl`` check is
-not diagnosed. The partition's flat timing inside the hierarchy is judged
-only together with the failing top.
+The router lists' difference from the RTL in the ``rtl`` check is not
+diagnosed. The top of top-9 was built against pair-7's views and signed off
+with pair-8's, not with a partition of its own run. No run has yet rebuilt
+both levels from a clean checkout with ``make signoff``.
+The partition's flat timing inside the hierarchy is judged only together
+with the failing top.

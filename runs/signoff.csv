@@ -18,15 +18,16 @@ spr_pair,wire_length_um,1.09025e+06
 spr_top,bench_cycles_per_crossing,2
 spr_top,bench_latency_cycles,17
 spr_top,bench_raw_latency_cycles,2
-spr_top,cell_area_um2,587381
-spr_top,core_area_um2,7.92143e+06
-spr_top,die_area_um2,8.05e+06
+spr_top,cell_area_um2,593940
+spr_top,core_area_um2,9.97091e+06
+spr_top,die_area_um2,1.012e+07
 spr_top,excepted_endpoints,3718
 spr_top,exceptions,10
-spr_top,hold_slack_ns,-2.06136
+spr_top,hold_slack_ns,-1.41708
 spr_top,max_delays_ns,22.5
 spr_top,period_ns,12.5
-spr_top,setup_slack_ns,-5.73928
+spr_top,power_mw,212.534
+spr_top,setup_slack_ns,-2.28996
 spr_top,synth_cells,41500
-spr_top,timed_endpoints,24756
-spr_top,wire_length_um,8.94239e+06
+spr_top,timed_endpoints,24724
+spr_top,wire_length_um,9.63216e+06

@@ -63,9 +63,8 @@ global_route -congestion_iterations 5 -allow_congestion \
 # 29 minutes): jumpers took the 4,116 violating nets to 1,668, but five
 # rounds of diodes added 20,619 cells, still left 321 nets, and put up to
 # 7.7 ns on single gates (setup -5.45 ns at the slow corner, against -0.10
-# after the tree). Here the repair only moves wires up a layer; the diodes
-# come in the detailed route's antenna round, on the violations of the
-# detailed wires.
+# after the tree). Here the repair only moves wires up a layer (2,786 nets
+# to 1,145 in top-9); the antennas that remain are left to the record.
 repair_antennas -jumper_only -allow_congestion
 check_antennas
 check_placement -verbose

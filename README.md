@@ -10,40 +10,39 @@ top level `spr_top` holds the router, the merger, eight 512x32 window SRAMs,
 the configuration ring and a 72-bit raw-readout pass-through. The pairing
 partition `spr_pair` is hardened once and placed four times.
 
-![Routed top with its four partitions and eight memories, run top-8](runs/spr_top_final.png)
+![Routed top with its four partitions and eight memories, run top-9](runs/spr_top_final.png)
 
 The routed partition (`runs/spr_pair_final.png`, run pair-8), both
 placements and the top's congestion map after its repairs
-(`runs/spr_top_congestion.png`, run top-8) lie beside it in `runs/`, with
+(`runs/spr_top_congestion.png`, run top-9) lie beside it in `runs/`, with
 the worst setup and hold paths of both levels' sign-off runs as report
 excerpts and pictures (`runs/spr_*_worst_paths.txt` and `.svg`, written by
 `make worst-paths`).
 
-**Status: not signed off.** Both levels are built to GDS, each has been
-through the whole sign-off run with a row in `runs/signoff.csv`, and
-`make signoff` has run end to end on them (runs pair-8 and top-8; 5 of its
-16 steps missed: the partition's and the top's outline checks, the top's
-sign-off run, flat timing and clock arrival). It reused the stages already
-built, so it was not a rebuild from a clean checkout. The
-partition `spr_pair` fails on two items: 94 pins over the slew limit beside
-diodes that the detailed route's antenna round added, and a clock slew of
-151.95 ps against 150 ps. The top `spr_top` is a first, dirty pass: its
-global route still overflows (44,499), the detailed route stopped after two
-iterations with 384,227 violations, setup misses by 5.7 ns, and its scan
-stitching left `scan_out` following the chains in functional operation,
-which the placement now gates with `scan_en` (not yet routed). Every miss is listed with its figure in `signoff/pending`. The
-RTL is frozen at `fc75614` (`doc/plan.rst`, RTL freeze).
+**Status: not signed off.** Both levels are built to GDS and each has been
+through the whole sign-off run with a row in `runs/signoff.csv`. The
+partition `spr_pair` (run pair-8) fails on two items: 94 pins over the slew
+limit beside diodes that the detailed route's antenna round added, and a
+clock slew of 151.95 ps against 150 ps. The top `spr_top` (run top-9) now
+sits on a 4400 x 2300 um die, which gives the router and the merger room at
+the ends: its global route overflows by 14,745 (44,499 in top-8), the
+detailed route stops after seven iterations with 8,068 violations
+(384,227), setup misses by 2.29 ns (5.74) and hold by 1.42 ns (2.06), and
+the gate-level bench, power (212.5 mW) and IR drop (0.80%) now pass. Every
+miss is listed with its figure in `signoff/pending`. `make signoff` ran end
+to end in run top-8; for top-9 its steps were run one by one on stages
+already built, and no run has yet rebuilt both levels from a clean
+checkout. The RTL is frozen at `fc75614` (`doc/plan.rst`, RTL freeze).
 
 ## Targets and results
 
 Figures come from the runs recorded in `runs/runs.rst`. The partition's
 come from the whole sign-off run of pair-8 (`signoff run
 signoff/spr_pair.toml` on the layout of commit `ec21568`), the top's from
-its whole sign-off run of top-8 (floorplan to clock tree from commit `ec21568`, global and detailed route from `d240450`)
-and the project's own checks on both final layouts, run by `make signoff`.
-The top was built against the partition views of pair-7, whose abstract is
-identical to pair-8's; its sign-off run and the own checks read pair-8's
-views, netlist, parasitics and GDS.
+its whole sign-off run of top-9 (layout of commit `4386562`, built against
+the partition views of pair-7, whose abstract is identical to pair-8's;
+the sign-off run and the own checks read pair-8's views, netlist,
+parasitics and GDS). The own checks are those that `make signoff` runs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -62,22 +61,22 @@ views, netlist, parasitics and GDS.
 | Throughput | 2 cycles per crossing | 2.0 | bench |
 | Latency, cluster to space point | at most 17 cycles | 17 | bench |
 | Raw pass-through | exactly 2 cycles | 2 | bench |
-| Top global route overflow | none | 44,499 | top-8 |
-| Top detailed route | no violation | 384,227 router violations, 2,803 antenna nets | top-8 |
-| Top sign-off setup, hold | 0 ns | setup -5.739 ns at ss (1,351 of 11,031 endpoints), hold -2.061 ns at ss, -0.598 ns at ff | top-8 |
-| Top clock | port skew 0.5 ns, slew 150 ps | port skew 1.867 ns, clock slew 1,236 ps, insertion 7.63 ns and skew 3.56 ns (sign-off) | top-8 |
-| Top slew and capacitance | 0.75 ns, Liberty limits | 5,952 pins over the slew limit, 102 over capacitance | top-8 |
-| Top DRC, LVS, antennas | clean | 25,917 deck violations, 1,545 shorts, 2,803 antenna nets | top-8 |
-| Top crossings, equivalence with synthesis, grid, placement, macros, constraints | clean | clean | top-8 |
-| Top gate-level bench | every test | fails at cycle 37 of every test: `scan_out` follows the chains in functional operation; with the scan outputs gated by `scan_en` (placement only, not routed) it passes every test | top-8 |
-| Top netlist against RTL | equal | 316 of 4,990 registers differ in the router lists, not diagnosed | top-8 |
-| Top power, IR drop | 2% drop | not measured: the workload fails on the final netlist | top-8 |
-| Flat timing, whole hierarchy | 0 ns setup and hold | setup -5.116 ns (func, slow), hold -1.744 ns (slow) and -0.765 ns (fast) | top-8 |
-| Clock arrival through the partitions | insertion 6.0 ns, skew 0.7 ns | 9.22 ns and 3.21 ns at the slow corner (3.66 and 1.29 fast); after the tree, before routing, the mean register arrival was 5.90 ns | top-8 |
-| Memory clocks | 0 to 0.5 ns after their window registers | 2 of 16 pins inside at the slow corner (-1.00 to +1.67 ns), 8 of 16 at the fast corner | top-8 |
-| Top hold buffers | under 8% of cell area | 1.51% | top-8 |
-| Top scan shift | every chain | 32 of 32 chains pass, the partitions' 24 included | top-8 |
-| Top outline | about 2:1, met5, partition channels at most 40 um | 3500 x 2300 um (1.52), so the 2:1 shape is missed, met5, 40 um | top-8 |
+| Top global route overflow | none | 14,745 | top-9 |
+| Top detailed route | no violation | 8,068 router violations after seven iterations; sign-off router check 11,584 | top-9 |
+| Top sign-off setup, hold | 0 ns | setup -2.290 ns at ss (545 of 11,031 endpoints), hold -1.417 ns at ss, -0.497 ns at ff | top-9 |
+| Top clock | port skew 0.5 ns, slew 150 ps | port skew 0.892 ns, clock slew 1,647.7 ps | top-9 |
+| Top slew and capacitance | 0.75 ns, Liberty limits | 4,150 pins over the slew limit, 14 over capacitance | top-9 |
+| Top DRC, LVS, antennas | clean | 3,926 deck violations, 71 shorts, 1,632 antenna nets | top-9 |
+| Top crossings, equivalence with synthesis, grid, placement, macros, constraints | clean | clean | top-9 |
+| Top gate-level bench | every test | passes (its stale pending row made the item fail in that run; the row is removed) | top-9 |
+| Top netlist against RTL | equal | 316 of 4,990 registers differ in the router lists, not diagnosed | top-8, top-9 |
+| Top power, IR drop | 2% drop | 212.5 mW over the workload (138.4 mW of it the memories), 0.80% static drop (stale pending rows removed as for gatesim) | top-9 |
+| Flat timing, whole hierarchy | 0 ns setup and hold | setup -1.769 ns (func, slow), hold -1.251 ns (slow) and -0.678 ns (fast) | top-9 |
+| Clock arrival through the partitions | insertion 6.0 ns, skew 0.7 ns | 8.17 ns and 1.87 ns at the slow corner (3.55 and 1.08 fast) | top-9 |
+| Memory clocks | 0 to 0.5 ns after their window registers | 8 of 16 pins inside at the slow corner, 9 of 16 at the fast corner | top-9 |
+| Top hold buffers | under 8% of cell area | 1.48% | top-9 |
+| Top scan shift | every chain | 32 of 32 chains pass, the partitions' 24 included | top-9 |
+| Top outline | about 2:1, met5, partition channels at most 40 um | 4400 x 2300 um (1.91), met5, 40 um; the floorplan check passes | top-9 |
 | Cells | about 86,000 (18,000 per partition, 14,000 top) | 16,562 per partition, 41,512 top at synthesis | pair-8, top-8 |
 | Mutants, top | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | top-8 |
 | Mutants, partition | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | pair-8 |
@@ -92,14 +91,16 @@ adds a read whose data no valid lane uses. The lost reset of a group flag
 is overwritten by its reset-held input at the first clock edge of any
 reset.
 
-The top's global route overflows where the router's outputs enter the
-north memory channel at the west end. Wider channels (300 um) and sparser
-met4 straps halved it; a wider west column, 400 um channels and blockages
-over the channels made it worse (run top-8). The router lists are one flat
-crossbar whose registers the placer scatters over the west end and the
-north channel, and the congestion takes the clock tree with it: built at
-5.90 ns mean arrival, it reads 9.22 ns at its latest sink once routed. The
-next step is structural (`runs/runs.rst`, top-8). The project's own checks
+The top's congestion came from where the placer put the logic, not from
+the channels' width: in top-8 two thirds of the overflow lay over the
+partitions and memory a0, where about 400 nets crossed the partition row
+on met5 alone. On a 4400 um die the router and the merger move to the ends
+by themselves, and the overflow fell to 12,981 in the placement judge; the
+fences that hold them there explicitly (`TOP_FENCES=1`) made it worse
+(69,612). What still overflows lies over the partitions: the merger's
+registers and the table ports still straddle the row. The antenna repair
+on the global routes now only moves wires up a layer, since its diodes
+took setup from -0.10 to -5.45 ns (run top-9). The project's own checks
 (`scripts/flat_timing.sh`, `clock_arrival.sh`, `hold_buffers.sh`,
 `scan_shift.sh`, `four_state.sh` and `check_floorplan.py`) run in
 `make signoff` and each has a bad-input test; they stand for the targets
@@ -130,8 +131,11 @@ that `signoff` does not measure.
 Every stage writes one database under `build/`, and reruns only when the
 content of its inputs changes.
 `make signoff TOP_PAIR_VIEWS=DIR` builds the top against the partition views
-in `DIR` instead of the partition's own; run top-8 was built so, against a
-copy of pair-7's views.
+in `DIR` instead of the partition's own; runs top-8 and top-9 were built so,
+against a copy of pair-7's views. `make spr_pair-eco` runs the partition's
+ECO on its routed database (slew and capacitance on extracted wires); it is
+not part of the chain yet, since its detailed route kept refusing nets and
+did not finish on pair-9.
 
 ## Repository
 
