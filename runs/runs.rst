@@ -169,6 +169,15 @@ its own core. The record of each run follows the table.
      - 44,499
      - 384,227 router, 25,917 sign-off deck
      - about 638,000
+   * - pair-9
+     - ``spr_pair``, ``a7886a0``
+     - GDS, sign-off
+     - +0.055 sign-off
+     - 0 sign-off
+     - +0.056 sign-off
+     - 0
+     - 0
+     - 219,060 (sign-off)
    * - top-9
      - ``spr_top``, ``4386562``
      - GDS, sign-off
@@ -874,6 +883,17 @@ about 1.5 million violations, and after 30 attempts (100 minutes) the stage
 stopped. The ECO stage is therefore left out of the chain (``make
 spr_pair-eco`` runs it alone), and the final stage reads the detailed route
 again.
+
+The partition was then finished from its detailed route (final, GDS and
+views one corner a session) and went through the whole sign-off run
+(``signoff run signoff/spr_pair.toml --record``): 25 checks pass; setup
++0.055 ns and hold +0.056 ns; the clock slew is 132.28 ps at the typical
+corner (151.95 ps in pair-8), so the clock item passes and only its stale
+pending row failed (removed); port skew 0.171 ns; DRC, LVS, antennas,
+crossings, equivalence, rtl, gate-level bench, power (19.67 mW) and IR
+drop (0.0062%) pass. Open: 89 pins over the slew limit at the slow corner
+(worst ``g_lane[1].u_nearest/_3107_/A`` 0.957 ns). pair-9's views and GDS
+came after top-9's sign-off run, which read pair-8's.
 
 A trial with the die sized for a placement growth of 1.24 instead of 1.11
 (557.52 x 837.76 um) read 47% utilization placed and 51% at global route,

@@ -9,6 +9,10 @@
 
 source flow/spr_pair/settings.tcl
 source flow/common/checks.tcl
+# A trial may run the stage in a folder of its own.
+if {[info exists ::env(PAIR_TRIAL_BUILD)]} {
+  set build_dir $::env(PAIR_TRIAL_BUILD)
+}
 
 read_db $build_dir/8_droute.odb
 source flow/common/corners.tcl

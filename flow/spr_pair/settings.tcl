@@ -1,11 +1,7 @@
 # Pairing partition settings
 
 # Build
-# A trial may run a stage in a folder of its own (PAIR_TRIAL_BUILD).
 set build_dir build/spr_pair
-if {[info exists ::env(PAIR_TRIAL_BUILD)]} {
-  set build_dir $::env(PAIR_TRIAL_BUILD)
-}
 
 # Floorplan
 # Taps, timing-driven sizing and repair buffers added 11% to the scan netlist's area at the first full-size placement, so the die is sized for the placed area.

@@ -21,9 +21,10 @@ excerpts and pictures (`runs/spr_*_worst_paths.txt` and `.svg`, written by
 
 **Status: not signed off.** Both levels are built to GDS and each has been
 through the whole sign-off run with a row in `runs/signoff.csv`. The
-partition `spr_pair` (run pair-8) fails on two items: 94 pins over the slew
-limit beside diodes that the detailed route's antenna round added, and a
-clock slew of 151.95 ps against 150 ps. The top `spr_top` (run top-9) now
+partition `spr_pair` (run pair-9) misses one item: 89 pins over the slew
+limit (worst 0.957 ns) on long nets and beside diodes that the detailed
+route's antenna round added; its clock slew now passes at 132.28 ps, since
+heavy leaf buffers become `clkbuf_16`. The top `spr_top` (run top-9) now
 sits on a 4400 x 2300 um die, which gives the router and the merger room at
 the ends: its global route overflows by 14,745 (44,499 in top-8), the
 detailed route stops after seven iterations with 8,068 violations
@@ -37,8 +38,10 @@ checkout. The RTL is frozen at `fc75614` (`doc/plan.rst`, RTL freeze).
 ## Targets and results
 
 Figures come from the runs recorded in `runs/runs.rst`. The partition's
-come from the whole sign-off run of pair-8 (`signoff run
-signoff/spr_pair.toml` on the layout of commit `ec21568`), the top's from
+come from the whole sign-off run of pair-9 (`signoff run
+signoff/spr_pair.toml` on the layout of commit `a7886a0`) where that run
+measured them, and from pair-8 (commit `ec21568`) for the outline, hold
+buffers and scan shift, the top's from
 its whole sign-off run of top-9 (layout of commit `4386562`, built against
 the partition views of pair-7, whose abstract is identical to pair-8's;
 the sign-off run and the own checks read pair-8's views, netlist,
@@ -46,13 +49,13 @@ parasitics and GDS). The own checks are those that `make signoff` runs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Partition setup at ss 1.60 V 100 C with OCV | 12.5 ns, 0.4 ns uncertainty | +0.191 ns (sign-off) | pair-8 |
-| Partition hold, all corners | 0 ns, 50 ps uncertainty | +0.051 ns at ff | pair-8 |
-| Partition clock | insertion 6.0 ns, skew 0.7 ns, slew 150 ps | 2.55 ns, 0.299 ns, 151.95 ps (sign-off), so slew missed | pair-8 |
-| Partition slew | 0.75 ns | 94 pins over, worst 1.055 ns | pair-8 |
-| Partition DRC, LVS, antennas, crossings, equivalence, gate-level bench | clean | clean | pair-8 |
-| Partition static IR drop | 1% | 0.0065% | pair-8 |
-| Partition power | | 19.65 mW over the workload | pair-8 |
+| Partition setup at ss 1.60 V 100 C with OCV | 12.5 ns, 0.4 ns uncertainty | +0.055 ns (sign-off; +0.191 ns in pair-8) | pair-9 |
+| Partition hold, all corners | 0 ns, 50 ps uncertainty | +0.056 ns | pair-9 |
+| Partition clock | insertion 6.0 ns, skew 0.7 ns, slew 150 ps | clock slew 132.28 ps at tt, port skew 0.171 ns at ss (sign-off); pair-8 read 2.55 ns insertion and 0.299 ns skew, and 151.95 ps slew | pair-9 |
+| Partition slew | 0.75 ns | 89 pins over, worst 0.957 ns | pair-9 |
+| Partition DRC, LVS, antennas, crossings, equivalence, gate-level bench | clean | clean | pair-9 |
+| Partition static IR drop | 1% | 0.0062% | pair-9 |
+| Partition power | | 19.67 mW over the workload | pair-9 |
 | Partition outline | 3:2 tall, 50% utilization, met1 to met4 | 527.62 x 791.52 um (1.50), 55.8% final, met1 to met4 | pair-8 |
 | Partition hold buffers | under 8% of cell area | 0.77% | pair-8 |
 | Partition scan shift | every chain | 6 of 6 chains pass | pair-8 |
