@@ -177,7 +177,7 @@ its own core. The record of each run follows the table.
      - +0.056 sign-off
      - 0
      - 0
-     - 219,060 (sign-off)
+     - 219,063 (sign-off)
    * - top-9
      - ``spr_top``, ``4386562``
      - GDS, sign-off

@@ -12,7 +12,7 @@ partition `spr_pair` is hardened once and placed four times.
 
 ![Routed top with its four partitions and eight memories, run top-9](runs/spr_top_final.png)
 
-The routed partition (`runs/spr_pair_final.png`, run pair-8), both
+The routed partition (`runs/spr_pair_final.png`, run pair-9), both
 placements and the top's congestion map after its repairs
 (`runs/spr_top_congestion.png`, run top-9) lie beside it in `runs/`, with
 the worst setup and hold paths of both levels' sign-off runs as report
