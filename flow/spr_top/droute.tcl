@@ -3,8 +3,8 @@
 set design_input $::env(TOP_BUILD)/5_groute.odb
 source [file join [file dirname [info script]] load.tcl]
 read_guides $::env(TOP_BUILD)/5_groute.guide
-# Six threads, so that the partition's eight-thread route can run beside it on the 15 cores.
-set_thread_count 6
+# Eight threads, as the partition's route; make signoff runs the two one after the other.
+set_thread_count 8
 set_routing_layers -signal met1-met5 -clock met3-met5
 
 # Route in detail
