@@ -17,6 +17,12 @@ PAIR_GDS ?= $(PROJECT_ROOT)/build/spr_pair/9_final.gds
 # The partition's own files stay out, because slang takes the generate
 # variables of a black box it has read for parameters.
 export SYNTH_HDL_FRONTEND = slang
+# Arrays stay registers: with memory inference, yosys merged the write ports
+# of each router list's unpacked arrays into one wide word, and its registers
+# then took the names of other RTL bits (first_stereo_position[1][0] held
+# another bit than the RTL's), so the sign-off RTL comparison paired the
+# wrong registers (run top-9: 316 registers differ).
+export SYNTH_SLANG_ARGS = --no-implicit-memories
 export VERILOG_FILES = $(filter-out $(PROJECT_ROOT)/rtl/spr_pair%,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
 export SDC_FILE = $(PROJECT_ROOT)/sdc/spr_top.sdc
 export TOP_SDC = $(SDC_FILE)
