@@ -41,8 +41,8 @@ PAIR_PLACE_INPUTS := $(PAIR_BUILD)/4_scan.odb flow/spr_pair/place.tcl $(PAIR_COM
 PAIR_CTS_INPUTS := $(PAIR_BUILD)/5_place.odb flow/spr_pair/cts.tcl flow/common/clock_sinks.tcl $(PAIR_COMMON) flow/common/corners.tcl sdc/spr_pair.sdc
 PAIR_GROUTE_INPUTS := $(PAIR_BUILD)/6_cts.odb flow/spr_pair/groute.tcl $(PAIR_COMMON) flow/common/corners.tcl sdc/spr_pair.sdc
 PAIR_DROUTE_INPUTS := $(PAIR_BUILD)/7_groute.odb flow/spr_pair/droute.tcl $(PAIR_COMMON) flow/common/corners.tcl sdc/spr_pair.sdc
-PAIR_ECO_INPUTS := $(PAIR_BUILD)/8_droute.odb flow/spr_pair/eco.tcl $(PAIR_COMMON) flow/common/corners.tcl sdc/spr_pair.sdc
-PAIR_FINAL_INPUTS := $(PAIR_BUILD)/8_droute.odb flow/spr_pair/final.tcl $(PAIR_COMMON) flow/common/corners.tcl sdc/spr_pair.sdc
+PAIR_ECO_INPUTS := $(PAIR_BUILD)/8_droute.odb flow/spr_pair/eco.tcl flow/spr_pair/extract.tcl $(PAIR_COMMON) flow/common/corners.tcl sdc/spr_pair.sdc
+PAIR_FINAL_INPUTS := $(PAIR_BUILD)/8_eco.odb flow/spr_pair/final.tcl $(PAIR_COMMON) flow/common/corners.tcl sdc/spr_pair.sdc
 PAIR_GDS_INPUTS := $(PAIR_BUILD)/9_final.odb $(PAIR_CONFIG)
 PAIR_VIEWS_PLACED_INPUTS := $(PAIR_BUILD)/5_place.odb flow/spr_pair/views.tcl $(PAIR_COMMON) sdc/spr_pair.sdc
 PAIR_VIEWS_INPUTS := $(PAIR_BUILD)/9_final.odb flow/spr_pair/views.tcl $(PAIR_COMMON) sdc/spr_pair.sdc
@@ -99,8 +99,6 @@ $(PAIR_BUILD)/7_groute.odb: $(PAIR_BUILD)/stamps/groute.sha
 	$(call pair_openroad,7_groute,groute)
 $(PAIR_BUILD)/8_droute.odb: $(PAIR_BUILD)/stamps/droute.sha
 	$(call pair_openroad,8_droute,droute)
-# The ECO stage stands apart from the chain: on pair-9's route its detailed
-# route kept refusing nets (DRT-1010) and had not finished after 30 attempts.
 $(PAIR_BUILD)/8_eco.odb: $(PAIR_BUILD)/stamps/eco.sha
 	$(call pair_openroad,8_eco,eco)
 $(PAIR_BUILD)/9_final.odb: $(PAIR_BUILD)/stamps/final.sha

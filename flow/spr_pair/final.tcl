@@ -3,7 +3,7 @@
 source flow/spr_pair/settings.tcl
 source flow/common/checks.tcl
 
-read_db $build_dir/8_droute.odb
+read_db $build_dir/8_eco.odb
 source flow/common/corners.tcl
 set ::clock_tree_built 1
 read_constraints sdc/spr_pair.sdc
