@@ -201,34 +201,47 @@ proc eco_apply {what edit} {
   eco_detailed_route $route_args
 }
 
+# Repair in rounds until nothing is left, at most two
+# repair_design sees the extracted wires on the nets it finds, but a net that
+# it splits has none, so on pair-9 it drove a 435 um output net with a
+# clkbuf_1 and left a 5.3 ns slew. A second repair_design on placement
+# estimates sizes the new cells for their own nets; cells only grow there.
 eco_extract $build_dir/8_droute.odb
 report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/8_eco_before_misses.rpt
-if {[eco_misses] > 0} {
-  # Repair on the extracted wires
-  eco_apply "slew and capacitance repair" {
+set first [eco_misses]
+set left $first
+for {set round 0} {$round < 2 && $left > 0} {incr round} {
+  eco_apply "round $round, slew and capacitance repair" {
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    estimate_parasitics -placement
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   }
   # Repair the antennas of the rerouted nets the same way
   # A repair outside the incremental route left the router's guides
   # congested (DRT-0352) in an earlier form of this stage.
-  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    eco_apply "antenna repair $round" {
+  for {set antenna 0} {$antenna < 3 && [check_antennas]} {incr antenna} {
+    eco_apply "round $round, antenna repair $antenna" {
       repair_antennas
     }
   }
+  if {![design_is_routed]} {
+    error "eco: the partition has unrouted nets"
+  }
+  write_db $build_dir/8_eco_round$round.odb
+  eco_extract $build_dir/8_eco_round$round.odb
+  set left [eco_misses]
+  report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/8_eco_round${round}_misses.rpt
+}
+
+# Keep the detailed route where the ECO made it worse
+if {$left > $first} {
+  puts "eco: $left misses after the ECO against $first before, so the detailed route is kept unchanged"
+  file copy -force $build_dir/8_droute.odb $build_dir/8_eco.odb
+  exit
 }
 check_antennas -report_file $build_dir/reports/8_eco_antennas.rpt
-if {![design_is_routed]} {
-  error "eco: the partition has unrouted nets"
-}
 check_placement -verbose
 report_design_area
-
-write_db $build_dir/8_eco.odb
-
-# Count what is left on the new wires, extracted in a session of their own
-eco_extract $build_dir/8_eco.odb
-set left [eco_misses]
-report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/8_eco_misses.rpt
 report_worst_slack -max
 report_worst_slack -min
+write_db $build_dir/8_eco.odb
