@@ -135,6 +135,72 @@ proc eco_detailed_route {route_args} {
 
 set route_args [list \
   -output_drc $build_dir/reports/8_eco_drc.rpt -droute_end_iter 64 -verbose 1 -drc_report_iter_step 10]
+# Upsize the drivers of the pins that miss the slew or capacitance limit
+# Only sizes change, so each net keeps its extracted wires and the timer
+# judges every new size on them; the larger cells then move only as far as
+# legalization needs. Each pass takes a driver one size up in its family.
+proc eco_upsize {} {
+  set block [ord::get_db_block]
+  set resized [dict create]
+  for {set pass 0} {$pass < 6} {incr pass} {
+    utl::redirectStringBegin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [utl::redirectStringEnd]
+    set drivers [dict create]
+    foreach line [split $text "\n"] {
+      if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+        continue
+      }
+      set slash [string last "/" $name]
+      if {$slash < 0} {
+        continue
+      }
+      set inst_name [string range $name 0 [expr {$slash - 1}]]
+      set inst [$block findInst [string map [list "\[" "\\\[" "\]" "\\\]"] $inst_name]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst $inst_name]
+      }
+      if {$inst eq "NULL"} {
+        error "eco: no cell $inst_name for the miss on $name"
+      }
+      set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+          dict set drivers [[$pin getInst] getName] [$pin getInst]
+        }
+      }
+    }
+    set grown 0
+    dict for {name driver} $drivers {
+      set master [[$driver getMaster] getName]
+      if {![regexp {^(.*_)(\d+)$} $master -> family size]} {
+        continue
+      }
+      set next ""
+      foreach lib [[ord::get_db] getLibs] {
+        foreach candidate [$lib getMasters] {
+          set candidate_name [$candidate getName]
+          if {[regexp "^[string map {. \\.} $family](\\d+)\$" $candidate_name -> candidate_size]
+              && $candidate_size > $size && ($next eq "" || $candidate_size < [lindex $next 1])
+              && [get_lib_cells -quiet */$candidate_name] ne ""} {
+            set next [list $candidate $candidate_size]
+          }
+        }
+      }
+      if {$next ne ""} {
+        $driver swapMaster [lindex $next 0]
+        dict set resized $name 1
+        incr grown
+      }
+    }
+    puts "eco: upsize pass $pass, [dict size $drivers] drivers, $grown grown"
+    if {$grown == 0} {
+      break
+    }
+  }
+  puts "eco: [dict size $resized] drivers upsized"
+}
+
 # Apply one edit to the routed database and route what it changed
 # The edit runs between incremental global routes. Only new and resized
 # cells are legalized; every net on such a cell, and every net whose pins
@@ -201,20 +267,26 @@ proc eco_apply {what edit} {
   eco_detailed_route $route_args
 }
 
-# Repair in rounds until nothing is left, at most two
-# repair_design sees the extracted wires on the nets it finds, but a net that
-# it splits has none, so on pair-9 it drove a 435 um output net with a
-# clkbuf_1 and left a 5.3 ns slew. A second repair_design on placement
-# estimates sizes the new cells for their own nets; cells only grow there.
+# Repair in rounds until nothing is left, at most three
+# Each round first upsizes drivers on the extracted wires. repair_design
+# takes only what upsizing leaves, at the limits themselves: a net that it
+# splits has no extracted wires, and on pair-9's route, run first and with
+# the flow's 20% margins, it drove a 435 um output net with a clkbuf_1
+# (5.3 ns slew) and left 111 misses for 89. Upsizing alone took those 111
+# to 3 before routing. A second repair_design on placement estimates sizes
+# the cells that the first adds for their own nets; cells only grow there.
 eco_extract $build_dir/8_droute.odb
 report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/8_eco_before_misses.rpt
 set first [eco_misses]
 set left $first
-for {set round 0} {$round < 2 && $left > 0} {incr round} {
+for {set round 0} {$round < 3 && $left > 0} {incr round} {
   eco_apply "round $round, slew and capacitance repair" {
-    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-    estimate_parasitics -placement
-    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    eco_upsize
+    if {[eco_misses] > 0} {
+      repair_design -slew_margin 0 -cap_margin 0
+      estimate_parasitics -placement
+      repair_design -slew_margin 0 -cap_margin 0
+    }
   }
   # Repair the antennas of the rerouted nets the same way
   # A repair outside the incremental route left the router's guides
