@@ -171,6 +171,7 @@ proc eco_upsize {} {
       }
     }
     set grown 0
+    set stuck [dict create]
     dict for {name driver} $drivers {
       set master [[$driver getMaster] getName]
       if {![regexp {^(.*_)(\d+)$} $master -> family size]} {
@@ -191,6 +192,8 @@ proc eco_upsize {} {
         $driver swapMaster [lindex $next 0]
         dict set resized $name 1
         incr grown
+      } else {
+        dict set stuck $name $driver
       }
     }
     puts "eco: upsize pass $pass, [dict size $drivers] drivers, $grown grown"
@@ -199,6 +202,25 @@ proc eco_upsize {} {
     }
   }
   puts "eco: [dict size $resized] drivers upsized"
+
+  # Put a buffer after each driver that has no larger size
+  # On pair-9's route a scan flip-flop (sdfxtp_4) drove a long net to an
+  # output buffer, and repair_design left its 0.83 ns slew alone.
+  set buffered 0
+  set units [expr {double([$block getDbUnitsPerMicron])}]
+  dict for {name driver} $stuck {
+    foreach pin [$driver getITerms] {
+      if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} {
+        continue
+      }
+      set net [sta::find_net [[$pin getNet] getName]]
+      set location [$driver getLocation]
+      insert_buffer -net $net -buffer_cell sky130_fd_sc_hd__buf_8 -buffer_name eco_slew \
+        -location [list [expr {[lindex $location 0] / $units}] [expr {[lindex $location 1] / $units}]]
+      incr buffered
+    }
+  }
+  puts "eco: $buffered buffers after drivers with no larger size"
 }
 
 # Apply one edit to the routed database and route what it changed
@@ -268,13 +290,12 @@ proc eco_apply {what edit} {
 }
 
 # Repair in rounds until nothing is left, at most three
-# Each round first upsizes drivers on the extracted wires. repair_design
-# takes only what upsizing leaves, at the limits themselves: a net that it
-# splits has no extracted wires, and on pair-9's route, run first and with
-# the flow's 20% margins, it drove a 435 um output net with a clkbuf_1
-# (5.3 ns slew) and left 111 misses for 89. Upsizing alone took those 111
-# to 3 before routing. A second repair_design on placement estimates sizes
-# the cells that the first adds for their own nets; cells only grow there.
+# Each round upsizes drivers on the extracted wires and buffers those that
+# have no larger size, then routes what changed and is extracted again.
+# repair_design served badly here: a net that it splits has no extracted
+# wires, and on pair-9's route it drove a 435 um output net with a
+# clkbuf_1 (5.3 ns slew) and left 111 misses for 89. Upsizing alone took
+# those 111 to 3 before routing.
 eco_extract $build_dir/8_droute.odb
 report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/8_eco_before_misses.rpt
 set first [eco_misses]
@@ -282,11 +303,6 @@ set left $first
 for {set round 0} {$round < 3 && $left > 0} {incr round} {
   eco_apply "round $round, slew and capacitance repair" {
     eco_upsize
-    if {[eco_misses] > 0} {
-      repair_design -slew_margin 0 -cap_margin 0
-      estimate_parasitics -placement
-      repair_design -slew_margin 0 -cap_margin 0
-    }
   }
   # Repair the antennas of the rerouted nets the same way
   # A repair outside the incremental route left the router's guides
