@@ -21,14 +21,14 @@ step() {
 
 # Build the partition to GDS and its views, then sign it off
 step pair_layout make --no-print-directory spr_pair-gds spr_pair-views
-step pair_signoff signoff run signoff/spr_pair.toml --out build/signoff/spr_pair -j 8 --record
+step pair_signoff bash scripts/signoff_level.sh signoff/spr_pair.toml build/signoff/spr_pair
 step pair_floorplan make --no-print-directory spr_pair-check PAIR_CHECK_DB=build/spr_pair/9_final.odb
 
 # Build the top to GDS, then sign it off
 # TOP_PAIR_VIEWS names the partition views that the top is built against (the partition's own by default).
 top_views=${TOP_PAIR_VIEWS:-build/spr_pair/views}
 step top_layout make --no-print-directory spr_top-gds TOP_PAIR_VIEWS="$top_views"
-step top_signoff signoff run signoff/spr_top.toml --out build/signoff/spr_top -j 8 --record
+step top_signoff bash scripts/signoff_level.sh signoff/spr_top.toml build/signoff/spr_top
 step top_floorplan make --no-print-directory spr_top-check TOP_CHECK_DB=build/spr_top/7_final.odb
 
 # Run the project's own checks
@@ -44,6 +44,7 @@ step top_scan_shift bash scripts/scan_shift.sh spr_top build/spr_top/7_final.v b
 # Show each own check failing on a bad input
 step own_checks_fail bash scripts/test_own_checks.sh
 step scan_shift_fails bash scripts/test_scan_shift.sh build/spr_pair/9_final.v
+step signoff_level_fails bash scripts/test_signoff_level.sh
 
 # Summarize
 if [ ${#missed[@]} -eq 0 ]; then
