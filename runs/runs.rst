@@ -900,6 +900,63 @@ A trial with the die sized for a placement growth of 1.24 instead of 1.11
 against pair-8's 55.8% final; it was not built further in this run.
 
 
+ECO trials on pair-9's route
+----------------------------
+
+Four trials ran the routed ECO (``flow/spr_pair/eco.tcl``) on a copy of
+pair-9's detailed route, each in a folder of its own, at the commits named
+below. All four found the 89 slew misses that sign-off reported.
+
+- Extraction in a session of its own (``e8aceec``): ``extract_parasitics``
+  rewrites the database's wires (it drops the router's patches and joins
+  pieces with short and virtual segments), which is what the router had
+  refused with DRT-1010 in pair-9's ECO. With the SPEF written by
+  ``flow/spr_pair/extract.tcl`` in its own session, the repair
+  (``repair_design`` with the flow's 20% margins) made 180 cells new or
+  resized, 490 nets were rerouted, and the detailed route reached 0
+  violations in its eleventh iteration. The antenna repair that followed,
+  outside an incremental global route, stopped the router with DRT-0352
+  (congested guides); run between incremental routes it passed. The
+  result read 111 slew and 9 capacitance misses: ``repair_design`` had
+  split long nets, and a net that it creates has no extracted wires, so it
+  drove a 435 um output net with a ``clkbuf_1`` (5.3 ns).
+- A second ``repair_design`` on placement estimates (``5f3fb25``): 47 slew
+  misses and 1 capacitance miss after the first round; stopped in the
+  second, as the next form was ready.
+- Upsizing first (``edf76b2``): each driver of a missing pin grows one size
+  in its family while the timer reads the extracted wires, which no size
+  change invalidates. On the database that the first trial left, this took
+  111 misses to 3 before routing. On pair-9's route, three routed rounds
+  took 89 to 16 (before routing), 9 and 7; the 7 sit on one net that a
+  scan flip-flop of the largest size in its family (``sdfxtp_4``) drives to
+  an output buffer, and ``repair_design`` left it alone.
+- A ``buf_8`` after each driver with no larger size, and no
+  ``repair_design`` (``7ecc353``, the form in the chain): round 0 grew 11
+  drivers and buffered 2 (13 cells, 33 nets rerouted), leaving 2 misses;
+  round 1 grew one more driver (2 nets rerouted), leaving none. No antenna
+  net, setup +0.06 ns and hold +0.06 ns in OpenROAD's report on the
+  extracted wires (the kit's maximum extraction rules). The stage is back
+  in the chain: the final stage reads ``8_eco.odb``.
+
+The top's registers against the RTL
+-----------------------------------
+
+The 316 registers that the ``rtl`` check found different in top-8 and
+top-9 were named after the wrong RTL bits. Yosys inferred each router
+list's unpacked arrays (``first_stereo_position``, ``first_stereo_slot``,
+``list_stereo_*``) and the merger's ``kept_data`` and ``placed_data`` as
+memories, and its
+``memory_share`` merged their write ports into one wide word, so that
+``first_stereo_position[0][0..87]`` in the netlist held what the RTL calls
+``first_stereo_position[0..7][0..10]``. The check paired registers of the
+same name and found their next states different; the bench and the
+equivalence with synthesis were right to pass. ``read_slang
+--no-implicit-memories`` keeps such arrays as registers (commit
+``3d6c0ea``): 41,426 cells against 41,500, and ``signoff run
+signoff/spr_top.toml --only rtl`` on the floorplanned top of that
+synthesis (against pair-9's views) passed in 138 s (686 s before), with 26 of 16,824 points on
+random cycles.
+
 Not checked yet
 ---------------
 
