@@ -2,32 +2,32 @@ name,figure,value
 spr_pair,bench_cycles_per_crossing,2
 spr_pair,bench_latency_cycles,17
 spr_pair,bench_raw_latency_cycles,2
-spr_pair,cell_area_um2,219063
+spr_pair,cell_area_um2,219129
 spr_pair,core_area_um2,404699
 spr_pair,die_area_um2,417622
 spr_pair,excepted_endpoints,80
 spr_pair,exceptions,6
-spr_pair,hold_slack_ns,0.056252
+spr_pair,hold_slack_ns,0.056103
 spr_pair,max_delays_ns,12.5
 spr_pair,period_ns,12.5
-spr_pair,power_mw,19.6663
-spr_pair,setup_slack_ns,0.055458
+spr_pair,power_mw,19.6674
+spr_pair,setup_slack_ns,0.060088
 spr_pair,synth_cells,16562
 spr_pair,timed_endpoints,11966
-spr_pair,wire_length_um,1.09079e+06
+spr_pair,wire_length_um,1.09045e+06
 spr_top,bench_cycles_per_crossing,2
 spr_top,bench_latency_cycles,17
 spr_top,bench_raw_latency_cycles,2
-spr_top,cell_area_um2,593940
+spr_top,cell_area_um2,596596
 spr_top,core_area_um2,9.97091e+06
 spr_top,die_area_um2,1.012e+07
 spr_top,excepted_endpoints,3718
 spr_top,exceptions,10
-spr_top,hold_slack_ns,-1.41708
+spr_top,hold_slack_ns,-1.19501
 spr_top,max_delays_ns,22.5
 spr_top,period_ns,12.5
-spr_top,power_mw,212.534
-spr_top,setup_slack_ns,-2.28996
+spr_top,power_mw,212.474
+spr_top,setup_slack_ns,-2.44808
 spr_top,synth_cells,41500
 spr_top,timed_endpoints,24724
-spr_top,wire_length_um,9.63216e+06
+spr_top,wire_length_um,9.67438e+06

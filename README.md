@@ -10,79 +10,77 @@ top level `spr_top` holds the router, the merger, eight 512x32 window SRAMs,
 the configuration ring and a 72-bit raw-readout pass-through. The pairing
 partition `spr_pair` is hardened once and placed four times.
 
-![Routed top with its four partitions and eight memories, run top-9](runs/spr_top_final.png)
+![Routed top with its four partitions and eight memories, run top-10](runs/spr_top_final.png)
 
-The routed partition (`runs/spr_pair_final.png`, run pair-9), both
+The routed partition (`runs/spr_pair_final.png`, run pair-11), both
 placements and the top's congestion map after its repairs
 (`runs/spr_top_congestion.png`, run top-9) lie beside it in `runs/`, with
 the worst setup and hold paths of both levels' sign-off runs as report
 excerpts and pictures (`runs/spr_*_worst_paths.txt` and `.svg`, written by
 `make worst-paths`).
 
-**Status: not signed off.** Both levels are built to GDS and each has been
-through the whole sign-off run with a row in `runs/signoff.csv`. The
-partition `spr_pair` (run pair-9) misses one item: 89 pins over the slew
-limit (worst 0.957 ns) on long nets and beside diodes that the detailed
-route's antenna round added; its clock slew now passes at 132.28 ps, since
-heavy leaf buffers become `clkbuf_16`. The top `spr_top` (run top-9) now
-sits on a 4400 x 2300 um die, which gives the router and the merger room at
-the ends: its global route overflows by 14,745 (44,499 in top-8), the
-detailed route stops after seven iterations with 8,068 violations
-(384,227), setup misses by 2.29 ns (5.74) and hold by 1.42 ns (2.06), and
-the gate-level bench, power (212.5 mW) and IR drop (0.80%) now pass. Every
-miss is listed with its figure in `signoff/pending`. `make signoff` ran end
-to end in run top-8; for top-9 its steps were run one by one on stages
-already built, and no run has yet rebuilt both levels from a clean
-checkout. The RTL is frozen at `fc75614` (`doc/plan.rst`, RTL freeze).
+**Status: the partition is signed off by `signoff`; the top is not.**
+`make signoff` has rebuilt both levels from a clean checkout to GDS and run
+`signoff` and the own checks on each: at commit `323c071` (runs pair-10 and
+top-10, 3 h 53 min) and at commit `7ecc353` (runs pair-11 and top-11). The
+partition `spr_pair` of pair-11 passes the whole sign-off run (`SIGNOFF
+PASS spr_pair`, 26 checks), since the routed ECO now repairs the slew
+misses that the detailed route's antenna round left (89 in pair-9 and
+pair-10, none after it); it misses only the project's outline target
+(55.8% utilization against 47 to 53%). A trial with a larger die (u50,
+557.52 x 837.76 um) passes both the sign-off run and the outline check,
+but the top has not been built against it. The top `spr_top` (run top-10)
+is open on routing, DRC, LVS, antennas, timing, clocks, electrical and
+levels: its global route overflows by 15,573, the detailed route stops
+after seven iterations with 9,780 violations, setup misses by 2.45 ns and
+hold by 1.20 ns. Every miss is listed with its figure in
+`signoff/pending`. The RTL is frozen at `fc75614` (`doc/plan.rst`, RTL
+freeze).
 
 ## Targets and results
 
-Figures come from the runs recorded in `runs/runs.rst`. The partition's
-come from the whole sign-off run of pair-9 (`signoff run
-signoff/spr_pair.toml` on the layout of commit `a7886a0`) where that run
-measured them, and from pair-8 (commit `ec21568`) for the outline, hold
-buffers and scan shift, the top's from
-its whole sign-off run of top-9 (layout of commit `4386562`, built against
-the partition views of pair-7, whose abstract is identical to pair-8's;
-the sign-off run and the own checks read pair-8's views, netlist,
-parasitics and GDS). The own checks are those that `make signoff` runs.
+Figures come from the runs recorded in `runs/runs.rst`: the partition's
+from pair-11 (`make signoff` from a clean checkout at commit `7ecc353`;
+its sign-off run was repeated at commit `e46a1b5` on the same layout once
+the stale pending row for its slew was removed), the top's from top-10
+(`make signoff` from a clean checkout at commit `323c071`). The own checks
+are those that `make signoff` runs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Partition setup at ss 1.60 V 100 C with OCV | 12.5 ns, 0.4 ns uncertainty | +0.055 ns (sign-off; +0.191 ns in pair-8) | pair-9 |
-| Partition hold, all corners | 0 ns, 50 ps uncertainty | +0.056 ns | pair-9 |
-| Partition clock | insertion 6.0 ns, skew 0.7 ns, slew 150 ps | clock slew 132.28 ps at tt, port skew 0.171 ns at ss (sign-off); pair-8 read 2.55 ns insertion and 0.299 ns skew, and 151.95 ps slew | pair-9 |
-| Partition slew | 0.75 ns | 89 pins over, worst 0.957 ns | pair-9 |
-| Partition DRC, LVS, antennas, crossings, equivalence, gate-level bench | clean | clean | pair-9 |
-| Partition static IR drop | 1% | 0.0062% | pair-9 |
-| Partition power | | 19.67 mW over the workload | pair-9 |
-| Partition outline | 3:2 tall, 50% utilization, met1 to met4 | 527.62 x 791.52 um (1.50), 55.8% final, met1 to met4 | pair-8 |
-| Partition hold buffers | under 8% of cell area | 0.77% | pair-8 |
-| Partition scan shift | every chain | 6 of 6 chains pass | pair-8 |
-| Four-state reset check | no unknown control output | passes | CI |
-| Coverage | 90% of lines and branches | 99.7% lines, 98.5% branches (top), 99.3% and 98.6% (partition) | top-8, pair-8 |
+| Partition setup at ss 1.60 V 100 C with OCV | 12.5 ns, 0.4 ns uncertainty | +0.060 ns (sign-off) | pair-11 |
+| Partition hold, all corners | 0 ns, 50 ps uncertainty | +0.056 ns | pair-11 |
+| Partition clock | insertion 6.0 ns, skew 0.7 ns, slew 150 ps | clock slew 132.26 ps at tt, port skew 0.171 ns at ss (sign-off); insertion 2.60 ns and skew 0.298 ns at the slow corner (own clock-arrival check, pair-10) | pair-11, pair-10 |
+| Partition slew | 0.75 ns | none over, worst 0.748 ns | pair-11 |
+| Partition DRC, LVS, antennas, crossings, equivalence, RTL, gate-level bench | clean | clean | pair-11 |
+| Partition static IR drop | 1% | 0.0066% | pair-11 |
+| Partition power | | 19.67 mW over the workload | pair-11 |
+| Partition outline | 3:2 tall, 50% utilization, met1 to met4 | 527.62 x 791.52 um (1.50), 55.8% final, met1 to met4; trial u50: 557.52 x 837.76 um, 50.6% | pair-11, u50 |
+| Partition hold buffers | under 8% of cell area | 0.80% | pair-10 |
+| Partition scan shift | every chain | 6 of 6 chains pass | pair-10 |
+| Four-state reset check | no unknown control output | passes | pair-10, CI |
+| Coverage | 90% of lines and branches | 99.7% lines, 98.5% branches (top), 99.3% and 98.6% (partition) | top-10, pair-11 |
 | Throughput | 2 cycles per crossing | 2.0 | bench |
 | Latency, cluster to space point | at most 17 cycles | 17 | bench |
 | Raw pass-through | exactly 2 cycles | 2 | bench |
-| Top global route overflow | none | 14,745 | top-9 |
-| Top detailed route | no violation | 8,068 router violations after seven iterations; sign-off router check 11,584 | top-9 |
-| Top sign-off setup, hold | 0 ns | setup -2.290 ns at ss (545 of 11,031 endpoints), hold -1.417 ns at ss, -0.497 ns at ff | top-9 |
-| Top clock | port skew 0.5 ns, slew 150 ps | port skew 0.892 ns, clock slew 1,647.7 ps | top-9 |
-| Top slew and capacitance | 0.75 ns, Liberty limits | 4,150 pins over the slew limit, 14 over capacitance | top-9 |
-| Top DRC, LVS, antennas | clean | 3,926 deck violations, 71 shorts, 1,632 antenna nets | top-9 |
-| Top crossings, equivalence with synthesis, grid, placement, macros, constraints | clean | clean | top-9 |
-| Top gate-level bench | every test | passes (its stale pending row made the item fail in that run; the row is removed) | top-9 |
-| Top netlist against RTL | equal | 316 of 4,990 registers differ in the router lists, not diagnosed | top-8, top-9 |
-| Top power, IR drop | 2% drop | 212.5 mW over the workload (138.4 mW of it the memories), 0.80% static drop (stale pending rows removed as for gatesim) | top-9 |
-| Flat timing, whole hierarchy | 0 ns setup and hold | setup -1.769 ns (func, slow), hold -1.251 ns (slow) and -0.678 ns (fast) | top-9 |
-| Clock arrival through the partitions | insertion 6.0 ns, skew 0.7 ns | 8.17 ns and 1.87 ns at the slow corner (3.55 and 1.08 fast) | top-9 |
-| Memory clocks | 0 to 0.5 ns after their window registers | 8 of 16 pins inside at the slow corner, 9 of 16 at the fast corner | top-9 |
-| Top hold buffers | under 8% of cell area | 1.48% | top-9 |
-| Top scan shift | every chain | 32 of 32 chains pass, the partitions' 24 included | top-9 |
-| Top outline | about 2:1, met5, partition channels at most 40 um | 4400 x 2300 um (1.91), met5, 40 um; the floorplan check passes | top-9 |
-| Cells | about 86,000 (18,000 per partition, 14,000 top) | 16,562 per partition, 41,512 top at synthesis | pair-8, top-8 |
-| Mutants, top | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | top-8 |
-| Mutants, partition | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | pair-8 |
+| Top global route overflow | none | 15,573 | top-10 |
+| Top detailed route | no violation | 9,780 router violations after seven iterations; sign-off router check 13,324 and 2,490 shorts | top-10 |
+| Top sign-off setup, hold | 0 ns | setup -2.448 ns at ss (797 of 11,031 endpoints), hold -1.195 ns at ss, -0.686 ns at tt, -0.403 ns at ff; recovery -0.628 ns | top-10 |
+| Top clock | port skew 0.5 ns, slew 150 ps | port skew 0.733 ns, clock slew 1,597.9 ps (gated leaves of the router lists) | top-10 |
+| Top slew and capacitance | 0.75 ns, Liberty limits | 4,467 pins over the slew limit at ss (worst the `ring_clk` root buffer, 3.04 ns), 25 over capacitance; 178 ports without a buffer | top-10 |
+| Top DRC, LVS, antennas | clean | 4,189 deck violations; 124 shorts, 119 faults at the memories' edges and 2 at the partitions'; 1,654 antenna nets | top-10 |
+| Top crossings, equivalence with synthesis, grid, placement, macros, constraints, gate-level bench | clean | clean | top-10 |
+| Top netlist against RTL | equal | 316 of 4,990 registers paired with the wrong RTL bits (memory inference, see `runs/runs.rst`); the top synthesized without it passes the check on its floorplan | top-10 |
+| Top power, IR drop | 2% drop | 212.5 mW over the workload, 0.78% static drop | top-10 |
+| Flat timing, whole hierarchy | 0 ns setup and hold | setup -2.086 ns (func, slow), hold -1.045 ns (slow) and -0.549 ns (fast) | top-10 |
+| Clock arrival through the partitions | insertion 6.0 ns, skew 0.7 ns | insertion 7.74 ns (latest 8.13 ns) and skew 1.82 ns at the slow corner, 3.47 and 1.10 ns fast | top-10 |
+| Memory clocks | 0 to 0.5 ns after their window registers | 5 of 16 pins inside at the slow corner, 12 of 16 at the fast corner | top-10 |
+| Top hold buffers | under 8% of cell area | 1.57% with the four partitions (2.71% of the top's own cells) | top-10 |
+| Top scan shift | every chain | 32 of 32 chains pass, the partitions' 24 included | top-10 |
+| Top outline | about 2:1, met5, partition channels at most 40 um | 4400 x 2300 um (1.91), met5, 40 um; the floorplan check passes | top-10 |
+| Cells | about 86,000 (18,000 per partition, 14,000 top) | 16,562 per partition, 41,500 top at synthesis (41,426 without memory inference) | pair-11, top-10 |
+| Mutants, top | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | top-10 |
+| Mutants, partition | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | pair-11 |
 
 Three top mutants survive, and none of them can change a port under the
 specification. An inverted bit of a router list's first-half stereo count
@@ -105,7 +103,8 @@ registers and the table ports still straddle the row. The antenna repair
 on the global routes now only moves wires up a layer, since its diodes
 took setup from -0.10 to -5.45 ns (run top-9). The project's own checks
 (`scripts/flat_timing.sh`, `clock_arrival.sh`, `hold_buffers.sh`,
-`scan_shift.sh`, `four_state.sh` and `check_floorplan.py`) run in
+`scan_shift.sh`, `four_state.sh`, `check_floorplan.py` and
+`signoff_level.sh`, which reads `signoff`'s verdict line) run in
 `make signoff` and each has a bad-input test; they stand for the targets
 that `signoff` does not measure.
 
@@ -124,10 +123,10 @@ that `signoff` does not measure.
 | Command | What it does |
 |---|---|
 | `make test` | The CI checks: lock, design, bench, coverage and mutants, the four-state reset check, the partition flow through placement with its floorplan check, and the early sign-off checks of both levels |
-| `make signoff` | Both levels to GDS, `signoff` on each, and the own checks: flat timing, clock arrival, hold buffers, outline and channels, four-state reset, scan shift; fails if any misses |
+| `make signoff` | Both levels to GDS, `signoff` on each, and the own checks: flat timing, clock arrival, hold buffers, outline and channels, four-state reset, scan shift; fails if any misses, and counts a level as passed only on `SIGNOFF PASS` |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make worst-paths` | Writes the worst-path excerpts and pictures of both levels from their last sign-off runs |
-| `make spr_pair-gds` | Partition: synthesis, floorplan, power grid, scan, placement, clock trees, global and detailed route, fill, GDS |
+| `make spr_pair-gds` | Partition: synthesis, floorplan, power grid, scan, placement, clock trees, global and detailed route, routed ECO, fill, GDS |
 | `make spr_pair-views` | Partition abstract (LEF) and timing views from the routed partition, one corner per session |
 | `make spr_top-gds` | Top: synthesis, floorplan with power grid, placement, clock trees, global and detailed route, fill, GDS |
 
@@ -135,10 +134,11 @@ Every stage writes one database under `build/`, and reruns only when the
 content of its inputs changes.
 `make signoff TOP_PAIR_VIEWS=DIR` builds the top against the partition views
 in `DIR` instead of the partition's own; runs top-8 and top-9 were built so,
-against a copy of pair-7's views. `make spr_pair-eco` runs the partition's
-ECO on its routed database (slew and capacitance on extracted wires); it is
-not part of the chain yet, since its detailed route kept refusing nets and
-did not finish on pair-9.
+against a copy of pair-7's views. The partition's chain includes a routed
+ECO (`flow/spr_pair/eco.tcl`, `make spr_pair-eco`): it reads wires
+extracted in a session of its own, upsizes the drivers of slew and
+capacitance misses (a `buf_8` after a driver with no larger size), reroutes
+what changed and repeats, up to three rounds.
 
 ## Repository
 
