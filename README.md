@@ -10,7 +10,7 @@ top level `spr_top` holds the router, the merger, eight 512x32 window SRAMs,
 the configuration ring and a 72-bit raw-readout pass-through. The pairing
 partition `spr_pair` is hardened once and placed four times.
 
-![Routed top with its four partitions and eight memories, run top-10](runs/spr_top_final.png)
+![Routed top with its four partitions and eight memories, run top-11](runs/spr_top_final.png)
 
 The routed partition (`runs/spr_pair_final.png`, run pair-11), both
 placements and the top's congestion map after its repairs
@@ -22,64 +22,68 @@ excerpts and pictures (`runs/spr_*_worst_paths.txt` and `.svg`, written by
 **Status: the partition is signed off by `signoff`; the top is not.**
 `make signoff` has rebuilt both levels from a clean checkout to GDS and run
 `signoff` and the own checks on each: at commit `323c071` (runs pair-10 and
-top-10, 3 h 53 min) and at commit `7ecc353` (runs pair-11 and top-11). The
-partition `spr_pair` of pair-11 passes the whole sign-off run (`SIGNOFF
-PASS spr_pair`, 26 checks), since the routed ECO now repairs the slew
-misses that the detailed route's antenna round left (89 in pair-9 and
-pair-10, none after it); it misses only the project's outline target
-(55.8% utilization against 47 to 53%). A trial with a larger die (u50,
-557.52 x 837.76 um) passes both the sign-off run and the outline check,
-but the top has not been built against it. The top `spr_top` (run top-10)
-is open on routing, DRC, LVS, antennas, timing, clocks, electrical and
-levels: its global route overflows by 15,573, the detailed route stops
-after seven iterations with 9,780 violations, setup misses by 2.45 ns and
-hold by 1.20 ns. Every miss is listed with its figure in
-`signoff/pending`. The RTL is frozen at `fc75614` (`doc/plan.rst`, RTL
-freeze).
+top-10, 3 h 53 min) and at commit `7ecc353` (runs pair-11 and top-11,
+4 h 19 min, both beside other runs). The partition `spr_pair` of pair-11
+passes the whole sign-off run (`SIGNOFF PASS spr_pair`, 26 checks), since
+the routed ECO now repairs the slew misses that the detailed route's
+antenna round left (89 in pair-9 and pair-10, none after it); it misses
+only the project's outline target (55.8% utilization against 47 to 53%).
+A trial with a larger die (u50, 557.52 x 837.76 um) passes both the
+sign-off run and the outline check, but no top has been routed against it.
+The top `spr_top` of top-11 now matches the RTL in signoff's `rtl` check
+(synthesized without memory inference) and reads its partitions as signed
+off; it is open on routing, DRC, LVS, antennas, timing, clocks and
+electrical: its global route overflows by 24,062 (15,573 in top-10), the
+detailed route stops after seven iterations with 19,154 violations (9,780),
+setup misses by 2.99 ns (2.45) and hold by 1.80 ns (1.20). Every miss is
+listed with its figure in `signoff/pending`. The RTL is frozen at
+`fc75614` (`doc/plan.rst`, RTL freeze).
 
 ## Targets and results
 
 Figures come from the runs recorded in `runs/runs.rst`: the partition's
 from pair-11 (`make signoff` from a clean checkout at commit `7ecc353`;
 its sign-off run was repeated at commit `e46a1b5` on the same layout once
-the stale pending row for its slew was removed), the top's from top-10
-(`make signoff` from a clean checkout at commit `323c071`). The own checks
-are those that `make signoff` runs.
+the stale pending row for its slew was removed), the top's from top-11
+(the same `make signoff`), with top-10 (`make signoff` from a clean
+checkout at commit `323c071`, the top synthesized with memory inference)
+in parentheses. The own checks are those that `make signoff` runs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Partition setup at ss 1.60 V 100 C with OCV | 12.5 ns, 0.4 ns uncertainty | +0.060 ns (sign-off) | pair-11 |
 | Partition hold, all corners | 0 ns, 50 ps uncertainty | +0.056 ns | pair-11 |
-| Partition clock | insertion 6.0 ns, skew 0.7 ns, slew 150 ps | clock slew 132.26 ps at tt, port skew 0.171 ns at ss (sign-off); insertion 2.60 ns and skew 0.298 ns at the slow corner (own clock-arrival check, pair-10) | pair-11, pair-10 |
+| Partition clock | insertion 6.0 ns, skew 0.7 ns, slew 150 ps | clock slew 132.26 ps at tt, port skew 0.171 ns at ss (sign-off); insertion 2.60 ns and skew 0.298 ns at the slow corner (own clock-arrival check) | pair-11 |
 | Partition slew | 0.75 ns | none over, worst 0.748 ns | pair-11 |
 | Partition DRC, LVS, antennas, crossings, equivalence, RTL, gate-level bench | clean | clean | pair-11 |
 | Partition static IR drop | 1% | 0.0066% | pair-11 |
 | Partition power | | 19.67 mW over the workload | pair-11 |
 | Partition outline | 3:2 tall, 50% utilization, met1 to met4 | 527.62 x 791.52 um (1.50), 55.8% final, met1 to met4; trial u50: 557.52 x 837.76 um, 50.6% | pair-11, u50 |
-| Partition hold buffers | under 8% of cell area | 0.80% | pair-10 |
-| Partition scan shift | every chain | 6 of 6 chains pass | pair-10 |
-| Four-state reset check | no unknown control output | passes | pair-10, CI |
-| Coverage | 90% of lines and branches | 99.7% lines, 98.5% branches (top), 99.3% and 98.6% (partition) | top-10, pair-11 |
+| Partition hold buffers | under 8% of cell area | 0.80% | pair-11 |
+| Partition scan shift | every chain | 6 of 6 chains pass | pair-11 |
+| Four-state reset check | no unknown control output | passes | pair-11, CI |
+| Coverage | 90% of lines and branches | 99.7% lines, 98.5% branches (top), 99.3% and 98.6% (partition) | top-11, pair-11 |
 | Throughput | 2 cycles per crossing | 2.0 | bench |
 | Latency, cluster to space point | at most 17 cycles | 17 | bench |
 | Raw pass-through | exactly 2 cycles | 2 | bench |
-| Top global route overflow | none | 15,573 | top-10 |
-| Top detailed route | no violation | 9,780 router violations after seven iterations; sign-off router check 13,324 and 2,490 shorts | top-10 |
-| Top sign-off setup, hold | 0 ns | setup -2.448 ns at ss (797 of 11,031 endpoints), hold -1.195 ns at ss, -0.686 ns at tt, -0.403 ns at ff; recovery -0.628 ns | top-10 |
-| Top clock | port skew 0.5 ns, slew 150 ps | port skew 0.733 ns, clock slew 1,597.9 ps (gated leaves of the router lists) | top-10 |
-| Top slew and capacitance | 0.75 ns, Liberty limits | 4,467 pins over the slew limit at ss (worst the `ring_clk` root buffer, 3.04 ns), 25 over capacitance; 178 ports without a buffer | top-10 |
-| Top DRC, LVS, antennas | clean | 4,189 deck violations; 124 shorts, 119 faults at the memories' edges and 2 at the partitions'; 1,654 antenna nets | top-10 |
-| Top crossings, equivalence with synthesis, grid, placement, macros, constraints, gate-level bench | clean | clean | top-10 |
-| Top netlist against RTL | equal | 316 of 4,990 registers paired with the wrong RTL bits (memory inference, see `runs/runs.rst`); the top synthesized without it passes the check on its floorplan | top-10 |
-| Top power, IR drop | 2% drop | 212.5 mW over the workload, 0.78% static drop | top-10 |
-| Flat timing, whole hierarchy | 0 ns setup and hold | setup -2.086 ns (func, slow), hold -1.045 ns (slow) and -0.549 ns (fast) | top-10 |
-| Clock arrival through the partitions | insertion 6.0 ns, skew 0.7 ns | insertion 7.74 ns (latest 8.13 ns) and skew 1.82 ns at the slow corner, 3.47 and 1.10 ns fast | top-10 |
-| Memory clocks | 0 to 0.5 ns after their window registers | 5 of 16 pins inside at the slow corner, 12 of 16 at the fast corner | top-10 |
-| Top hold buffers | under 8% of cell area | 1.57% with the four partitions (2.71% of the top's own cells) | top-10 |
-| Top scan shift | every chain | 32 of 32 chains pass, the partitions' 24 included | top-10 |
-| Top outline | about 2:1, met5, partition channels at most 40 um | 4400 x 2300 um (1.91), met5, 40 um; the floorplan check passes | top-10 |
-| Cells | about 86,000 (18,000 per partition, 14,000 top) | 16,562 per partition, 41,500 top at synthesis (41,426 without memory inference) | pair-11, top-10 |
-| Mutants, top | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | top-10 |
+| Top global route overflow | none | 24,062 (15,573) | top-11 (top-10) |
+| Top detailed route | no violation | 19,154 router violations after seven iterations (9,780); sign-off router check 22,361 and 4,256 shorts (13,324 and 2,490) | top-11 (top-10) |
+| Top sign-off setup, hold | 0 ns | setup -2.993 ns at ss, 668 of 11,031 endpoints (-2.448 ns, 797); hold -1.803 ns at ss, -1.116 ns at tt, -0.647 ns at ff (-1.195, -0.686, -0.403 ns) | top-11 (top-10) |
+| Top clock | port skew 0.5 ns, slew 150 ps | port skew 0.519 ns in func and 2.162 ns in shift (0.733 ns in func); clock slew 484.55 ps (1,597.9 ps on the router lists' gated leaves) | top-11 (top-10) |
+| Top slew and capacitance | 0.75 ns, Liberty limits | 3,884 pins over the slew limit at ss, worst the `ring_clk` root buffer at 2.94 ns (4,467, 3.04 ns); 27 over capacitance (25); 159 ports without a buffer (178) | top-11 (top-10) |
+| Top DRC, LVS, antennas | clean | 6,178 deck violations (4,189); 327 shorts, 10 faults at the memories' edges and 5 at the partitions' (124, 119, 2); 1,827 antenna nets (1,654) | top-11 (top-10) |
+| Top crossings, equivalence with synthesis, grid, placement, macros, constraints, gate-level bench | clean | clean | top-11, top-10 |
+| Top netlist against RTL | equal | equal: 4,964 of 4,990 registers proved, the rest in 64 random runs without a difference (top-10, with memory inference: 316 registers paired with the wrong RTL bits, see `runs/runs.rst`) | top-11 (top-10) |
+| Top levels | partitions signed off | `spr_pair` reads PASS; the item failed only on its stale pending row, now removed | top-11 |
+| Top power, IR drop | 2% drop | 211.9 mW over the workload, 0.80% static drop (212.5 mW, 0.78%) | top-11 (top-10) |
+| Flat timing, whole hierarchy | 0 ns setup and hold | setup -2.577 ns (func, slow), hold -1.372 ns (slow) and -0.799 ns (fast) (-2.086, -1.045, -0.549 ns) | top-11 (top-10) |
+| Clock arrival through the partitions | insertion 6.0 ns, skew 0.7 ns | insertion 10.74 ns (latest 11.27 ns) and skew 3.77 ns at the slow corner, 4.31 and 1.58 ns fast (7.74 and 1.82 ns slow, 3.47 and 1.10 ns fast) | top-11 (top-10) |
+| Memory clocks | 0 to 0.5 ns after their window registers | 2 of 16 pins inside at the slow corner, 9 of 16 at the fast corner (5 and 12) | top-11 (top-10) |
+| Top hold buffers | under 8% of cell area | 1.56% with the four partitions (1.57%) | top-11 (top-10) |
+| Top scan shift | every chain | 32 of 32 chains pass, the partitions' 24 included | top-11, top-10 |
+| Top outline | about 2:1, met5, partition channels at most 40 um | 4400 x 2300 um (1.91), met5, 40 um; the floorplan check passes | top-11, top-10 |
+| Cells | about 86,000 (18,000 per partition, 14,000 top) | 16,562 per partition, 41,414 top at synthesis (41,500 with memory inference) | pair-11, top-11 (top-10) |
+| Mutants, top | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | top-11, top-10 |
 | Mutants, partition | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | pair-11 |
 
 Three top mutants survive, and none of them can change a port under the
