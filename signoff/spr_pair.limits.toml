@@ -34,3 +34,9 @@ name = ["ring_clk"]
 modes = ["shift"]
 period_ns = 100.0
 uncertainty_ns = [0.05, 3.0]
+
+# Outline at RTL freeze: 50% utilization of the cell area as placed (about 219,000 um2)
+[[goal]]
+figure = "die_area_um2"
+min = 425000
+max = 490000

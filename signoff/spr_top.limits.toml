@@ -1,7 +1,8 @@
 # Procida-SPR top level: limits from the specification
 kind = "block"
 kit = "sky130hd"
-cells = 28000
+# Planned size corrected to the first synthesis of the full RTL (41,500 cells)
+cells = 42000
 
 [limits]
 ir_drop_pct = 2.0
@@ -97,3 +98,8 @@ max = 17
 figure = "bench_raw_latency_cycles"
 min = 2
 max = 2
+
+# Outline at RTL freeze: a die no larger than 4400 x 2300 um
+[[goal]]
+figure = "die_area_um2"
+max = 10120000
