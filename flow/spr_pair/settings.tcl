@@ -6,7 +6,7 @@ set build_dir build/spr_pair
 # Floorplan
 # Taps, timing-driven sizing and repair buffers added 11% to the scan netlist's area at the first full-size placement, so the die is sized for the placed area.
 set core_utilization 50
-set placement_growth 1.11
+set placement_growth 1.24
 set die_aspect 1.5
 set core_margin_x 4.6
 set core_margin_y 5.44
