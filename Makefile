@@ -44,3 +44,14 @@ worst-paths:
 	  | python3 scripts/worst_path_svg.py "Worst paths of spr_pair from its whole sign-off run" runs/spr_pair_worst_paths.svg
 	PICTURE_ODB=build/spr_top/7_final.odb PICTURE_PATHS=runs/spr_top_worst_paths.txt openroad -no_splash -exit flow/common/worst_path_cells.tcl \
 	  | python3 scripts/worst_path_svg.py "Worst paths of spr_top from its whole sign-off run" runs/spr_top_worst_paths.svg
+
+# Hand-off tables for the chip integration team
+# Name the run that made the databases, as in RUN="top-12 at commit 0123abc". Both read the final netlists and parasitics of both levels, the partition's from PARTITION_DIR (build/spr_pair unless set). Each target fails after writing its tables when a figure misses its limit or budget.
+.PHONY: clock-table budgets-table
+clock-table:
+	@[ -n "$(RUN)" ] || { echo "clock-table: name the run, as in make clock-table RUN=\"top-12 at commit 0123abc\"" >&2; exit 2; }
+	bash scripts/clock_arrival.sh build/checks/clock_table "$(RUN)" doc/clock_arrival.rst
+
+budgets-table:
+	@[ -n "$(RUN)" ] || { echo "budgets-table: name the run, as in make budgets-table RUN=\"top-12 at commit 0123abc\"" >&2; exit 2; }
+	python3 scripts/port_budgets.py "$(RUN)" --doc doc/budgets.rst --out build/checks/port_budgets

@@ -205,9 +205,20 @@ back, as held data qualified at the top. Each crossing is bounded to 12.5 ns
 by ``set_max_delay -ignore_clock_latency``, and its hold check is cut. The same
 bound holds in shift mode, where the synchronizers take two 40 ns cycles.
 
+Flat timing
+-----------
+
+.. begin generated flat budgets (scripts/port_budgets.py); do not edit
+
+``make budgets-table`` fills this section with every copy's budgets against
+the flat timing of the final databases. It holds no figures yet.
+
+.. end generated flat budgets
+
 What was not run
 ----------------
 
-No top-level flat timing confirms these budgets yet. The wire figures come from
+No top-level flat timing confirms these budgets until the section above is
+generated from a release run. The wire figures come from
 the buffer chain above, not from a routed top, and the SRAM figures rest on its
 typical-only view, so every SRAM path figure here is an estimate.

@@ -5,6 +5,8 @@ cd "$(dirname "$0")/.."
 check=clock_arrival
 source scripts/flat_inputs.sh
 out_dir=${1:-build/checks/clock_arrival}
+run_label=${2:-}
+page=${3:-doc/clock_arrival.rst}
 mode=${CLOCK_MODE:-func}
 max_insertion=${MAX_INSERTION:-6.0}
 max_skew=${MAX_SKEW:-0.7}
@@ -23,13 +25,28 @@ check_inputs
 read_modes
 [ -n "${mode_sdc[$mode]:-}" ] || fail "signoff/$level.toml has no mode $mode"
 
-# Measure both corners
+# List the modes to measure
+# The checked mode keeps its results in out_dir itself. A run label adds the other modes for the table, each in a folder of its own.
+modes=$mode
+declare -A mode_dir=([$mode]=$out_dir)
+if [ -n "$run_label" ]; then
+  for other in $mode_names; do
+    if [ "$other" != "$mode" ]; then
+      modes="$modes $other"
+      mode_dir[$other]=$out_dir/$other
+    fi
+  done
+fi
+
+# Measure both corners in each mode
 mkdir -p "$out_dir"
-for corner in $corners; do
-  start_session "$corner" scripts/clock_arrival.tcl "$corner" "$mode" "$out_dir/$corner"
-done
-for corner in $corners; do
-  finish_session "$corner" "$out_dir/$corner"
+for run_mode in $modes; do
+  for corner in $corners; do
+    start_session "$run_mode-$corner" scripts/clock_arrival.tcl "$corner" "$run_mode" "${mode_dir[$run_mode]}/$corner"
+  done
+  for corner in $corners; do
+    finish_session "$run_mode-$corner" "${mode_dir[$run_mode]}/$corner"
+  done
 done
 
 # Write the arrival table per sink class
@@ -122,6 +139,29 @@ if [ "$partition_copies" -eq 0 ]; then
 fi
 cat "$summary"
 echo "$check: table in $table, SRAM margins in $margins, every sink in $out_dir/*/sinks.csv"
+
+# Write the arrival tables of every mode
+if [ -n "$run_label" ]; then
+  table_arguments=()
+  for corner in $corners; do
+    corner_name=$(basename "${corner_lib[$corner]}" .lib)
+    table_arguments+=(--corner "$corner=${corner_name#sky130_fd_sc_hd__}")
+  done
+  for run_mode in $modes; do
+    table_arguments+=(--mode "$run_mode=${mode_dir[$run_mode]}")
+  done
+  table_arguments+=(--input "Top netlist=$top_netlist" --input "Top parasitics=$top_spef"
+    --input "Top database=${top_netlist%.v}.odb")
+  if [ "$partition_copies" -gt 0 ]; then
+    table_arguments+=(--input "Partition netlist=$partition_netlist" --input "Partition parasitics=$partition_spef"
+      --input "Partition database=${partition_netlist%.v}.odb")
+  fi
+  table_arguments+=(--input "Memory timing view=$sram_lib")
+  python3 scripts/clock_table.py --run "$run_label" --out "$page" --level "$level" \
+    --max-insertion "$max_insertion" --max-skew "$max_skew" \
+    --min-memory "$min_sram_margin" --max-memory "$max_sram_margin" "${table_arguments[@]}" ||
+    fail "cannot write the arrival tables to $page"
+fi
 
 if [ "$missed" -gt 0 ]; then
   echo "$check: FAIL, $missed figures are over their limits"

@@ -3,8 +3,9 @@
 # Level and hand-off files
 level=${LEVEL:-spr_top}
 partition=spr_pair
-partition_netlist=${PARTITION_NETLIST:-build/spr_pair/9_final.v}
-partition_spef=${PARTITION_SPEF:-build/spr_pair/9_final.spef}
+partition_dir=${PARTITION_DIR:-build/spr_pair}
+partition_netlist=${PARTITION_NETLIST:-$partition_dir/9_final.v}
+partition_spef=${PARTITION_SPEF:-$partition_dir/9_final.spef}
 if [ "$level" = "$partition" ]; then
   top_netlist=${TOP_NETLIST:-$partition_netlist}
   top_spef=${TOP_SPEF:-$partition_spef}

@@ -55,6 +55,10 @@ expect_failure clock_arrival_skew_limit "figures are over their limits" \
   env MAX_SKEW=0.0 scripts/clock_arrival.sh "$work/clock_arrival_limit"
 expect_failure clock_arrival_cut_spef "loaded nets have no parasitics" \
   env TOP_SPEF="$cut_spef" scripts/clock_arrival.sh "$work/clock_arrival_cut"
+expect_failure clock_table_missing_mode "$work/clock_arrival_limit/shift/slow/results.txt is missing" \
+  python3 scripts/clock_table.py --run "bad-input test" --out "$work/clock_table.rst" --level "$level" \
+  --corner slow=ss_100C_1v60 --mode "func=$work/clock_arrival_limit" --mode "shift=$work/clock_arrival_limit/shift" \
+  --max-insertion 6.0 --max-skew 0.7 --min-memory 0.0 --max-memory 0.5
 expect_failure hold_buffers_missing_database "database $work/missing.odb is missing" \
   scripts/hold_buffers.sh "$level" "$work/missing.odb" "$work/hold_missing"
 expect_failure hold_buffers_limit "hold buffers are not under 0.0%" \
