@@ -49,14 +49,17 @@ initialize_floorplan -site unithd \
 source $::env(FLOW_HOME)/platforms/sky130hd/make_tracks.tcl
 
 # Place the north pins
-# The buses to and from the partitions are split between the two channels, because one channel alone cannot carry either direction past the partition row.
-set north [concat lane_group [bus_bits lane_axial 0 44] [bus_bits stereo 0 67] [bus_bits window 0 31] [bus_bits point 0 98]]
-place_edge_pins north $north 0.02 0.98
+# The router list of each partition sits in the channel north of it, so every list input enters on this edge. Lane 0 of the window comes from the A copy above, between the two halves of the stereo list.
+set north [concat lane_group [bus_bits lane_axial 0 44] [bus_bits stereo 0 67]]
+place_edge_pins north $north 0.02 0.40
+place_edge_pins north [bus_bits window 0 31] 0.43 0.57
+place_edge_pins north [bus_bits stereo 68 135] 0.60 0.98
 
 # Place the south pins
-# Lane 1 of the window comes from the B copy below, and lane 2 from either copy.
-set south [concat [bus_bits stereo 68 135] [bus_bits window 32 95] [bus_bits point 99 197]]
-place_edge_pins south $south 0.02 0.98
+# The points run along the south channel to the merger. Lane 1 of the window comes from the B copy below, and lane 2 from port 0 of either copy.
+place_edge_pins south [bus_bits point 0 98] 0.02 0.33
+place_edge_pins south [bus_bits window 32 95] 0.36 0.64
+place_edge_pins south [bus_bits point 99 197] 0.67 0.98
 
 # Place the ring and control pins at mid-height
 # They hop across the channel to the neighbouring partitions, so the ring enters on the west and leaves on the east.
