@@ -72,7 +72,9 @@
       "+test=config",
       "+test=reset_alone",
       "+test=reset_sweep",
-      "+test=ring_reset"
+      "+test=ring_reset",
+      "+test=reset_handshake",
+      "+test=reset_start"
     ],
     "instance": "dut.u_pair0"
   },

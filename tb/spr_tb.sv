@@ -17,6 +17,7 @@ module spr_tb;
   localparam int OP_MEASURE_BEGIN = 4;
   localparam int OP_MEASURE_END = 5;
   localparam int OP_HALF = 6;
+  localparam int OP_RANDOM = 7;
   localparam int OP_SHIFT = 1;
   localparam int OP_UPDATE = 2;
   localparam int OP_END = 15;
@@ -83,6 +84,20 @@ module spr_tb;
   int           errors;
   int           max_errors;
   logic [127:0] possible [EVENTS];
+
+  // Random inputs until the domain's next reset
+  bit           main_random;
+  bit           ring_random;
+
+  // Reset pulse lengths
+  real          main_fell;
+  real          ring_fell;
+  real          main_shortest;
+  real          ring_shortest;
+  real          main_longest;
+  real          ring_longest;
+  int           main_pulses;
+  int           ring_pulses;
 
   // Clock-domain state
   int           cycle;
@@ -278,6 +293,16 @@ module spr_tb;
     latency = -1;
     raw_latency = -1;
     raw_marker = '0;
+    main_random = 0;
+    ring_random = 0;
+    main_fell = -1.0;
+    ring_fell = -1.0;
+    main_shortest = 0.0;
+    ring_shortest = 0.0;
+    main_longest = 0.0;
+    ring_longest = 0.0;
+    main_pulses = 0;
+    ring_pulses = 0;
     for (int i = 0; i < EVENTS; i++) begin
       possible[i] = '1;
     end
@@ -336,6 +361,48 @@ module spr_tb;
       run_watchdog();
       run_finish();
     join_none
+  end
+
+  // Measure each reset pulse
+  always @(negedge rst_n) begin
+    main_fell = $realtime;
+  end
+
+  always @(posedge rst_n) begin
+    if (main_fell >= 0.0) begin
+      if (main_pulses == 0 || $realtime - main_fell < main_shortest) begin
+        main_shortest = $realtime - main_fell;
+      end
+      if ($realtime - main_fell > main_longest) begin
+        main_longest = $realtime - main_fell;
+      end
+      main_pulses++;
+    end
+  end
+
+  always @(negedge ring_rst_n) begin
+    ring_fell = $realtime;
+  end
+
+  always @(posedge ring_rst_n) begin
+    if (ring_fell >= 0.0) begin
+      if (ring_pulses == 0 || $realtime - ring_fell < ring_shortest) begin
+        ring_shortest = $realtime - ring_fell;
+      end
+      if ($realtime - ring_fell > ring_longest) begin
+        ring_longest = $realtime - ring_fell;
+      end
+      ring_pulses++;
+    end
+  end
+
+  // End the random inputs at the domain's reset
+  always @(negedge rst_n) begin
+    main_random = 0;
+  end
+
+  always @(negedge ring_rst_n) begin
+    ring_random = 0;
   end
 
   // Empty the output pipeline on a main reset
@@ -523,6 +590,10 @@ module spr_tb;
           measuring = 0;
           measure_end = cycle;
         end
+        OP_RANDOM: begin
+          main_random = 1;
+          $display("[%0.1f ns] cycle %0d: random clusters until the next main reset", $realtime, cycle);
+        end
         OP_END: begin
           clk_done = 1;
         end
@@ -541,8 +612,9 @@ module spr_tb;
     bit first_low;
     bit half_only;
     bit half_first;
+    logic [1:0] segments;
     if (started && cycle >= 0) begin
-      if (cycle >= 1) begin
+      if (cycle >= 1 && !main_random) begin
         check_outputs();
       end
       run_clk_script(cross_index, first_half, first_low, half_only, half_first);
@@ -564,6 +636,19 @@ module spr_tb;
         clu_first = phase_mode && ((cycle - phase_anchor) % 2 == 0);
       end
       raw_in = {$urandom, $urandom, $urandom};
+
+      // Drive random clusters and phase until the main reset
+      // Every slot is valid and the segments are masked, so that the lists overflow and the counters move.
+      if (main_random) begin
+        segments = 2'($urandom);
+        for (int k = 0; k < 16; k++) begin
+          clu_slot[16 * k +: 16] = 16'($urandom) | 16'h8000;
+          clu_slot[16 * k + 9 +: 2] &= segments;
+        end
+        clu_first = 1'($urandom);
+        second_pending = 0;
+        drv_cross = -1;
+      end
       if (cycle == measure_begin) begin
         raw_marker = raw_in;
       end
@@ -720,6 +805,10 @@ module spr_tb;
           OP_UPDATE: begin
             ring_update = 1;
           end
+          OP_RANDOM: begin
+            ring_random = 1;
+            $display("[%0.1f ns] ring cycle %0d: random shifts and updates until the next ring reset", $realtime, r);
+          end
           OP_END: begin
             ring_done = 1;
           end
@@ -737,6 +826,14 @@ module spr_tb;
       ring_update = shift_update;
       shift_index++;
     end
+
+    // Drive random shifts and updates until the ring reset
+    // Three edges in four shift, so that random bits reach the command and enable fields.
+    if (ring_random) begin
+      ring_in = 1'($urandom);
+      ring_shift = ($urandom % 4) != 0;
+      ring_update = 1'($urandom);
+    end
   end
 
   // Report and finish once both scripts are done
@@ -744,6 +841,8 @@ module spr_tb;
     wait (clk_done && ring_done);
     @(negedge clk);
     $display("checked %0d crossings and %0d ring readouts", crossings_checked, shifts_checked);
+    $display("resets: rst_n low %0d times for %0.1f to %0.1f ns, ring_rst_n low %0d times for %0.1f to %0.1f ns",
+             main_pulses, main_shortest, main_longest, ring_pulses, ring_shortest, ring_longest);
     for (int e = 1; e <= int'(event_count) && e < EVENTS; e++) begin
       logic [31:0] info;
       int left;

@@ -25,6 +25,7 @@ OP_PHASE = 3
 OP_MEASURE_BEGIN = 4
 OP_MEASURE_END = 5
 OP_HALF = 6
+OP_RANDOM = 7
 OP_END = 15
 
 # Ring-domain script
@@ -66,6 +67,7 @@ class Run:
         self.ring_free = 0
         self.forgets = []
         self.notes = []
+        self.randoms = []
 
     # Stimulus
     def say(self, cycle, text):
@@ -118,6 +120,15 @@ class Run:
         vector = m.ring_config(self.config, op, pairs, address, data, clear)
         self.shift(r, vector)
         return self.update(r + RING_LEN, quiet)
+
+    def random_inputs(self, cycle):
+        """Random inputs in both domains from cycle until each domain's next reset."""
+        # Start the ring at edge 1 at the earliest, because the bench first reads the ring script before edge 1.
+        edge = max(1, edge_after(cycle))
+        assert edge >= self.ring_free, "random inputs at %d overlap the ring (free from %d)" % (edge, self.ring_free)
+        self.randoms.append(cycle)
+        self.ring_ops[edge] = ("random",)
+        self.ring_free = edge + 1
 
     def reset(self, kind, stamp, length=32):
         self.resets.append((stamp, kind, 0))
@@ -178,7 +189,7 @@ class Run:
         for r, op in self.ring_ops.items():
             if op[0] == "update":
                 events.append((w.ring_edge_ps(r), "update", r))
-            else:
+            elif op[0] == "shift":
                 for i in range(op[2]):
                     events.append((w.ring_edge_ps(r + i), "shift", (r, i)))
                 events.append((w.ring_edge_ps(r + op[2] - 1) + 1, "shift_end", r))
@@ -268,6 +279,8 @@ class Run:
             clk.append((x, 0, record(x, OP_PRINT, message(text))))
         for x, mode in self.phases:
             clk.append((x, 0, record(x, OP_PHASE, mode)))
+        for x in self.randoms:
+            clk.append((x, 0, record(x, OP_RANDOM)))
         if self.measure:
             clk.append((self.measure[0], 0, record(self.measure[0], OP_MEASURE_BEGIN)))
             clk.append((self.measure[1], 0, record(self.measure[1], OP_MEASURE_END)))
@@ -280,6 +293,9 @@ class Run:
             op = self.ring_ops[r]
             if op[0] == "update":
                 ring.append(record(r, OP_UPDATE))
+                continue
+            if op[0] == "random":
+                ring.append(record(r, OP_RANDOM))
                 continue
             _, value, bits, update_too = op
             entries = []
@@ -1563,6 +1579,8 @@ def run_config(seed):
 
 # Resets
 SWEEP = [0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 16, 24]
+# The other cycles of an update transfer, from just before the update edge to past the acknowledge
+HANDSHAKE_SWEEP = [-3, -2, -1, 10, 11, 12, 13, 14, 15, 17]
 RESET_CONFIG = m.Config(12, [1, 1, 1, 1], [1, 1, 1, 1])
 
 
@@ -1639,11 +1657,11 @@ class ResetRun(Run):
             self.reset("ring", stamp)
         return stamp + 32
 
-    def sweep(self, seq, extra_probes=()):
+    def sweep(self, seq, extra_probes=(), steps=SWEEP):
         """Main reset, both resets and ring reset in each cycle of a transfer.
         The outcome of the first two is read in the ring reset's iteration,
         the only one that keeps the configuration enabled."""
-        for k in SWEEP:
+        for k in steps:
             main_word, main_pairs, vector = self.write_vector()
             u = self.update(self.shift_command(vector, 120))
             c = cyc(u)
@@ -1662,7 +1680,7 @@ class ResetRun(Run):
             self.set_phase(release + 2)
             seq.at(release + 2)
 
-            ring_word, ring_pairs, vector = self.write_vector(k if k < 4 else None)
+            ring_word, ring_pairs, vector = self.write_vector(k if 0 <= k < 4 else None)
             u = self.update(self.shift_command(vector, 120, self.first_accepted_ring_edge(release)))
             c = cyc(u)
             seq.until(c - 20, self.background(overflow=0.6))
@@ -1869,6 +1887,123 @@ def run_ring_reset(seed):
     return run
 
 
+# Resets in the cycles of an update transfer that reset_sweep leaves out
+def run_reset_handshake(seed):
+    run = ResetRun("reset_handshake", seed)
+    start = run.power_up()
+    run.say(start, "fill the tables")
+    u = run.command(run.ring_free, m.OP_FILL, pairs=0xF, data=OLD_WINDOW, config=RESET_CONFIG)
+    seq = Sequence(run, table_ready(u))
+
+    # Start the first update after the fill, which a reset before the update edge would stop
+    run.ring_free = max(run.ring_free, edge_after(table_ready(u)) - 120)
+    run.sweep(seq, steps=HANDSHAKE_SWEEP)
+    run.say(seq.cycle, "read the counters")
+    run.finish(cyc(run.read_status(seq.cycle)) + 40)
+    return run
+
+
+# Resets from random states and accesses at the first accepted edges
+RANDOM_CYCLES = 1200
+RANDOM_ROUNDS = 5
+FIRST_EDGE_WORD = 137
+
+
+def stereo_crowd(rng, partitions=(0, 2)):
+    """Stereo clusters that overflow the stereo list of the partitions and read no table word."""
+    return [m.stereo_slot(512 * p + rng.randrange(512), rng.randrange(8)) for p in partitions for _ in range(12)]
+
+
+def run_reset_start(seed):
+    run = ResetRun("reset_start", seed)
+    rng = run.rng
+    begin = 0
+    for index in range(RANDOM_ROUNDS):
+        # Both resets at the minimum length after random inputs, the ring reset offset from the main reset
+        run.random_inputs(begin)
+        main_stamp = begin + RANDOM_CYCLES + rng.randrange(8)
+        ring_stamp = main_stamp + rng.choice((-1, 1)) * rng.randint(4, 20)
+        run.say(min(main_stamp, ring_stamp), "main and ring reset %+d cycles apart" % (ring_stamp - main_stamp))
+        main_release = run.reset("main", main_stamp)
+        ring_release = run.reset("ring", ring_stamp)
+
+        # Send clusters and an update at the first accepted edges, then read fresh, busy and dropped twice
+        # The tables are unknown, so the accepted crossing holds stereo clusters only.
+        run.half(main_release, place(rng, overflow_clusters(rng)), 1)
+        run.half(main_release + 1, place(rng, overflow_clusters(rng)), 1)
+        start = run.first_accepted_cycle(main_release)
+        run.set_phase(start)
+        run.say(start, "clusters at the first accepted edge, pairs disabled")
+        run.cross(start, place(rng, stereo_crowd(rng)))
+        ready = max(run.first_accepted_ring_edge(main_release), run.first_accepted_ring_edge(ring_release))
+        run.say(cyc(ready), "update at the first accepted ring edge, then read the status")
+        run.update(ready, quiet=False)
+        run.shift(ready + 1, 0, bits=3)
+        run.update(ready + 4, quiet=False)
+        counted = run.update(ready + 8, quiet=False)
+        if index < RANDOM_ROUNDS - 1:
+            begin = cyc(run.shift(counted + 1, 0)) + 8
+
+    # Read the ring back while shifting in a fill
+    u = run.command(counted + 1, m.OP_FILL, pairs=0xF, data=OLD_WINDOW, config=RESET_CONFIG)
+    seq = Sequence(run, table_ready(u))
+    run.say(seq.cycle, "traffic after the fill")
+    seq.until(seq.cycle + 200, run.background())
+
+    # Ring reset alone in the middle of a ring shift, during traffic
+    # The reset is placed while ring_clk is high, because the bench samples ring_out at the falling edge
+    # before each shift.
+    shift_start = max(run.ring_free, edge_after(seq.cycle))
+    run.shift(shift_start, rng.getrandbits(RING_LEN))
+    stamp = cyc(shift_start + 140) + 1 + rng.randrange(4)
+    seq.until(stamp, run.background())
+    run.say(stamp, "ring reset alone in the middle of a ring shift, during traffic")
+    run.resets_at("ring", stamp)
+    fill = run.command(run.ring_free, m.OP_FILL, pairs=0xF, data=OLD_WINDOW)
+    seq.until(cyc(fill) + 40, run.background(overflow=0.6))
+
+    # Ring reset alone during the fill, then an update at the first accepted ring edge
+    # A fill that the ring reset repeats would set dropped, which the next shift reads.
+    stamp = seq.cycle
+    release = run.resets_at("ring", stamp)
+    ready = run.first_accepted_ring_edge(release)
+    run.update(ready)
+    run.update(ready + 4, quiet=False)
+    run.config = m.Config()
+    run.say(stamp, "ring reset alone in a fill, first accepted update disables pairs")
+    seq.until(cyc(ready) + 200, run.background())
+
+    # Main reset alone during traffic and a ring shift, then a write at the first accepted ring edge
+    data = new_window(7)
+    shift_end = run.shift(max(run.ring_free, edge_after(seq.cycle + 40)),
+                          m.ring_config(m.Config(), m.OP_WRITE, 0xF, FIRST_EDGE_WORD, data))
+    stamp = cyc(shift_end - 6) + rng.randrange(8)
+    seq.until(stamp, run.background())
+    run.say(stamp, "main reset alone during traffic and a ring shift")
+    release = run.reset("main", stamp)
+    ready = run.first_accepted_ring_edge(release)
+    assert ready >= shift_end
+    run.update(ready, quiet=False)
+    run.half(release, place(rng, overflow_clusters(rng)), 1)
+    run.half(release + 1, place(rng, overflow_clusters(rng)), 1)
+    run.set_phase(release + 2)
+    seq.at(release + 2)
+    run.say(seq.cycle, "clusters and a write at the first accepted edges")
+    seq.until(cyc(ready) + 100, run.background())
+
+    # Enable the pairs and read the written word
+    enable = run.command(max(run.ring_free, edge_after(seq.cycle + 30)), m.OP_NOP, config=RESET_CONFIG)
+    run.update(enable + 4)
+    seq.until(cyc(enable) - 30, run.background())
+    seq.at(cyc(enable + 4) + 20)
+    run.say(seq.cycle, "word %d written, word 300 kept" % FIRST_EDGE_WORD)
+    seq.send(run.probes(FIRST_EDGE_WORD, 0xF) + run.probes(300, 0xF))
+    seq.skip(40)
+    run.say(seq.cycle, "read the counters")
+    run.finish(cyc(run.read_status(seq.cycle)) + 40)
+    return run
+
+
 RUNS = {
     "workload": run_workload,
     "boundary": run_boundary,
@@ -1878,6 +2013,8 @@ RUNS = {
     "reset_alone": run_reset_alone,
     "reset_sweep": run_reset_sweep,
     "ring_reset": run_ring_reset,
+    "reset_handshake": run_reset_handshake,
+    "reset_start": run_reset_start,
 }
 
 
@@ -1897,7 +2034,7 @@ def main():
         path = os.path.join(args.out, name + ".hex")
         with open(path, "w") as handle:
             handle.write(text)
-        print("%-12s %6d cycles %5d crossings %3d ring ops %3d events %6d words %5.1f s -> %s" % (
+        print("%-15s %6d cycles %5d crossings %3d ring ops %3d events %6d words %5.1f s -> %s" % (
             name, run.end, len(run.crossings), len(run.ring_ops), len(run.world.events),
             sum(run.sizes.values()) + 16, time.time() - started, os.path.relpath(path, ROOT)), flush=True)
         for note in run.notes:
