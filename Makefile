@@ -14,6 +14,7 @@ help:
 	@echo "make cases       regenerate tests/cases from the reference model"
 	@echo "make signoff     build both levels to GDS, run signoff on each and the project's own checks"
 	@echo "make worst-paths the worst-path excerpts and pictures of both levels from their last sign-off runs"
+	@echo "make handoff     the hand-off views of both levels from their final databases, read back and checked"
 
 # Generated bench cases
 cases:
@@ -55,3 +56,11 @@ clock-table:
 budgets-table:
 	@[ -n "$(RUN)" ] || { echo "budgets-table: name the run, as in make budgets-table RUN=\"top-12 at commit 0123abc\"" >&2; exit 2; }
 	python3 scripts/port_budgets.py "$(RUN)" --doc doc/budgets.rst --out build/checks/port_budgets
+
+# Hand-off views of both levels
+# The target names no stage rule, so it never rebuilds a level. HANDOFF_TOP_DIR and HANDOFF_PAIR_DIR name other level folders.
+HANDOFF_TOP_DIR ?= build/spr_top
+HANDOFF_PAIR_DIR ?= build/spr_pair
+.PHONY: handoff
+handoff:
+	HANDOFF_TOP_DIR=$(HANDOFF_TOP_DIR) HANDOFF_PAIR_DIR=$(HANDOFF_PAIR_DIR) bash scripts/handoff.sh build/handoff

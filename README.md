@@ -130,6 +130,7 @@ that `signoff` does not measure.
 | `make signoff` | Both levels to GDS, `signoff` on each, and the own checks: flat timing, clock arrival, hold buffers, outline and channels, four-state reset, scan shift; fails if any misses, and counts a level as passed only on `SIGNOFF PASS` |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make worst-paths` | Writes the worst-path excerpts and pictures of both levels from their last sign-off runs |
+| `make handoff` | Writes the hand-off views of both levels into `build/handoff/` from their final databases, without rebuilding either: GDS, LEF, netlists with and without supplies, Liberty and SPEF at the slow, typical and fast corners, the SDC of each mode, and copies of the port-budget and clock-arrival tables. It then reads the views back and times the top from its own model against the flat hierarchy, to within 0.1 ns at every port |
 | `make spr_pair-gds` | Partition: synthesis, floorplan, power grid, scan, placement, clock trees, global and detailed route, routed ECO, fill, GDS |
 | `make spr_pair-views` | Partition abstract (LEF) and timing views from the routed partition, one corner per session |
 | `make spr_top-gds` | Top: synthesis, floorplan with power grid, placement, clock trees, global and detailed route, fill, GDS |
