@@ -273,9 +273,10 @@ is held only until the next rising edge. ``ring_clk`` has its own tree. Clock
 gates (``spr_clock_gate``) hold the banks that load once per crossing.
 
 At the top the stock tree builder is steered in four places
-(``flow/spr_top/cts.tcl``). A ``clkbuf_16`` beside the ``clk`` pin drives
-the wire to the tree's root, which the port's ``buf_4`` drove in 1.3 to
-1.5 ns at the slow corner. Each clock gate moves to the middle of its
+(``flow/spr_top/cts.tcl``). A ``clkbuf_16`` beside each clock pin drives
+the wire to its tree's root, which the port's ``buf_4`` drove in 1.3 to
+1.5 ns at the slow corner for ``clk``; the ``ring_clk`` port saw 683 fF and
+its root buffer a 2.94 ns slew without one (run top-11). Each clock gate moves to the middle of its
 registers before the tree is built, since a gate left beside its enable
 logic drove up to 0.33 pF of wire into its own tree. The builder pads every
 branch to its latest one with delay buffers and overshoots behind clock
@@ -296,14 +297,27 @@ mapping the partition had 18,335 cells at ``NEAREST`` = 4 and 22,345 at 6,
 so ``NEAREST`` = 4 comes nearest the estimate of 18,000 cells and is kept.
 After the rework of the nearest search the partition has 16,562 cells
 (run pair-5). The top is mapped with the area script, which its merger needs
-for speed, and has 41,500 cells (38,504 without buffers and ties), almost
-three times the estimate of 14,000. The router lists (a crossbar from 32
+for speed, and had 41,500 cells flat (38,504 without buffers and ties), almost
+three times the estimate of 14,000. With its units kept as modules, so that
+the floorplan can place each one, it has 48,824 (run top-12), inside the
+specification's 1.5 times its planned 42,000. The router lists (a crossbar from 32
 slots into 56 list entries for each partition) and the merger's
 twelve-of-24 ranking make most of it. Nothing was added or removed to move
 either count.
 
 Floorplan
 ---------
+
+The top is laid out along the data flow. The cluster slots enter on the west
+edge, the four router lists sit in the north channel, each in front of its
+own partition's inputs, and the merger sits in the south channel, where the
+points leave the partitions. Every unit is synthesized as a module of its
+own (``SYNTH_KEEP_MODULES`` in ``flow/spr_top/config.mk``), so the
+placement script finds its cells by name and fences the router lists and the
+merger (``flow/spr_top/groups.tcl``). The other units stay free and settle
+between their neighbours: the port registers near the west edge, each table
+port between its memories and its partition, and the pass-through near its
+pins in the east.
 
 .. list-table::
    :header-rows: 1
@@ -312,46 +326,100 @@ Floorplan
      - Size or place
      - Reason
    * - ``spr_pair`` die
-     - 527.62 x 791.52 um
-     - 1.5 tall, sized for 50% utilization as placed (51% reached)
+     - 557.52 x 837.76 um
+     - 1.5 tall, sized for 50% utilization of its final cell area
    * - Top die
-     - 4400 x 2300 um
-     - 1.91 wide, the height follows from the stack below. The width beyond
-       the rows gives the router's and the merger's logic about 1,050 um at
-       each end, where the placer puts them (run top-9; 1.52 wide and
-       3500 um in top-8)
+     - 4200 x 2340 um
+     - 1.79 wide. The height follows from the stack below; the width keeps
+       the outline near 2:1 within the specification's area goal of
+       10.12 mm2 (9.83 mm2)
    * - Memory rows
-     - 30 um inside the north and south die edges, 60 um apart
+     - 32.76 um (south) and 34.6 um (north) inside the die edges, 60 um
+       apart, centred on the die (2912.4 um long)
      - A copies mirrored (MX) north, B copies R0 south, so that ``dout1``
        and ``clk1`` face the partitions
    * - Memory-to-partition channels
-     - 300 um
-     - 120 um overflowed at the first global route (run top-2), 140 um
-       still did (run top-4), and 180 um left the cut beside ``u_pair0`` at
-       99% of its derated tracks (run top-7)
+     - 300.9 um
+     - Each holds one row of fenced units, the table ports and the buses
+       along it
    * - Partition row
      - ``u_pair0`` to ``u_pair3``, R0, 40 um channels, centred on the die
-     - Channels hold no cells (hard blockage, rows removed)
+     - The channels have no rows, so they hold no cells
+   * - Router list fences
+     - One per partition, the partition's width less 5 um at each side, from
+       10 um above the partition, deep enough for a 38% fill of the list's
+       cells as synthesized (about 215 um)
+     - The list's outputs (182 bits) drop straight into the partition's
+       north pins. One slot bus of 259 bits a list runs once along the
+       channel, in place of four list buses out of one crossbar
+   * - Merger fence
+     - 200 um deep in the south channel, 50 um below the partition row,
+       centred on the row and wide enough for a 38% fill (about 1,370 um)
+     - The point buses (198 bits a partition) meet half way along the row,
+       and only the 121-bit result runs on to the east edge. The band above
+       it keeps room for the window multiplexers of ``u_pair1`` and
+       ``u_pair2``
    * - Gaps between memories
-     - Soft placement blockage
-     - Keeps the placer from filling the mouths of the gaps
+     - Rows kept, no blockage
+     - The memories' side address pins need their port registers beside
+       them (0.04 ns slew limit)
+
+The fences are filled to 38% by their units' cells as synthesized (the
+placer's target density is 0.5 inside and outside them). At 45% the
+placement judge read 16,604 of overflow and -1.74 ns placed, at 38% 9,138
+and +0.58 ns (runs top-12 t3 and t4). Placement blockages are not used: the
+global placer counts each blockage against every fence's free area and
+diverged (GPL-0305).
 
 Each memory's top edge sits 0.8 um above a multiple of the 6.9 um
 global-routing cell, since other offsets overflowed at the memories' edges.
-A partition has its inputs on the west part and its points on the east part
-of both its north and south edges, so each channel carries half of every bus
-and a partition's own nets do not cross its middle. Lane 0 of the window
-enters on the north edge, beside the A copies, and lanes 1 and 2 on the
-south edge. The ring, reset, clock and scan pins are on the west and east
-edges at mid-height, where they cross a 40 um channel to the next
-partition.
 
-The vertical cut through the middle of a partition is crossed by 888 to
-1,501 nets (run top-8's placement judge). Between the memory rows it has
-2,546 horizontal tracks on met1, met3 and met5 (met5 alone over the
-partition), 2,037 after the global router's 0.2 adjustment. That is the
-capacity that the channel width buys. It is not yet enough where the
-router's outputs enter the north channel, as the run record explains.
+Partition pins
+~~~~~~~~~~~~~~
+
+Every input that the router list drives enters on the partition's north
+edge, and every point leaves on its south edge. Pins stand 1.75 to 3.1 um
+apart on met2 tracks. Lane 2 of the window comes from port 0, whose pins
+face the die edge in both copies, so its read data runs around a memory to
+the partition. It is the longest window path and is read in flat timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins, west to east
+   * - North
+     - ``lane_group``, ``lane_axial``, ``stereo[67:0]`` over 2 to 40% of the
+       width, ``window[31:0]`` (lane 0, port 1 of the A copy) over 43 to 57%,
+       ``stereo[135:68]`` over 60 to 98%
+   * - South
+     - ``point[98:0]`` over 2 to 33%, ``window[95:32]`` (lane 1 from port 1
+       of the B copy, lane 2 from port 0 of either copy) over 36 to 64%,
+       ``point[197:99]`` over 67 to 98%
+   * - West, east
+     - Clock, reset, ring and scan pins at mid-height, as before
+
+Top pins
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge and place
+   * - ``clu_slot``, ``clu_first``
+     - West, from the middle of the partition row to 20 um below the north
+       memories
+   * - ``clk``, ``rst_n``, ring, scan, ``test_mode``
+     - West, lower half of the partition row
+   * - ``spt_point``, ``spt_first``
+     - East, from 20 um above the south memories to the middle of the
+       partition row
+   * - ``raw_in``, ``raw_out``
+     - South and north, east of the memory rows
+
+Pins stand at least 2 um apart, so each bus group takes half of the
+partition row's height as well as its channel.
 
 Power grid
 ----------

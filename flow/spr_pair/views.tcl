@@ -3,14 +3,15 @@
 source flow/spr_pair/settings.tcl
 source flow/common/checks.tcl
 
-# Read the routed partition, or the placed one for an early start of the top
+# Read the routed partition, or an earlier stage for an early start of the top
 # Views from placement have ideal clocks and estimated wires. They serve the top's synthesis, which reads the partition only as a black box.
+# Views from the clock trees carry the trees' insertion delay on estimated wires, so the top's tree can be balanced before the partition is routed.
 set stage final
 if {[info exists ::env(VIEW_STAGE)]} {
   set stage $::env(VIEW_STAGE)
 }
-set view_dir [dict get {final views place views_placed} $stage]
-read_db $build_dir/[dict get {final 9_final place 5_place} $stage].odb
+set view_dir [dict get {final views cts views_cts place views_placed} $stage]
+read_db $build_dir/[dict get {final 9_final cts 6_cts place 5_place} $stage].odb
 set_thread_count 4
 
 # Load one corner
@@ -29,6 +30,10 @@ if {$stage eq "final"} {
   set ::clock_tree_built 1
   read_constraints sdc/spr_pair.sdc
   read_spef $build_dir/9_final.spef
+} elseif {$stage eq "cts"} {
+  set ::clock_tree_built 1
+  read_constraints sdc/spr_pair.sdc
+  estimate_parasitics -placement
 } else {
   read_constraints sdc/spr_pair.sdc
   estimate_parasitics -placement

@@ -47,6 +47,17 @@ export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
 # Synthesis
 # The partition is hardened on its own, so its RTL is read but left a black box.
 export SYNTH_BLACKBOXES = spr_pair
+# Each unit keeps its module, so that the floorplan finds its cells by name
+# and places it as a group (groups.tcl). Flat, only registers kept a module's
+# name. Modules are named after their instance, since slang gives each
+# parameterized instance a module of its own.
+KEEP_INSTANCES = u_port_in g_list[0].u_list g_list[1].u_list g_list[2].u_list g_list[3].u_list \
+  u_table_engine g_port[0].u_table_port g_port[1].u_table_port g_port[2].u_table_port g_port[3].u_table_port \
+  u_merger u_passthrough u_ring_head u_ring_control u_snapshot u_ring_status
+KEEP_MODULE_NAMES = spr_port_in spr_router_list spr_router_list spr_router_list spr_router_list \
+  spr_table_engine spr_table_port spr_table_port spr_table_port spr_table_port \
+  spr_merger spr_passthrough spr_ring_head spr_ring_control spr_snapshot spr_ring_status
+export SYNTH_KEEP_MODULES = $(join $(addsuffix $$spr_top.,$(KEEP_MODULE_NAMES)),$(KEEP_INSTANCES))
 export SYNTH_HIER_SEPARATOR = /
 # The area script with yosys's own adders maps the merger's rank counts without carry chains.
 # With the flow's own delay script and adder map the top had 32,253 cells and placed at -2.17 ns, a ripple of ten full adders in the merger.

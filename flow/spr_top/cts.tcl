@@ -21,25 +21,29 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Buffer the clock port at its pin
+# Buffer each clock port at its pin
 # The port's buf_4 driver otherwise drives the wire to the tree's root in the
-# middle of the die, which took 1.3 to 1.5 ns at the slow corner (run top-7).
-# A clkbuf_16 beside the pin drives it instead, and the tree is built below it.
-set clock_port [$block findBTerm clk]
-set port_net [$clock_port getNet]
-set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] clkbuf_port_clk]
-set buffered_net [odb::dbNet_create $block clk_port_buffered]
-$buffered_net setSigType CLOCK
-foreach load [$port_net getITerms] {
-  $load disconnect
-  $load connect $buffered_net
-}
-[$port_buffer findITerm A] connect $port_net
-[$port_buffer findITerm X] connect $buffered_net
-set pin_box [$clock_port getBBox]
+# middle of the die, which took 1.3 to 1.5 ns at the slow corner (run top-7),
+# and the ring_clk port saw 683 fF with a 2.94 ns slew at its root buffer
+# (run top-11). A clkbuf_16 beside each pin drives it instead, and the tree
+# is built below it.
 set core [$block getCoreArea]
-$port_buffer setLocation [expr {[$core xMin] + 2000}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-$port_buffer setPlacementStatus PLACED
+foreach clock_name {clk ring_clk} {
+  set clock_port [$block findBTerm $clock_name]
+  set port_net [$clock_port getNet]
+  set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] clkbuf_port_$clock_name]
+  set buffered_net [odb::dbNet_create $block ${clock_name}_port_buffered]
+  $buffered_net setSigType CLOCK
+  foreach load [$port_net getITerms] {
+    $load disconnect
+    $load connect $buffered_net
+  }
+  [$port_buffer findITerm A] connect $port_net
+  [$port_buffer findITerm X] connect $buffered_net
+  set pin_box [$clock_port getBBox]
+  $port_buffer setLocation [expr {[$core xMin] + 2000}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  $port_buffer setPlacementStatus PLACED
+}
 global_connect
 
 # Put each clock gate in the middle of its registers

@@ -56,11 +56,13 @@ set south_y [expr {$south_top - $sram_height}]
 set north_top [routing_cell_edge [expr {$south_top + 2 * $memory_channel + $pair_height + $sram_height}]]
 set north_y [expr {$north_top - $sram_height}]
 set pair_y [expr {($south_top + $north_y - $pair_height) / 2}]
-# The die is widened to keep the outline near 2:1. The partition and memory
-# rows stay on the die's axis, so the width beyond them goes to the router's
-# fence at the west end and the merger's at the east end (groups.tcl).
-# A trial may set TOP_DIE_WIDTH.
-set die_width 4400.0
+# The die is about 2:1 wide, with the memory and partition rows centred on
+# it. The width beyond the memory rows holds the port registers at the west
+# end and the pass-through column at the east end. A trial may set
+# TOP_DIE_WIDTH.
+set sram_gap 60.0
+set sram_row_width [expr {4 * $sram_width + 3 * $sram_gap}]
+set die_width 4200.0
 if {[info exists ::env(TOP_DIE_WIDTH)]} {
   set die_width $::env(TOP_DIE_WIDTH)
 }
@@ -73,12 +75,11 @@ initialize_floorplan -site unithd -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 10.12 10.88 [expr {$die_width - 10.12}] [expr {$die_height - 10.88}]]
 source $::env(PLATFORM_DIR)/make_tracks.tcl
 
-# Center the partition and memory rows on the plan's axis
-set row_center [expr {10.0 * round($die_width / 20.0)}]
+# Centre the partition and memory rows on the die
 set pair_channel 40.0
-set sram_gap 60.0
+set row_center [expr {10.0 * round($die_width / 20.0)}]
 set pair_x0 [expr {$row_center - (4 * $pair_width + 3 * $pair_channel) / 2}]
-set sram_x0 [expr {$row_center - (4 * $sram_width + 3 * $sram_gap) / 2}]
+set sram_x0 [expr {$row_center - $sram_row_width / 2}]
 
 # Place partitions and memories
 # Copies A are mirrored so that dout1 and clk1 face the partitions.
@@ -99,7 +100,12 @@ foreach inst [concat [dict values $pairs] [dict values [dict get $tables a]] [di
     [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
 
-# Keep cells out of the channels between partitions
+# Find the channels between partitions
+# They lose their rows below, so no cell is placed there. A placement
+# blockage would do the same, but the global placer counts every blockage
+# against each fence's free area, and with the fences of groups.tcl it
+# diverged (GPL-0305). The gaps between memories keep their rows, because
+# the memories' side address pins need their drivers beside them.
 set pair_boxes {}
 for {set p 0} {$p < 4} {incr p} {
   lappend pair_boxes [[dict get $pairs $p] getBBox]
@@ -108,21 +114,8 @@ set channels {}
 for {set p 0} {$p < 3} {incr p} {
   set left [lindex $pair_boxes $p]
   set right [lindex $pair_boxes [expr {$p + 1}]]
-  set region [list [expr {[$left xMax] / double($dbu)}] [expr {[$left yMin] / double($dbu)}] \
+  lappend channels [list [expr {[$left xMax] / double($dbu)}] [expr {[$left yMin] / double($dbu)}] \
     [expr {[$right xMin] / double($dbu)}] [expr {[$left yMax] / double($dbu)}]]
-  lappend channels $region
-  create_blockage -region $region
-}
-
-# Discourage cells in the gaps between memories
-# The placer fills these gaps, and the router then overflows at their mouths.
-foreach copy {a b} {
-  for {set p 0} {$p < 3} {incr p} {
-    set left [[dict get $tables $copy $p] getBBox]
-    set right [[dict get $tables $copy [expr {$p + 1}]] getBBox]
-    create_blockage -soft -region [list [expr {[$left xMax] / double($dbu)}] [expr {[$left yMin] / double($dbu)}] \
-      [expr {[$right xMin] / double($dbu)}] [expr {[$left yMax] / double($dbu)}]]
-  }
 }
 
 # Remove the rows in the partition channels, then place taps

@@ -16,17 +16,19 @@ repair_tie_fanout -separation 0 sky130_fd_sc_hd__conb_1/HI
 # A conb_1 that abuts some cells breaks npc.2.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# Hold the router at the west end and the merger at the east end
-# Each fence spans the band between the memory rows, 20 um clear of the
-# memories, and runs from the core's edge to 20 um short of the partition row.
+# Fence the router lists and the merger
+# Each router list sits in the north channel in front of its own partition's
+# input pins, fed by the slot bus that runs along the channel. The merger
+# sits in the south channel, where the point buses leave the partitions.
+# Each fence is filled to about 45% by its unit's cells as synthesized, and
+# the memory side of each channel stays free for the table ports.
 source [file join [file dirname [info script]] groups.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set band_bottom 0
 set band_top [expr {[$core yMax] / double($dbu)}]
-set row_west 1e9
-set row_east 0
+set memory_east 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} {
@@ -39,28 +41,50 @@ foreach inst [$block getInsts] {
     } else {
       set band_top [expr {min($band_top, [$box yMin] / double($dbu))}]
     }
-  } else {
-    set row_west [expr {min($row_west, [$box xMin] / double($dbu))}]
-    set row_east [expr {max($row_east, [$box xMax] / double($dbu))}]
+    set memory_east [expr {max($memory_east, [$box xMax] / double($dbu))}]
+  } elseif {[regexp {^u_pair([0-3])$} [$inst getName] -> pair]} {
+    set pair_box($pair) [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
   }
 }
-set fence_y1 [expr {$band_bottom + 20}]
-set fence_y2 [expr {$band_top - 20}]
-set fences [dict create \
-  west [list [expr {[$core xMin] / double($dbu)}] $fence_y1 [expr {$row_west - 20}] $fence_y2] \
-  east [list [expr {$row_east + 20}] $fence_y1 [expr {[$core xMax] / double($dbu)}] $fence_y2]]
-if {[info exists ::env(TOP_FENCES)] && $::env(TOP_FENCES)} {
-  foreach line [fence_create $block $fences] {
-    puts $line
-  }
+set fence_fill 0.38
+if {[info exists ::env(TOP_FENCE_FILL)]} {
+  set fence_fill $::env(TOP_FENCE_FILL)
+}
+set fences [dict create]
+for {set pair 0} {$pair < 4} {incr pair} {
+  lassign $pair_box($pair) x1 y1 x2 y2
+  set prefix "g_list\\\[$pair\\\].u_list/"
+  set depth [expr {[fence_cell_area $block $prefix] / $fence_fill / ($x2 - $x1 - 10)}]
+  dict set fences list$pair [list $prefix [list [expr {$x1 + 5}] [expr {$y2 + 10}] [expr {$x2 - 5}] [expr {$y2 + 10 + $depth}]]]
+}
+lassign $pair_box(0) row_west row_bottom
+lassign $pair_box(3) - - row_east row_top
+set merger_area [expr {[fence_cell_area $block u_merger/] / $fence_fill}]
+set merger_place middle
+if {[info exists ::env(TOP_MERGER_PLACE)]} {
+  set merger_place $::env(TOP_MERGER_PLACE)
+}
+if {$merger_place eq "middle"} {
+  set depth 200.0
+  set width [expr {$merger_area / $depth}]
+  set center [expr {($row_west + $row_east) / 2}]
+  dict set fences merger [list u_merger/ [list [expr {$center - $width / 2}] [expr {$row_bottom - 50 - $depth}] \
+    [expr {$center + $width / 2}] [expr {$row_bottom - 50}]]]
+} else {
+  set width [expr {$memory_east - 10 - ($row_east + 20)}]
+  set height [expr {$merger_area / $width}]
+  dict set fences merger [list u_merger/ [list [expr {$row_east + 20}] [expr {$band_bottom + 20}] \
+    [expr {$memory_east - 10}] [expr {$band_bottom + 20 + $height}]]]
+}
+foreach line [fence_create $block $fences] {
+  puts $line
 }
 
 # Place cells, move pins to them, and place again
-# The top's cells take a tenth of the free area. A low target density
-# spreads them along their buses instead of packing them at the ends. At
-# 0.40 the router's logic still packed into the west end and the global
-# route overflowed there and along both channels.
-set place_density 0.28
+# The placer applies one target density to every fence and to the rest, so
+# it must lie above the fences' fill: at 0.28 it diverged (GPL-0305).
+set place_density 0.50
 global_placement -skip_io -density $place_density
 source [file join [file dirname [info script]] pins.tcl]
 global_placement -density $place_density -timing_driven
@@ -123,6 +147,12 @@ for {set bit 0} {$bit < 32} {incr bit} {
   $gate setPlacementStatus PLACED
 }
 puts "place: 32 scan outputs gated with scan_en"
+global_connect
+
+# Buffer the ports
+# Each data port gets a buffer of its own, so no port meets logic directly
+# (159 did in run top-11). The clock ports get theirs with the trees.
+buffer_ports -buffer_cell sky130_fd_sc_hd__buf_4
 global_connect
 
 # Repair slew, capacitance and fanout
