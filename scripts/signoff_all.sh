@@ -46,6 +46,7 @@ step own_checks_fail bash scripts/test_own_checks.sh
 step scan_shift_fails bash scripts/test_scan_shift.sh build/spr_pair/9_final.v
 step signoff_level_fails bash scripts/test_signoff_level.sh
 step port_budgets_fails bash scripts/test_port_budgets.sh build/checks/port_budgets_tests
+step pin_table_fails bash scripts/test_pin_table.sh
 
 # Summarize
 if [ ${#missed[@]} -eq 0 ]; then
