@@ -63,8 +63,8 @@ move_stray_sinks
 
 # Balance the branches by removing the builder's surplus delay buffers
 # The partition's latency is the mean of its slow view's shortest and longest clock tree paths.
-proc partition_latency {} {
-  set lib_file [lsearch -inline $::env(SLOW_LIB_FILES) *spr_pair_slow.lib]
+proc partition_latency {{corner slow}} {
+  set lib_file [lsearch -inline $::env([string toupper $corner]_LIB_FILES) *spr_pair_$corner.lib]
   set stream [open $lib_file]
   set text [read $stream]
   close $stream
@@ -86,9 +86,17 @@ trim_delay_buffers $::partition_latency 0.6 0.1
 fence_adopt_cells
 detailed_placement
 
-# Hang each memory clock on the nearest ungated register leaf
-# A clkbuf_4 beside the leaf buffer clocks the memory about 0.2 ns after the registers, inside the 0 to 0.5 ns that the window registers allow. A leaf behind a clock gate would stop the memory whenever the gate closes.
-# Only the builder's leaf buffers count: an upper buffer that also drives a register clocked two memories 3 ns early (run top-7's placement).
+# Hang each memory clock where it fits its window registers
+# Each memory feeds the window registers of its own partition, which see the
+# partition's clock pin plus the partition's latency, and its clock must come
+# 0 to 0.5 ns after them at both corners. A clkbuf_4 is hung on the buffer
+# of the ungated register tree whose arrival, with the new buffer and its
+# wire, comes nearest the middle of that window at both corners; a second
+# pass moves a memory that missed, corrected by the arrival it gave, and
+# keeps the better of the two. Hung on the nearest leaf instead, 14 of 16
+# memories came 0.5 to 1.7 ns late at the slow corner (runs top-11 and top-12
+# t5). A buffer behind a clock gate would stop the memory whenever the gate
+# closes.
 proc clock_root {net} {
   for {set hops 0} {$hops < 64} {incr hops} {
     set driver ""
@@ -104,59 +112,147 @@ proc clock_root {net} {
   }
   return $net
 }
+proc corner_arrival {pin_name corner} {
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set arrivals [::clock_arrival::at_vertex $vertex rise]
+  if {![dict exists $arrivals clk $corner]} {
+    return ""
+  }
+  return [expr {[dict get $arrivals clk $corner] * 1e9}]
+}
+set ::partition_latency_fast [partition_latency fast]
 set clock_port_net [[$block findBTerm clk] getNet]
-set leaves {}
+estimate_parasitics -placement
+report_worst_slack -max > /dev/null
+set ::candidates {}
 foreach inst [$block getInsts] {
-  if {![string match *clkbuf* [[$inst getMaster] getName]]} {
+  if {![string match *clkbuf* [[$inst getMaster] getName]] || [string match clkbuf_memory_* [$inst getName]]} {
     continue
   }
   set output [$inst findITerm X]
-  if {[$output getNet] eq "NULL"} {
+  if {[$output getNet] eq "NULL" || [clock_root [$output getNet]] ne $clock_port_net} {
     continue
   }
-  set register_loads 0
-  foreach load [[$output getNet] getITerms] {
-    if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} {
-      incr register_loads
+  set slow [corner_arrival [$inst getName]/X slow]
+  set fast [corner_arrival [$inst getName]/X fast]
+  if {$slow eq "" || $fast eq ""} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lappend ::candidates [list $inst $slow $fast $x $y]
+}
+puts "cts: [llength $::candidates] ungated clock buffers to hang memories on"
+
+# Delay of the new buffer and its wire, at the slow and the fast corner
+set ::hang_delay {slow {0.3 0.0004} fast {0.12 0.00016}}
+set ::clock_cell [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
+proc hang_memory_clock {pin targets corrections} {
+  set block [ord::get_db_block]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best ""
+  set best_error 1e9
+  foreach candidate $::candidates {
+    lassign $candidate inst slow fast x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
+    set error [expr {0.0002 * $distance}]
+    foreach corner {slow fast} arrival [list $slow $fast] {
+      lassign [dict get $::hang_delay $corner] buffer wire
+      set estimate [expr {$arrival + $buffer + $wire * $distance + [dict get $corrections $corner]}]
+      set error [expr {$error + abs($estimate - [dict get $targets $corner])}]
+    }
+    if {$error < $best_error} {
+      set best $inst
+      set best_error $error
     }
   }
-  if {$register_loads > 0 && [string match clkbuf_leaf_* [$inst getName]] && [clock_root [$output getNet]] eq $clock_port_net} {
-    lappend leaves $inst
+  if {$best eq ""} {
+    error "cts: no clock buffer found for [[$pin getInst] getName]/[[$pin getMTerm] getName]"
   }
+  hang_memory_on $pin $best
 }
-puts "cts: [llength $leaves] ungated register leaf buffers"
-set clock_cell [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
+proc hang_memory_on {pin source} {
+  set block [ord::get_db_block]
+  set name "clkbuf_memory_[regsub -all {[^A-Za-z0-9]+} [[$pin getInst] getName]_[[$pin getMTerm] getName] _]"
+  set driver [$block findInst $name]
+  if {$driver eq "NULL"} {
+    set driver [odb::dbInst_create $block $::clock_cell $name]
+    set memory_net [odb::dbNet_create $block ${name}_net]
+    $memory_net setSigType CLOCK
+    [$driver findITerm X] connect $memory_net
+    $pin connect $memory_net
+  }
+  [$driver findITerm A] disconnect
+  [$driver findITerm A] connect [[$source findITerm X] getNet]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  lassign [$source getLocation] source_x source_y
+  $driver setLocation [expr {($source_x + $pin_x) / 2}] [expr {($source_y + $pin_y) / 2}]
+  $driver setPlacementStatus PLACED
+  return $source
+}
+
+# Place, time and judge each memory clock against its window
+# Returns the worst distance outside the 0 to 0.5 ns window at either corner, per pin.
+proc judge_memory_clocks {memory_pins pass} {
+  global_connect
+  fence_adopt_cells
+  detailed_placement
+  estimate_parasitics -placement
+  report_worst_slack -max > /dev/null
+  set misses [dict create]
+  foreach entry $memory_pins {
+    lassign $entry pin net_name
+    set pin_name [[$pin getInst] getName]/[[$pin getMTerm] getName]
+    regexp {u_table_[ab]([0-3])} $pin_name -> pair
+    set miss 0.0
+    set line [format "cts: pass %d %-28s" $pass $pin_name]
+    foreach corner {slow fast} latency [list $::partition_latency $::partition_latency_fast] {
+      set after [expr {[corner_arrival $pin_name $corner] - [corner_arrival u_pair$pair/clk $corner] - $latency}]
+      set miss [expr {max($miss, -$after, $after - 0.5)}]
+      dict set misses $pin $corner $after
+      append line [format " %s %+.3f ns" $corner $after]
+    }
+    dict set misses $pin miss $miss
+    puts "$line after its window registers"
+  }
+  return $misses
+}
+set sources [dict create]
 foreach entry $memory_pins {
   lassign $entry pin net_name
-  lassign [$pin getAvgXY] found pin_x pin_y
-  set nearest ""
-  set nearest_distance 1e30
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)}]
-    if {$distance < $nearest_distance} {
-      set nearest $leaf
-      set nearest_distance $distance
+  if {![regexp {u_table_[ab]([0-3])} [[$pin getInst] getName] -> pair]} {
+    error "cts: no partition for [[$pin getInst] getName]"
+  }
+  set targets [dict create slow [expr {[corner_arrival u_pair$pair/clk slow] + $::partition_latency + 0.25}] \
+    fast [expr {[corner_arrival u_pair$pair/clk fast] + $::partition_latency_fast + 0.25}]]
+  dict set sources $pin [hang_memory_clock $pin $targets {slow 0.0 fast 0.0}]
+}
+set first [judge_memory_clocks $memory_pins 1]
+set moved {}
+foreach entry $memory_pins {
+  lassign $entry pin net_name
+  if {[dict get $first $pin miss] <= -0.05} {
+    continue
+  }
+  regexp {u_table_[ab]([0-3])} [[$pin getInst] getName] -> pair
+  set targets [dict create slow [expr {[corner_arrival u_pair$pair/clk slow] + $::partition_latency + 0.25}] \
+    fast [expr {[corner_arrival u_pair$pair/clk fast] + $::partition_latency_fast + 0.25}]]
+  set corrections [dict create slow [expr {[dict get $first $pin slow] - 0.25}] fast [expr {[dict get $first $pin fast] - 0.25}]]
+  hang_memory_clock $pin $targets $corrections
+  lappend moved $pin
+}
+if {[llength $moved]} {
+  set second [judge_memory_clocks $memory_pins 2]
+  set restored 0
+  foreach pin $moved {
+    if {[dict get $second $pin miss] > [dict get $first $pin miss]} {
+      hang_memory_on $pin [dict get $sources $pin]
+      incr restored
     }
   }
-  if {$nearest eq ""} {
-    error "cts: no register leaf found for [[$pin getInst] getName]/[[$pin getMTerm] getName]"
+  if {$restored} {
+    judge_memory_clocks $memory_pins 3
   }
-  set name "clkbuf_memory_[regsub -all {[^A-Za-z0-9]+} [[$pin getInst] getName]_[[$pin getMTerm] getName] _]"
-  set driver [odb::dbInst_create $block $clock_cell $name]
-  [$driver findITerm A] connect [[$nearest findITerm X] getNet]
-  set memory_net [odb::dbNet_create $block ${name}_net]
-  $memory_net setSigType CLOCK
-  [$driver findITerm X] connect $memory_net
-  $pin connect $memory_net
-  lassign [$nearest getLocation] leaf_x leaf_y
-  $driver setLocation $leaf_x $leaf_y
-  $driver setPlacementStatus PLACED
-  puts [format "cts: %s from %s, %.0f um away" $name [$nearest getName] [expr {$nearest_distance / 1000.0}]]
 }
-global_connect
-fence_adopt_cells
-detailed_placement
 
 # Count port budgets from the built tree
 set ::clock_tree_built 1

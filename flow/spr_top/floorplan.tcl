@@ -56,18 +56,25 @@ set south_y [expr {$south_top - $sram_height}]
 set north_top [routing_cell_edge [expr {$south_top + 2 * $memory_channel + $pair_height + $sram_height}]]
 set north_y [expr {$north_top - $sram_height}]
 set pair_y [expr {($south_top + $north_y - $pair_height) / 2}]
+if {[info exists ::env(TOP_CHANNEL_SHIFT)]} {
+  set pair_y [expr {$pair_y - $::env(TOP_CHANNEL_SHIFT)}]
+}
 # The die is about 2:1 wide, with the memory and partition rows centred on
 # it. The width beyond the memory rows holds the port registers at the west
 # end and the pass-through column at the east end. A trial may set
 # TOP_DIE_WIDTH.
 set sram_gap 60.0
+if {[info exists ::env(TOP_SRAM_GAP)]} {
+  set sram_gap $::env(TOP_SRAM_GAP)
+}
 set sram_row_width [expr {4 * $sram_width + 3 * $sram_gap}]
 set die_width 4200.0
 if {[info exists ::env(TOP_DIE_WIDTH)]} {
   set die_width $::env(TOP_DIE_WIDTH)
 }
 set die_height [expr {10.0 * ceil(($north_top + $edge_gap) / 10.0)}]
-puts [format "floorplan: die %.0f x %.0f um, memory channels %.2f um" $die_width $die_height [expr {$pair_y - $south_top}]]
+puts [format "floorplan: die %.0f x %.0f um, memory channels %.2f um south and %.2f um north" $die_width $die_height \
+  [expr {$pair_y - $south_top}] [expr {$north_y - $pair_y - $pair_height}]]
 
 # Size the die and rows
 # The core margins are whole sites and rows.

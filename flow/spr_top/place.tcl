@@ -66,7 +66,7 @@ if {[info exists ::env(TOP_MERGER_PLACE)]} {
   set merger_place $::env(TOP_MERGER_PLACE)
 }
 if {$merger_place eq "middle"} {
-  set depth 200.0
+  set depth [expr {min(200.0, $row_bottom - $band_bottom - 100)}]
   set width [expr {$merger_area / $depth}]
   set center [expr {($row_west + $row_east) / 2}]
   dict set fences merger [list u_merger/ [list [expr {$center - $width / 2}] [expr {$row_bottom - 50 - $depth}] \
