@@ -14,6 +14,8 @@ help:
 	@echo "make cases       regenerate tests/cases from the reference model"
 	@echo "make signoff     build both levels to GDS, run signoff on each and the project's own checks"
 	@echo "make worst-paths the worst-path excerpts and pictures of both levels from their last sign-off runs"
+	@echo "make formal      the proofs that the surviving top mutants change no port"
+	@echo "make formal-fail-test  the same proofs on mutants that change a port, which must fail"
 	@echo "make handoff     the hand-off views of both levels from their final databases, read back and checked"
 
 # Generated bench cases
@@ -64,3 +66,13 @@ HANDOFF_PAIR_DIR ?= build/spr_pair
 .PHONY: handoff
 handoff:
 	HANDOFF_TOP_DIR=$(HANDOFF_TOP_DIR) HANDOFF_PAIR_DIR=$(HANDOFF_PAIR_DIR) bash scripts/handoff.sh build/handoff
+
+# Mutant proofs
+# Each proof compares a surviving top mutant with the design from reset, outside CI.
+.PHONY: formal formal-fail-test
+formal:
+	bash formal/prove.sh stereo_count group_window
+
+# The proofs of mutants that change a port must end in a counterexample
+formal-fail-test:
+	bash formal/prove.sh --expect-fail stereo_count_bare group_input

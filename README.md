@@ -86,15 +86,24 @@ in parentheses. The own checks are those that `make signoff` runs.
 | Mutants, top | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | top-11, top-10 |
 | Mutants, partition | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | pair-11 |
 
-Three top mutants survive, and none of them can change a port under the
-specification. An inverted bit of a router list's first-half stereo count
-is also inverted in the register's hold path, so it is corrected before the
-overflow counter reads it (a SymbiYosys proof of the two versions side by
-side, run once from a scratch setup that is not committed, found them
-equal from reset). A memory chip select left active for an empty lane only
-adds a read whose data no valid lane uses. The lost reset of a group flag
-is overwritten by its reset-held input at the first clock edge of any
-reset.
+Three top mutants survive the mutant check of run top-11, and two of them
+are proved unable to change a port. `make formal` reruns those proofs
+outside CI (3 min 52 s). Each proof pairs the original module with a
+mutated copy that `formal/mutate.py` generates into `build/formal/`; both
+start from one power-up state in reset, and SymbiYosys proves by
+k-induction with z3 that every output stays equal. An inverted bit of a
+router list's first-half stereo count is also inverted in the register's
+hold path, so it is corrected before the overflow counter reads it; this is
+proved on the router list driven by the port stage, as in the top (14 s).
+The lost reset of a partition's group flag is overwritten by its reset-held
+input at the first clock edge of any reset; this is proved on `spr_pair`
+(218 s), with resets acting at clock edges, as the reset synchronizer
+ensures while `test_mode` is low. `make formal-fail-test` runs the same flow
+on two mutants that do change a port and passes only when both end in a
+counterexample. The third survivor, a memory chip select left active for an
+empty lane, breaks the plan's rule (Window memories) that chip selects are
+inactive for empty lanes, which no port shows; it needs a testbench check of
+the chip selects, which is not written yet.
 
 The top's congestion came from where the placer put the logic, not from
 the channels' width: in top-8 two thirds of the overflow lay over the
