@@ -13,12 +13,30 @@ set_routing_layers -signal met1-met5 -clock met3-met5
 # In top-9 (overflow 14,745) the first pass left 137,435 violations and the
 # next nine iterations 86,865, 83,261, 25,349, 13,192, 10,168, 8,613, 8,068,
 # 7,288 and 6,871, at 4 to 15 minutes each: past the seventh an iteration
-# gains little, so the router stops there (8,068), and the antennas that the
-# global route's jumpers left stay in the record rather than cost another
-# pass.
+# gains little, so the router stops there (8,068).
 set route_args [list \
   -output_drc $::env(TOP_BUILD)/reports/6_droute_drc.rpt -droute_end_iter 7 -verbose 1 -drc_report_iter_step 10]
 detailed_route {*}$route_args
+
+# Repair the antennas that remain, then route again
+# The global route's jumpers leave some, and diodes placed there took setup
+# from -0.10 to -5.45 ns (run top-9), so they go in after the route. Each
+# round costs another route of up to an hour, so it runs only on a route
+# that is nearly clean.
+proc route_violations {report} {
+  set stream [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+  return $count
+}
+set violations [route_violations $::env(TOP_BUILD)/reports/6_droute_drc.rpt]
+puts "droute: $violations violations after the route"
+for {set round 0} {$round < 2 && $violations < 1000 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+  set violations [route_violations $::env(TOP_BUILD)/reports/6_droute_drc.rpt]
+  puts "droute: $violations violations after antenna round [expr {$round + 1}]"
+}
 check_antennas -report_file $::env(TOP_BUILD)/reports/6_droute_antennas.rpt
 report_design_area
 

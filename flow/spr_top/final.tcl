@@ -10,6 +10,14 @@ filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_h
 check_placement -verbose
 global_connect
 
+# Write the database, the netlist and the layout for streaming
+# They are written before extraction, because extraction drops the router's
+# patches from the wires, which left the partition with 990 met3
+# minimum-area errors (run pair-6).
+write_db $::env(TOP_BUILD)/7_final.odb
+write_verilog $::env(TOP_BUILD)/7_final.v
+write_def $::env(TOP_BUILD)/orfs/results/sky130hd/spr_top/base/6_final.def
+
 # Extract and report timing at both corners
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
@@ -24,7 +32,3 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded > $::env(TOP_BUILD)/reports/7_final_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded > $::env(TOP_BUILD)/reports/7_final_hold.rpt
 
-# Write the database, the netlist and the layout for streaming
-write_db $::env(TOP_BUILD)/7_final.odb
-write_verilog $::env(TOP_BUILD)/7_final.v
-write_def $::env(TOP_BUILD)/orfs/results/sky130hd/spr_top/base/6_final.def

@@ -60,7 +60,11 @@ for {set pair 0} {$pair < 4} {incr pair} {
 }
 lassign $pair_box(0) row_west row_bottom
 lassign $pair_box(3) - - row_east row_top
-set merger_area [expr {[fence_cell_area $block u_merger/] / $fence_fill}]
+set merger_fill $fence_fill
+if {[info exists ::env(TOP_MERGER_FILL)]} {
+  set merger_fill $::env(TOP_MERGER_FILL)
+}
+set merger_area [expr {[fence_cell_area $block u_merger/] / $merger_fill}]
 set merger_place middle
 if {[info exists ::env(TOP_MERGER_PLACE)]} {
   set merger_place $::env(TOP_MERGER_PLACE)
