@@ -22,8 +22,8 @@ TARGETS = {
         "max_chain": 1000,
         "chains": {k: ("clk" if k < 5 else "ring_clk") for k in range(6)},
         "sides": {
-            "north": ["lane_axial", "lane_group", "stereo[0:67]", "window[0:31]", "point[0:98]"],
-            "south": ["stereo[68:135]", "window[32:95]", "point[99:197]"],
+            "north": ["lane_axial", "lane_group", "stereo", "window[0:31]"],
+            "south": ["window[32:95]", "point"],
             "west": ["clk", "ring_clk", "rst_n", "ring_rst_n", "cfg_load", "count_clear", "ring_in",
                      "ring_shift", "ring_load", "ring_capture", "scan_en", "scan_in"],
             "east": ["ring_out", "scan_out"],
