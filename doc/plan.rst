@@ -285,8 +285,14 @@ so a balancing step of its own removes surplus delay buffers, round by
 round, wherever every sink below one stays within 0.6 ns before the latest
 unpadded arrival and some lie more than 0.1 ns after it; a partition pin
 counts with the partition's latency from its slow view. The memory clock
-pins are taken off before the tree and hang on the nearest leaf buffer of
-the ungated register tree after it, each through a ``clkbuf_4``.
+pins are taken off before the tree and hang on the ungated register tree
+after it, each through a ``clkbuf_4``. Each hangs on the tree buffer whose
+arrival, with the new buffer and its wire, comes nearest 0.25 ns after the
+window registers of its partition at both corners (the partition's clock
+pin plus its latency from the views), and a memory that misses is moved
+once more with the error that it showed. On the nearest leaf buffer, 14 of
+16 memories came 0.5 to 1.7 ns late at the slow corner (run top-12 t5);
+hung by arrival, 15 of 16 land inside the window at both corners.
 
 Size
 ----
