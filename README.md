@@ -102,8 +102,15 @@ ensures while `test_mode` is low. `make formal-fail-test` runs the same flow
 on two mutants that do change a port and passes only when both end in a
 counterexample. The third survivor, a memory chip select left active for an
 empty lane, breaks the plan's rule (Window memories) that chip selects are
-inactive for empty lanes, which no port shows; it needs a testbench check of
-the chip selects, which is not written yet.
+inactive for empty lanes, which no port shows. The bench now checks every
+memory port's select and write enable at its pins against the lanes that
+its own stimulus makes valid, in every test: all ten tests fail on that
+mutant (first at cycle 39, "chip select of u_table_a2 port 0 active in cycle
+38 (group 0), but lane 2 of pair 2 is empty") and pass on the RTL and on
+top-11's final netlist from seeds 1 to 3 and all ones. The next sign-off run
+repeats the mutant check with it. The rule's other half, selects held
+inactive while `scan_en` or `test_mode` is high, is not exercised, since
+the bench holds both low.
 
 The top's congestion came from where the placer put the logic, not from
 the channels' width: in top-8 two thirds of the overflow lay over the
