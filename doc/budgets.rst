@@ -103,23 +103,30 @@ Window words
 
 The SRAM drives its read data after the falling edge, and the window registers
 take it at the next rising edge, so this budget counts from the falling edge.
-Each copy has its own SRAMs right above and below it, so the figure is the
-same in all four placements. The worst lane is lane 2 from copy B, whose port 0
-faces the south die edge. Its data goes round the macro, crosses the south
-channel and reaches the north edge of the partition through a channel between
-partitions.
+The worst lane is lane 2 in group-0 cycles, read from port 0 of copy A.
+Copy A is mirrored, so its port 0 faces the north die edge, while lane 2
+enters the partition on its south edge. Its data goes round the memory,
+down a channel between partitions or past the row's end, and across the
+south channel. In the 4200 x 2340 um floorplan this is 2.0 to 2.4 mm, and
+the two outer copies, which stand about 220 um off their memories, have
+the longest paths.
 
 ============================================  ==========
 Part of the path                              Delay (ns)
 ============================================  ==========
 SRAM clock later than the window registers    0.5
 SRAM clock to read data, with the 10% derate  0.58
-Wire, about 1.7 mm                            1.62
+Wire, about 2.4 mm                            2.28
 Forwarding multiplexer at the top             0.4
-Total after the falling edge                  3.1
+Total after the falling edge                  3.76
 ============================================  ==========
 
-The budget of 4.0 ns leaves the top 0.9 ns. The partition then has
+The budget of 4.0 ns leaves the top only 0.24 ns on this path, so the flat
+timing of the final layout decides it (the window rows of the generated
+table in the flat timing section, marked as estimates). The geometry above
+is that of the first plan; this path was derived again for the floorplan
+along the data flow. An earlier version of this table named lane 2 from
+copy B at 1.7 mm and 3.1 ns. The partition then has
 6.25 - 4.0 - 0.4 = 1.85 ns from the pin to its window registers, so those
 registers must sit near the north and south edges.
 
