@@ -51,14 +51,14 @@ in parentheses. The own checks are those that `make signoff` runs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Partition setup at ss 1.60 V 100 C with OCV | 12.5 ns, 0.4 ns uncertainty | +0.060 ns (sign-off) | pair-11 |
-| Partition hold, all corners | 0 ns, 50 ps uncertainty | +0.056 ns | pair-11 |
-| Partition clock | insertion 6.0 ns, skew 0.7 ns, slew 150 ps | clock slew 132.26 ps at tt, port skew 0.171 ns at ss (sign-off); insertion 2.60 ns and skew 0.298 ns at the slow corner (own clock-arrival check) | pair-11 |
-| Partition slew | 0.75 ns | none over, worst 0.748 ns | pair-11 |
-| Partition DRC, LVS, antennas, crossings, equivalence, RTL, gate-level bench | clean | clean | pair-11 |
-| Partition static IR drop | 1% | 0.0066% | pair-11 |
-| Partition power | | 19.67 mW over the workload | pair-11 |
-| Partition outline | 3:2 tall, 50% utilization, met1 to met4 | 527.62 x 791.52 um (1.50), 55.8% final, met1 to met4; trial u50: 557.52 x 837.76 um, 50.6% | pair-11, u50 |
+| Partition setup at ss 1.60 V 100 C with OCV | 12.5 ns, 0.4 ns uncertainty | +0.287 ns (sign-off) | pair-12 |
+| Partition hold, all corners | 0 ns, 50 ps uncertainty | +0.014 ns | pair-12 |
+| Partition clock | insertion 6.0 ns, skew 0.7 ns, slew 150 ps | clock slew 110.04 ps at tt, port skew 0.114 ns at ss, insertion 2.59 ns and skew 0.321 ns (sign-off) | pair-12 |
+| Partition slew | 0.75 ns | none over | pair-12 |
+| Partition DRC, LVS, antennas, crossings, equivalence, RTL, gate-level bench | clean | clean | pair-12 |
+| Partition static IR drop | 1% | 0.0068% | pair-12 |
+| Partition power | | 20.35 mW over the workload | pair-12 |
+| Partition outline | 3:2 tall, 50% utilization, met1 to met4; die 425,000 to 490,000 um2 | 557.52 x 837.76 um (1.50), 467,068 um2, 50.8% final, met1 to met4 | pair-12 |
 | Partition hold buffers | under 8% of cell area | 0.80% | pair-11 |
 | Partition scan shift | every chain | 6 of 6 chains pass | pair-11 |
 | Four-state reset check | no unknown control output | passes | pair-11, CI |
@@ -102,15 +102,11 @@ ensures while `test_mode` is low. `make formal-fail-test` runs the same flow
 on two mutants that do change a port and passes only when both end in a
 counterexample. The third survivor, a memory chip select left active for an
 empty lane, breaks the plan's rule (Window memories) that chip selects are
-inactive for empty lanes, which no port shows. The bench now checks every
-memory port's select and write enable at its pins against the lanes that
-its own stimulus makes valid, in every test: all ten tests fail on that
-mutant (first at cycle 39, "chip select of u_table_a2 port 0 active in cycle
-38 (group 0), but lane 2 of pair 2 is empty") and pass on the RTL and on
-top-11's final netlist from seeds 1 to 3 and all ones. The next sign-off run
-repeats the mutant check with it. The rule's other half, selects held
-inactive while `scan_en` or `test_mode` is high, is not exercised, since
-the bench holds both low.
+inactive for empty lanes, which no port shows. It needs a testbench check of
+the chip selects. A first check bound a monitor to each memory instance and
+failed the mutant in all ten tests, but sign-off's design check refuses a
+bench that reaches inside the design (`bind`), so it was taken out again;
+the check is still to be written from the memory model's side.
 
 The top's congestion came from where the placer put the logic, not from
 the channels' width: in top-8 two thirds of the overflow lay over the
