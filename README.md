@@ -12,42 +12,43 @@ partition `spr_pair` is hardened once and placed four times.
 
 ![Routed top with its four partitions and eight memories, run top-11](runs/spr_top_final.png)
 
-The routed partition (`runs/spr_pair_final.png`, run pair-11), both
+The routed partition (`runs/spr_pair_final.png`, run pair-12), both
 placements and the top's congestion map after its repairs
 (`runs/spr_top_congestion.png`, run top-9) lie beside it in `runs/`, with
 the worst setup and hold paths of both levels' sign-off runs as report
 excerpts and pictures (`runs/spr_*_worst_paths.txt` and `.svg`, written by
-`make worst-paths`).
+`make worst-paths`). The top picture and the congestion map show the old
+floorplan, with the router at the west end and the merger at the east end.
 
 **Status: the partition is signed off by `signoff`; the top is not.**
-`make signoff` has rebuilt both levels from a clean checkout to GDS and run
-`signoff` and the own checks on each: at commit `323c071` (runs pair-10 and
-top-10, 3 h 53 min) and at commit `7ecc353` (runs pair-11 and top-11,
-4 h 19 min, both beside other runs). The partition `spr_pair` of pair-11
-passes the whole sign-off run (`SIGNOFF PASS spr_pair`, 26 checks), since
-the routed ECO now repairs the slew misses that the detailed route's
-antenna round left (89 in pair-9 and pair-10, none after it); it misses
-only the project's outline target (55.8% utilization against 47 to 53%).
-A trial with a larger die (u50, 557.52 x 837.76 um) passes both the
-sign-off run and the outline check, but no top has been routed against it.
-The top `spr_top` of top-11 now matches the RTL in signoff's `rtl` check
-(synthesized without memory inference) and reads its partitions as signed
-off; it is open on routing, DRC, LVS, antennas, timing, clocks and
-electrical: its global route overflows by 24,062 (15,573 in top-10), the
-detailed route stops after seven iterations with 19,154 violations (9,780),
-setup misses by 2.99 ns (2.45) and hold by 1.80 ns (1.20). Every miss is
-listed with its figure in `signoff/pending`. The RTL is frozen at
+The partition `spr_pair` of pair-12 (`make signoff` from a clone at commit
+`a8b324c`) passes the whole sign-off run (`SIGNOFF PASS spr_pair`, 27
+checks) with its new pins and the 50% outline (557.52 x 837.76 um, 50.8%
+final), and the project's outline check. The top is being rebuilt along
+its data flow (run record top-12): each unit is synthesized as a module,
+each router list is fenced in the north channel in front of its own
+partition, the merger in the south channel, and the die is 4200 x 2340 um
+(1.79:1, 9.83 mm2). Placement judges fell from 28,384 to 9,138 of global
+route overflow across ten trials, and the first global route of the full
+flow reads 11,796 against 24,062 in top-11; after the tree, the mean
+register arrival is 5.3 ns at the slow corner against about 10 ns in
+top-11, and 13 to 15 of 16 memory clocks land in their window. The last
+top that went through detailed route and sign-off is still top-11 (the old
+floorplan, `make signoff` from a clean checkout at `7ecc353`): it is open
+on routing, DRC, LVS, antennas, timing, clocks and electrical, and every
+miss stands with its figure in `signoff/pending`. The RTL is frozen at
 `fc75614` (`doc/plan.rst`, RTL freeze).
 
 ## Targets and results
 
-Figures come from the runs recorded in `runs/runs.rst`: the partition's
-from pair-11 (`make signoff` from a clean checkout at commit `7ecc353`;
-its sign-off run was repeated at commit `e46a1b5` on the same layout once
-the stale pending row for its slew was removed), the top's from top-11
-(the same `make signoff`), with top-10 (`make signoff` from a clean
-checkout at commit `323c071`, the top synthesized with memory inference)
-in parentheses. The own checks are those that `make signoff` runs.
+Figures come from the runs recorded in `runs/runs.rst`. The partition's
+sign-off figures come from pair-12 (`make signoff` from a clone at commit
+`a8b324c`, the partition's stages built at the same content in the working
+tree and read as up to date); rows marked pair-11 come from `make signoff`
+from a clean checkout at `7ecc353` and have not been measured on pair-12
+yet. The top's come from top-11 (the same run at `7ecc353`, old floorplan),
+with top-10 (`make signoff` from a clean checkout at commit `323c071`) in
+parentheses. The own checks are those that `make signoff` runs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -62,7 +63,7 @@ in parentheses. The own checks are those that `make signoff` runs.
 | Partition hold buffers | under 8% of cell area | 0.80% | pair-11 |
 | Partition scan shift | every chain | 6 of 6 chains pass | pair-11 |
 | Four-state reset check | no unknown control output | passes | pair-11, CI |
-| Coverage | 90% of lines and branches | 99.7% lines, 98.5% branches (top), 99.3% and 98.6% (partition) | top-11, pair-11 |
+| Coverage | 90% of lines and branches | 99.7% lines, 98.5% branches (top), 99.3% and 98.6% (partition) | top-11, pair-12 |
 | Throughput | 2 cycles per crossing | 2.0 | bench |
 | Latency, cluster to space point | at most 17 cycles | 17 | bench |
 | Raw pass-through | exactly 2 cycles | 2 | bench |
@@ -82,9 +83,9 @@ in parentheses. The own checks are those that `make signoff` runs.
 | Top hold buffers | under 8% of cell area | 1.56% with the four partitions (1.57%) | top-11 (top-10) |
 | Top scan shift | every chain | 32 of 32 chains pass, the partitions' 24 included | top-11, top-10 |
 | Top outline | about 2:1, met5, partition channels at most 40 um | 4400 x 2300 um (1.91), met5, 40 um; the floorplan check passes | top-11, top-10 |
-| Cells | about 86,000 (18,000 per partition, 14,000 top) | 16,562 per partition, 41,414 top at synthesis (41,500 with memory inference) | pair-11, top-11 (top-10) |
+| Cells | about 86,000 (18,000 per partition, 42,000 top at RTL freeze) | 16,562 per partition; top 48,824 at synthesis with its units kept as modules (41,414 flat in top-11), under the specification's 1.5 times 42,000 | pair-12, top-12 |
 | Mutants, top | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | top-11, top-10 |
-| Mutants, partition | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | pair-11 |
+| Mutants, partition | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | pair-12 |
 
 Three top mutants survive the mutant check of run top-11, and two of them
 are proved unable to change a port. `make formal` reruns those proofs
