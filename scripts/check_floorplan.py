@@ -163,6 +163,13 @@ def check_area(block, targets):
                 if not i.getMaster().getType().startswith("CORE_SPACER"))
     utilization = 100.0 * cells / core.area()
     low, high = targets["utilization"]
+    # The die is sized for the final cell area, which the tree, hold buffers
+    # and diodes bring in after placement, so an earlier database is only
+    # reported.
+    if not final_stage:
+        print(f"note utilization: {utilization:.1f}% before the final stage; "
+              f"the {low:.0f} to {high:.0f}% target is judged on the final database")
+        return
     if not low <= utilization <= high:
         fail(f"utilization: {utilization:.1f}%, target {low:.0f} to {high:.0f}%")
     else:
@@ -452,6 +459,9 @@ def main():
     db = odb.dbDatabase.create()
     odb.read_db(db, database)
     block = db.getChip().getBlock()
+    # The final stage is the one that has filled the rows
+    global final_stage
+    final_stage = any(inst.getMaster().getType().startswith("CORE_SPACER") for inst in block.getInsts())
     check_area(block, targets)
     check_placement(block, targets)
     check_pins(block, targets)
