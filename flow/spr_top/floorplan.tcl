@@ -45,6 +45,9 @@ puts [format "floorplan: partition %.2f x %.2f um, memory %.2f x %.2f um" $pair_
 # follows from the stack, rounded up, because a north gap under 30 um left
 # met4 channels that pdngen could not repair (PDN-0179).
 set edge_gap 30.0
+if {[info exists ::env(TOP_EDGE_GAP)]} {
+  set edge_gap $::env(TOP_EDGE_GAP)
+}
 set memory_channel 300.0
 set gcell 6.9
 proc routing_cell_edge {y} {
