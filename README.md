@@ -30,9 +30,11 @@ each router list is fenced in the north channel in front of its own
 partition, the merger in the south channel, and the die is 4200 x 2340 um
 (1.79:1, 9.83 mm2). Placement judges fell from 28,384 to 9,138 of global
 route overflow across ten trials, and the first global route of the full
-flow reads 11,796 against 24,062 in top-11; after the tree, the mean
-register arrival is 5.3 ns at the slow corner against about 10 ns in
-top-11, and 13 to 15 of 16 memory clocks land in their window. The last
+flow reads 11,796 against 24,062 in top-11 (run top-13, whose detailed
+route was stopped after two iterations because it did not converge over
+that overflow); after the tree, the mean register arrival is 5.3 ns at the
+slow corner against about 10 ns in top-11, and 13 to 15 of 16 memory
+clocks land in their window. The last
 top that went through detailed route and sign-off is still top-11 (the old
 floorplan, `make signoff` from a clean checkout at `7ecc353`): it is open
 on routing, DRC, LVS, antennas, timing, clocks and electrical, and every
