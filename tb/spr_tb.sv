@@ -23,6 +23,11 @@ module spr_tb;
   localparam int OP_END = 15;
   localparam int RESET_END = 255;
 
+  // Router lists and window memories
+  localparam int PAIRS = 4;
+  localparam int LIST_MAX = 6;
+  localparam int MEMORIES = 2 * PAIRS;
+
   // Ports
   logic          clk;
   logic          rst_n;
@@ -145,6 +150,31 @@ module spr_tb;
   int           raw_latency;
   logic [71:0]  raw_marker;
 
+  // Router list model, state of the current cycle
+  int           drv_axial [PAIRS];
+  bit           lists_known;
+  bit           half_first;
+  bit           half_second;
+  int           half_axial [PAIRS];
+  int           first_axial [PAIRS];
+  int           list_axial [PAIRS];
+  bit           list_fresh;
+
+  // Expected memory selects by cycle, lanes of the cycle's group
+  bit           select_known [HISTORY];
+  bit           select_group0 [HISTORY];
+  logic [2:0]   select_lanes [HISTORY][PAIRS];
+
+  // Memory pins at the last rising edge, copy A then copy B
+  int           memory_of [$];
+  int           memory_found [MEMORIES] = '{default: 0};
+  int           memory_edges [MEMORIES][2];
+  bit           memory_select [MEMORIES][2];
+  bit           memory_write [MEMORIES];
+  bit           copy_b_written [PAIRS];
+  bit           copy_b_known;
+  int           select_cycles;
+
   function automatic logic [95:0] entry(int unsigned index);
     return cases[index][95:0];
   endfunction
@@ -190,6 +220,36 @@ module spr_tb;
       end
     end
     return result;
+  endfunction
+
+  function automatic int axial_count(logic [255:0] slots, int pair);
+    int count;
+    count = 0;
+    for (int k = 0; k < 16; k++) begin
+      if (slots[16 * k + 15] && !slots[16 * k + 14] && int'(slots[16 * k + 9 +: 2]) == pair) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Find the copy and pair in a memory model's instance name
+  // Netlists flatten the wrappers into escaped names such as u_u_table_a0.u_macro, so the name is
+  // searched, not matched.
+  function automatic int memory_in(string name);
+    int memory;
+    memory = -1;
+    for (int i = 0; i + 7 < name.len(); i++) begin
+      if (name.substr(i, i + 5) == "table_" && (name[i + 6] == "a" || name[i + 6] == "b")
+          && name[i + 7] >= "0" && name[i + 7] <= "3") begin
+        memory = (name[i + 6] == "b" ? PAIRS : 0) + int'(name[i + 7]) - int'("0");
+      end
+    end
+    return memory;
+  endfunction
+
+  function automatic string memory_name(int memory);
+    return $sformatf("u_table_%s%0d", memory < PAIRS ? "a" : "b", memory % PAIRS);
   endfunction
 
   task automatic fail(string text);
@@ -293,6 +353,27 @@ module spr_tb;
     latency = -1;
     raw_latency = -1;
     raw_marker = '0;
+    lists_known = 0;
+    half_first = 0;
+    half_second = 0;
+    list_fresh = 0;
+    copy_b_known = 0;
+    select_cycles = 0;
+    sram_pins::enabled = 1;
+    for (int p = 0; p < PAIRS; p++) begin
+      drv_axial[p] = 0;
+      half_axial[p] = 0;
+      first_axial[p] = 0;
+      list_axial[p] = 0;
+      copy_b_written[p] = 0;
+    end
+    for (int m = 0; m < MEMORIES; m++) begin
+      memory_edges[m][0] = 0;
+      memory_edges[m][1] = 0;
+      memory_select[m][0] = 0;
+      memory_select[m][1] = 0;
+      memory_write[m] = 0;
+    end
     main_random = 0;
     ring_random = 0;
     main_fell = -1.0;
@@ -312,6 +393,11 @@ module spr_tb;
       out_half[i] = 0;
       out_stamp[i] = 0;
       raw_exp[i] = '0;
+      select_known[i] = 0;
+      select_group0[i] = 0;
+      for (int p = 0; p < PAIRS; p++) begin
+        select_lanes[i][p] = '0;
+      end
     end
     clk = 0;
     ring_clk = 0;
@@ -415,6 +501,50 @@ module spr_tb;
     prev_first = 0;
   end
 
+  // Follow the router lists through the edge that ends this cycle
+  // The selects of a crossing's lanes 0 to 2 are driven in its cycle 4 (group 0). Those of lanes 3 to 5
+  // are driven in cycle 5 and in every later cycle until the next list is formed (group 1).
+  // The lists are known from the first edge with rst_n low. The first edges of a run that starts
+  // without a reset are not accepted either, but the lists then hold their power-up state.
+  task automatic follow_lists(bit accepted, bit first);
+    int i;
+    i = (cycle + 1) % HISTORY;
+    if (!rst_n) begin
+      lists_known = 1;
+    end
+    if (!accepted) begin
+      half_first = 0;
+      half_second = 0;
+      list_fresh = 0;
+      for (int p = 0; p < PAIRS; p++) begin
+        half_axial[p] = 0;
+        first_axial[p] = 0;
+        list_axial[p] = 0;
+      end
+    end
+    select_known[i] = lists_known;
+    select_group0[i] = list_fresh;
+    for (int p = 0; p < PAIRS; p++) begin
+      for (int k = 0; k < 3; k++) begin
+        select_lanes[i][p][k] = (list_fresh ? k : k + 3) < list_axial[p];
+      end
+    end
+    if (accepted) begin
+      for (int p = 0; p < PAIRS; p++) begin
+        if (half_second) begin
+          list_axial[p] = first_axial[p] + half_axial[p] < LIST_MAX ? first_axial[p] + half_axial[p] : LIST_MAX;
+        end
+        if (half_first) begin
+          first_axial[p] = half_axial[p];
+        end
+        half_axial[p] = drv_axial[p];
+      end
+      list_fresh = half_second;
+      half_first = first;
+      half_second = !first;
+    end
+  endtask
+
   // Accept the inputs of the cycle that ends at this edge
   always @(posedge clk) begin
     int i;
@@ -428,6 +558,7 @@ module spr_tb;
       if (run_high >= 3) begin
         first = drv_first || !prev_first;
         prev_first = first;
+        follow_lists(1, first);
         if (first) begin
           i = (cycle + 16) % HISTORY;
           exp_first[i] = 1;
@@ -445,6 +576,7 @@ module spr_tb;
         raw_exp[(cycle + 2) % HISTORY] = drv_raw;
       end else begin
         prev_first = 0;
+        follow_lists(0, 0);
         raw_exp[(cycle + 2) % HISTORY] = '0;
       end
     end
@@ -654,6 +786,128 @@ module spr_tb;
       end
       drv_first = clu_first;
       drv_raw = raw_in;
+      for (int p = 0; p < PAIRS; p++) begin
+        drv_axial[p] = axial_count(clu_slot, p);
+      end
+    end
+  end
+
+  // Take the memory pins at a rising edge
+  task automatic note_memory(int memory, int port, bit selected, bit written);
+    memory_edges[memory][port]++;
+    memory_select[memory][port] = selected;
+    if (port == 0) begin
+      memory_write[memory] = written;
+    end
+  endtask
+
+  // Take the pins that the memory models reported since the last falling edge
+  task automatic take_pins();
+    int memory;
+    bit port;
+    bit selected;
+    bit written;
+
+    // Name the models that have registered
+    while (memory_of.size() < sram_pins::names.size()) begin
+      memory = memory_in(sram_pins::names[memory_of.size()]);
+      memory_of.push_back(memory);
+      if (memory >= 0) begin
+        memory_found[memory]++;
+      end
+    end
+
+    // Empty the reports
+    while (sram_pins::edge_number.size() > 0) begin
+      memory = memory_of[sram_pins::edge_number.pop_front()];
+      port = sram_pins::edge_port.pop_front();
+      selected = sram_pins::edge_selected.pop_front();
+      written = sram_pins::edge_written.pop_front();
+      if (memory >= 0) begin
+        note_memory(memory, int'(port), selected, written);
+      end
+    end
+  endtask
+
+  task automatic check_lane_select(int memory, int port, int stamp, int group, int lane, bit valid);
+    if (memory_select[memory][port] && !valid) begin
+      fail($sformatf("chip select of %s port %0d active in cycle %0d (group %0d), but lane %0d of pair %0d is empty",
+                     memory_name(memory), port, stamp, group, lane, memory % PAIRS));
+    end else if (!memory_select[memory][port] && valid) begin
+      fail($sformatf("chip select of %s port %0d inactive in cycle %0d (group %0d), but lane %0d of pair %0d is valid",
+                     memory_name(memory), port, stamp, group, lane, memory % PAIRS));
+    end
+  endtask
+
+  // Check the selects of every memory port in one cycle
+  task automatic check_selects(int i, int stamp);
+    int pair;
+    int group;
+    bit written_a;
+    group = select_group0[i] ? 0 : 1;
+    select_cycles++;
+    if (select_cycles == 1) begin
+      for (int m = 0; m < MEMORIES; m++) begin
+        if (memory_found[m] != 1) begin
+          fail($sformatf("%0d instances of %s found for the chip-select check", memory_found[m], memory_name(m)));
+        end
+      end
+    end
+    for (int m = 0; m < MEMORIES; m++) begin
+      pair = m % PAIRS;
+      if (memory_edges[m][0] != 1 || memory_edges[m][1] != 1) begin
+        fail($sformatf("%s saw %0d edges at clk0 and %0d at clk1 at the end of cycle %0d", memory_name(m),
+                       memory_edges[m][0], memory_edges[m][1], stamp));
+        continue;
+      end
+
+      // Port 1 reads lane 0 (copy A) or 1 (copy B) of the group
+      check_lane_select(m, 1, stamp, group, m / PAIRS + 3 * group, select_lanes[i][pair][m / PAIRS]);
+
+      // Port 0 reads lane 2 of group 0 in copy A and of group 1 in copy B, and writes in the other group
+      if ((m < PAIRS) == (group == 0)) begin
+        if (memory_select[m][0] && memory_write[m]) begin
+          fail($sformatf("%s port 0 written in cycle %0d (group %0d), in which it reads lane %0d", memory_name(m),
+                         stamp, group, 2 + 3 * group));
+        end else begin
+          check_lane_select(m, 0, stamp, group, 2 + 3 * group, select_lanes[i][pair][2]);
+        end
+      end else if (memory_select[m][0] && !memory_write[m]) begin
+        fail($sformatf("chip select of %s port 0 active for a read in cycle %0d (group %0d), when the port only writes",
+                       memory_name(m), stamp, group));
+      end
+    end
+
+    // Write copy A in the cycle after copy B
+    for (int p = 0; p < PAIRS; p++) begin
+      written_a = memory_select[p][0] && memory_write[p];
+      if (copy_b_known && written_a && !copy_b_written[p]) begin
+        fail($sformatf("%s written in cycle %0d without a write of %s in the cycle before", memory_name(p), stamp,
+                       memory_name(p + PAIRS)));
+      end else if (copy_b_known && !written_a && copy_b_written[p]) begin
+        fail($sformatf("%s not written in cycle %0d after the write of %s in the cycle before", memory_name(p), stamp,
+                       memory_name(p + PAIRS)));
+      end
+      copy_b_written[p] = memory_select[p + PAIRS][0] && memory_write[p + PAIRS];
+    end
+    copy_b_known = 1;
+  endtask
+
+  // Check the memory selects of the cycle that ended at the last rising edge
+  always @(negedge clk) begin
+    int i;
+    take_pins();
+    if (started && cycle >= 1) begin
+      i = (cycle - 1) % HISTORY;
+      if (select_known[i]) begin
+        check_selects(i, cycle - 1);
+      end else begin
+        copy_b_known = 0;
+      end
+      for (int m = 0; m < MEMORIES; m++) begin
+        memory_edges[m][0] = 0;
+        memory_edges[m][1] = 0;
+      end
     end
   end
 
@@ -841,6 +1095,10 @@ module spr_tb;
     wait (clk_done && ring_done);
     @(negedge clk);
     $display("checked %0d crossings and %0d ring readouts", crossings_checked, shifts_checked);
+    $display("checked the chip selects of %0d memories in %0d cycles", MEMORIES, select_cycles);
+    if (select_cycles == 0) begin
+      fail("no cycle of memory chip selects was checked");
+    end
     $display("resets: rst_n low %0d times for %0.1f to %0.1f ns, ring_rst_n low %0d times for %0.1f to %0.1f ns",
              main_pulses, main_shortest, main_longest, ring_pulses, ring_shortest, ring_longest);
     for (int e = 1; e <= int'(event_count) && e < EVENTS; e++) begin

@@ -2,6 +2,34 @@
 
 `timescale 1ns / 1ps
 
+// Pin reports for the testbench
+// Every model instance reports its selects at each rising edge, so that a testbench can check them
+// without reaching into the design. Reports are kept only once a testbench sets enabled.
+package sram_pins;
+
+  bit    enabled = 0;
+  string names [$];
+  int    edge_number [$];
+  bit    edge_port [$];
+  bit    edge_selected [$];
+  bit    edge_written [$];
+
+  function automatic int attach(string name);
+    names.push_back(name);
+    return names.size() - 1;
+  endfunction
+
+  function automatic void report(int number, bit port, bit selected, bit written);
+    if (enabled) begin
+      edge_number.push_back(number);
+      edge_port.push_back(port);
+      edge_selected.push_back(selected);
+      edge_written.push_back(written);
+    end
+  endfunction
+
+endpackage
+
 module sky130_sram_2kbyte_1rw1r_32x512_8 (
 `ifdef USE_POWER_PINS
   inout         vccd1,
@@ -20,6 +48,8 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   output [31:0] dout1
 );
 
+  import sram_pins::*;
+
   // Output hold after the rising edge and read delay after the falling edge, in ns
   localparam real HOLD = 1.0;
   localparam real DELAY = 3.0;
@@ -37,6 +67,7 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   logic [31:0] dout1_r;
   logic [31:0] read0;
   logic [31:0] read1;
+  int          number;
 
   assign dout0 = dout0_r;
   assign dout1 = dout1_r;
@@ -54,6 +85,20 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   always @(posedge clk1) begin
     csb1_q <= csb1;
     addr1_q <= addr1;
+  end
+
+  // Report the selects to the testbench
+  // An unknown select counts as active.
+  initial begin
+    number = attach($sformatf("%m"));
+  end
+
+  always @(posedge clk0) begin
+    report(number, 0, csb0 !== 1'b1, web0 !== 1'b1);
+  end
+
+  always @(posedge clk1) begin
+    report(number, 1, csb1 !== 1'b1, 1'b0);
   end
 
   // Drop the read data shortly after each rising edge

@@ -105,11 +105,17 @@ ensures while `test_mode` is low. `make formal-fail-test` runs the same flow
 on two mutants that do change a port and passes only when both end in a
 counterexample. The third survivor, a memory chip select left active for an
 empty lane, breaks the plan's rule (Window memories) that chip selects are
-inactive for empty lanes, which no port shows. It needs a testbench check of
-the chip selects. A first check bound a monitor to each memory instance and
-failed the mutant in all ten tests, but sign-off's design check refuses a
-bench that reaches inside the design (`bind`), so it was taken out again;
-the check is still to be written from the memory model's side.
+inactive for empty lanes, which no port shows. The memory model (`tb/sram_model.sv`)
+now reports every clock edge's chip selects and write enable to the bench,
+which checks them against the lanes that its own stimulus makes valid. All
+ten tests fail on that mutant (first at cycle 39, "chip select of
+u_table_a2 port 0 active in cycle 38 (group 0), but lane 2 of pair 2 is
+empty") and pass on the RTL in sign-off's own bench check (33 s for all
+ten). A first version bound a monitor into the design, which sign-off's
+design check refuses. The mutant check itself has not been run again with
+the new bench yet. The rule's other half, selects held inactive while
+`scan_en` or `test_mode` is high, is not exercised, since the bench holds
+both low.
 
 The top's congestion came from where the placer put the logic, not from
 the channels' width: in top-8 two thirds of the overflow lay over the
