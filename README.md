@@ -86,7 +86,7 @@ parentheses. The own checks are those that `make signoff` runs.
 | Top scan shift | every chain | 32 of 32 chains pass, the partitions' 24 included | top-11, top-10 |
 | Top outline | about 2:1, met5, partition channels at most 40 um | 4400 x 2300 um (1.91), met5, 40 um; the floorplan check passes | top-11, top-10 |
 | Cells | about 86,000 (18,000 per partition, 42,000 top at RTL freeze) | 16,562 per partition; top 48,824 at synthesis with its units kept as modules (41,414 flat in top-11), under the specification's 1.5 times 42,000 | pair-12, top-12 |
-| Mutants, top | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | top-11, top-10 |
+| Mutants, top | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; the two survivors proved unable to change a port (`make formal`) | CI run of `22501cb` |
 | Mutants, partition | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | pair-12 |
 
 Three top mutants survive the mutant check of run top-11, and two of them
@@ -112,8 +112,9 @@ ten tests fail on that mutant (first at cycle 39, "chip select of
 u_table_a2 port 0 active in cycle 38 (group 0), but lane 2 of pair 2 is
 empty") and pass on the RTL in sign-off's own bench check (33 s for all
 ten). A first version bound a monitor into the design, which sign-off's
-design check refuses. The mutant check itself has not been run again with
-the new bench yet. The rule's other half, selects held inactive while
+design check refuses. In the CI run of commit `22501cb` the mutant check
+catches it: 29 of 30 mutants and 19 of 20 in control are caught, and the
+two that survive are the two proved above. The rule's other half, selects held inactive while
 `scan_en` or `test_mode` is high, is not exercised, since the bench holds
 both low.
 
