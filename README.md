@@ -46,9 +46,10 @@ miss stands with its figure in `signoff/pending`. The RTL is frozen at
 Figures come from the runs recorded in `runs/runs.rst`. The partition's
 sign-off figures come from pair-12 (`make signoff` from a clone at commit
 `a8b324c`, the partition's stages built at the same content in the working
-tree and read as up to date); rows marked pair-11 come from `make signoff`
-from a clean checkout at `7ecc353` and have not been measured on pair-12
-yet. The top's come from top-11 (the same run at `7ecc353`, old floorplan),
+tree and read as up to date). That run was stopped in the top's detailed
+route, so the partition's own checks (clock arrival, hold buffers, scan
+shift) were run on pair-12's final database by their scripts from the
+working tree at commit `0362ca1`. The top's come from top-11 (the same run at `7ecc353`, old floorplan),
 with top-10 (`make signoff` from a clean checkout at commit `323c071`) in
 parentheses. The own checks are those that `make signoff` runs.
 
@@ -56,14 +57,14 @@ parentheses. The own checks are those that `make signoff` runs.
 |---|---|---|---|
 | Partition setup at ss 1.60 V 100 C with OCV | 12.5 ns, 0.4 ns uncertainty | +0.287 ns (sign-off) | pair-12 |
 | Partition hold, all corners | 0 ns, 50 ps uncertainty | +0.014 ns | pair-12 |
-| Partition clock | insertion 6.0 ns, skew 0.7 ns, slew 150 ps | clock slew 110.04 ps at tt, port skew 0.114 ns at ss, insertion 2.59 ns and skew 0.321 ns (sign-off) | pair-12 |
+| Partition clock | insertion 6.0 ns, skew 0.7 ns, slew 150 ps | clock slew 110.04 ps at tt, port skew 0.114 ns at ss (sign-off); insertion 2.59 ns and skew 0.307 ns at the slow corner, 1.03 and 0.160 ns fast (own clock-arrival check) | pair-12 |
 | Partition slew | 0.75 ns | none over | pair-12 |
 | Partition DRC, LVS, antennas, crossings, equivalence, RTL, gate-level bench | clean | clean | pair-12 |
 | Partition static IR drop | 1% | 0.0068% | pair-12 |
 | Partition power | | 20.35 mW over the workload | pair-12 |
 | Partition outline | 3:2 tall, 50% utilization, met1 to met4; die 425,000 to 490,000 um2 | 557.52 x 837.76 um (1.50), 467,068 um2, 50.8% final, met1 to met4 | pair-12 |
-| Partition hold buffers | under 8% of cell area | 0.80% | pair-11 |
-| Partition scan shift | every chain | 6 of 6 chains pass | pair-11 |
+| Partition hold buffers | under 8% of cell area | 1.83% | pair-12 |
+| Partition scan shift | every chain | 6 of 6 chains pass | pair-12 |
 | Four-state reset check | no unknown control output | passes | pair-11, CI |
 | Coverage | 90% of lines and branches | 99.7% lines, 98.5% branches (top), 99.3% and 98.6% (partition) | top-11, pair-12 |
 | Throughput | 2 cycles per crossing | 2.0 | bench |
