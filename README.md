@@ -65,7 +65,7 @@ parentheses. The own checks are those that `make signoff` runs.
 | Partition outline | 3:2 tall, 50% utilization, met1 to met4; die 425,000 to 490,000 um2 | 557.52 x 837.76 um (1.50), 467,068 um2, 50.8% final, met1 to met4 | pair-12 |
 | Partition hold buffers | under 8% of cell area | 1.83% | pair-12 |
 | Partition scan shift | every chain | 6 of 6 chains pass | pair-12 |
-| Four-state reset check | no unknown control output | passes | pair-11, CI |
+| Four-state reset check | no unknown control output | passes | CI run of `22501cb` |
 | Coverage | 90% of lines and branches | 99.7% lines, 98.5% branches (top), 99.3% and 98.6% (partition) | top-11, pair-12 |
 | Throughput | 2 cycles per crossing | 2.0 | bench |
 | Latency, cluster to space point | at most 17 cycles | 17 | bench |
