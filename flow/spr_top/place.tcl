@@ -52,11 +52,28 @@ if {[info exists ::env(TOP_FENCE_FILL)]} {
   set fence_fill $::env(TOP_FENCE_FILL)
 }
 set fences [dict create]
+# A trial may hold the port registers in a column in the middle of the
+# north channel (TOP_PORT_IN_MIDDLE), between the lists of u_pair1 and
+# u_pair2, so that the slot bus runs half the row each way.
+set port_in_middle [expr {[info exists ::env(TOP_PORT_IN_MIDDLE)] && $::env(TOP_PORT_IN_MIDDLE)}]
+set column_half 80.0
 for {set pair 0} {$pair < 4} {incr pair} {
   lassign $pair_box($pair) x1 y1 x2 y2
+  if {$port_in_middle && $pair == 1} {
+    set x2 [expr {$x2 + 20 - $column_half}]
+  } elseif {$port_in_middle && $pair == 2} {
+    set x1 [expr {$x1 - 20 + $column_half}]
+  }
   set prefix "g_list\\\[$pair\\\].u_list/"
   set depth [expr {[fence_cell_area $block $prefix] / $fence_fill / ($x2 - $x1 - 10)}]
   dict set fences list$pair [list $prefix [list [expr {$x1 + 5}] [expr {$y2 + 10}] [expr {$x2 - 5}] [expr {$y2 + 10 + $depth}]]]
+}
+if {$port_in_middle} {
+  lassign $pair_box(1) - - middle_west top_edge
+  lassign $pair_box(2) middle_east
+  set center [expr {($middle_west + $middle_east) / 2}]
+  dict set fences port_in [list u_port_in/ [list [expr {$center - $column_half + 5}] [expr {$top_edge + 10}] \
+    [expr {$center + $column_half - 5}] [expr {$band_top - 20}]]]
 }
 lassign $pair_box(0) row_west row_bottom
 lassign $pair_box(3) - - row_east row_top
