@@ -17,7 +17,7 @@ placements and the top's congestion map after its repairs
 (`runs/spr_top_congestion.png`, run top-9) lie beside it in `runs/`, with
 the worst setup and hold paths of both levels' sign-off runs as report
 excerpts and pictures (`runs/spr_*_worst_paths.txt` and `.svg`, written by
-`make worst-paths`). The top picture and the congestion map show the old
+`make worst-paths`; the partition's from pair-12, the top's from top-11). The top picture and the congestion map show the old
 floorplan, with the router at the west end and the merger at the east end.
 
 **Status: the partition is signed off by `signoff`; the top is not.**
