@@ -14,8 +14,8 @@ top_orfs = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOM
 # Run one top stage script with the flow's settings
 top_stage = QT_QPA_PLATFORM=offscreen $(call top_orfs) run RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=$(CURDIR)/flow/spr_top/$(2).tcl
 
-.PHONY: sram-views spr_top-synth spr_top-floorplan spr_top-place spr_top-cts spr_top-groute spr_top-droute spr_top-final
-.PHONY: spr_top-gds spr_top-check spr_top-picture top-stamp-force
+.PHONY: sram-views spr_top-synth spr_top-floorplan spr_top-place spr_top-cts spr_top-groute spr_top-droute spr_top-eco
+.PHONY: spr_top-final spr_top-gds spr_top-check spr_top-picture top-stamp-force
 
 sram-views: $(SRAM_VIEW_FILES)
 spr_top-synth: $(TOP_BUILD)/1_synth.v
@@ -24,6 +24,7 @@ spr_top-place: $(TOP_BUILD)/3_place.odb
 spr_top-cts: $(TOP_BUILD)/4_cts.odb
 spr_top-groute: $(TOP_BUILD)/5_groute.odb
 spr_top-droute: $(TOP_BUILD)/6_droute.odb
+spr_top-eco: $(TOP_BUILD)/6_eco.odb
 spr_top-final: $(TOP_BUILD)/7_final.odb
 spr_top-gds: $(TOP_BUILD)/7_final.gds
 
@@ -38,7 +39,8 @@ TOP_PLACE_INPUTS := $(TOP_BUILD)/2_floorplan.odb flow/spr_top/place.tcl flow/spr
 TOP_CTS_INPUTS := $(TOP_BUILD)/3_place.odb flow/spr_top/cts.tcl flow/spr_top/groups.tcl flow/common/clock_sinks.tcl $(TOP_COMMON)
 TOP_GROUTE_INPUTS := $(TOP_BUILD)/4_cts.odb flow/spr_top/groute.tcl flow/spr_top/groups.tcl flow/spr_top/macro_cover.tcl flow/spr_top/cuts.tcl $(TOP_COMMON)
 TOP_DROUTE_INPUTS := $(TOP_BUILD)/5_groute.odb flow/spr_top/droute.tcl $(TOP_COMMON)
-TOP_FINAL_INPUTS := $(TOP_BUILD)/6_droute.odb flow/spr_top/final.tcl $(TOP_COMMON)
+TOP_ECO_INPUTS := $(TOP_BUILD)/6_droute.odb flow/spr_top/eco.tcl flow/spr_top/extract.tcl flow/spr_top/groups.tcl flow/spr_top/macro_cover.tcl $(TOP_COMMON)
+TOP_FINAL_INPUTS := $(TOP_BUILD)/6_eco.odb flow/spr_top/final.tcl $(TOP_COMMON)
 TOP_GDS_INPUTS := $(TOP_BUILD)/7_final.odb $(TOP_CONFIG)
 
 # Write the SRAM run-time views
@@ -59,6 +61,8 @@ $(TOP_BUILD)/stamps/groute.sha: $(filter-out $(TOP_PAIR_VIEWS)/%,$(TOP_GROUTE_IN
 	@$(TOP_STAMP) $@ $(TOP_GROUTE_INPUTS)
 $(TOP_BUILD)/stamps/droute.sha: $(filter-out $(TOP_PAIR_VIEWS)/%,$(TOP_DROUTE_INPUTS)) $(TOP_PAIR_VIEWS)/spr_pair_typ.lib top-stamp-force
 	@$(TOP_STAMP) $@ $(TOP_DROUTE_INPUTS)
+$(TOP_BUILD)/stamps/eco.sha: $(filter-out $(TOP_PAIR_VIEWS)/%,$(TOP_ECO_INPUTS)) $(TOP_PAIR_VIEWS)/spr_pair_typ.lib top-stamp-force
+	@$(TOP_STAMP) $@ $(TOP_ECO_INPUTS)
 $(TOP_BUILD)/stamps/final.sha: $(filter-out $(TOP_PAIR_VIEWS)/%,$(TOP_FINAL_INPUTS)) $(TOP_PAIR_VIEWS)/spr_pair_typ.lib top-stamp-force
 	@$(TOP_STAMP) $@ $(TOP_FINAL_INPUTS)
 # The partition's layout is stamped but not built from here, since its own flow may be running.
@@ -85,6 +89,8 @@ $(TOP_BUILD)/5_groute.odb: $(TOP_BUILD)/stamps/groute.sha
 	$(call top_stage,5_groute,groute)
 $(TOP_BUILD)/6_droute.odb: $(TOP_BUILD)/stamps/droute.sha
 	$(call top_stage,6_droute,droute)
+$(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/stamps/eco.sha
+	$(call top_stage,6_eco,eco)
 $(TOP_BUILD)/7_final.odb: $(TOP_BUILD)/stamps/final.sha
 	$(call top_stage,7_final,final)
 

@@ -1,6 +1,6 @@
 # Top fill, extraction, timing report and hand-off files
 
-set design_input $::env(TOP_BUILD)/6_droute.odb
+set design_input $::env(TOP_BUILD)/6_eco.odb
 source [file join [file dirname [info script]] load.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
