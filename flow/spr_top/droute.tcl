@@ -13,9 +13,11 @@ set_routing_layers -signal met1-met5 -clock met3-met5
 # In top-9 (overflow 14,745) the first pass left 137,435 violations and the
 # next nine iterations 86,865, 83,261, 25,349, 13,192, 10,168, 8,613, 8,068,
 # 7,288 and 6,871, at 4 to 15 minutes each: past the seventh an iteration
-# gains little, so the router stops there (8,068).
+# gained little over that overflow. Over a global route that nearly fits
+# (top-15, 1,249) the router gets the 24 iterations that the partition's
+# route needed at most (20 in pair-12).
 set route_args [list \
-  -output_drc $::env(TOP_BUILD)/reports/6_droute_drc.rpt -droute_end_iter 7 -verbose 1 -drc_report_iter_step 10]
+  -output_drc $::env(TOP_BUILD)/reports/6_droute_drc.rpt -droute_end_iter 24 -verbose 1 -drc_report_iter_step 10]
 detailed_route {*}$route_args
 
 # Repair the antennas that remain, then route again

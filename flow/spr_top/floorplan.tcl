@@ -33,8 +33,8 @@ set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
 puts [format "floorplan: partition %.2f x %.2f um, memory %.2f x %.2f um" $pair_width $pair_height $sram_width $sram_height]
 
 # Stack the rows from the south edge
-# Memory rows sit about 30 um inside the die edges, and 300 um channels
-# separate them from the partition row. The channels carry half of every
+# Memory rows sit about 30 um inside the die edges, and channels of about
+# 340 um separate them from the partition row. The channels carry half of every
 # bus past the partitions. With 140 um the global route overflowed where
 # the point buses run to the merger; with 180 um it overflowed by 75,962
 # after the trees (run top-7), and the cut beside u_pair0 used 99% of its
@@ -48,7 +48,22 @@ set edge_gap 30.0
 if {[info exists ::env(TOP_EDGE_GAP)]} {
   set edge_gap $::env(TOP_EDGE_GAP)
 }
-set memory_channel 300.0
+
+# Size the channels
+# The north channel is taller than the south one. It holds the router lists,
+# the slot bus along them and the A sides of the table ports, and it
+# overflowed horizontally by 4,031 in top-13 where the south channel
+# overflowed by 816; at 360 um it read 1,133 (top-14). The partition row's
+# top edge also sits 0.8 um above a routing cell edge: at 0.06 um above one
+# (top-14), the cell row holding the north pins lay wholly inside the
+# partition, and every pin there counted as vertical overflow (946 of the
+# row's 1,283). The die height of 2430 um keeps the outline inside the
+# specification's area goal (10.12 mm2) at a width of 1.7 times the height.
+set south_channel 335.0
+set north_channel 355.0
+if {[info exists ::env(TOP_NORTH_CHANNEL)]} {
+  set north_channel $::env(TOP_NORTH_CHANNEL)
+}
 set gcell 6.9
 proc routing_cell_edge {y} {
   global gcell
@@ -56,9 +71,9 @@ proc routing_cell_edge {y} {
 }
 set south_top [routing_cell_edge [expr {$edge_gap + $sram_height}]]
 set south_y [expr {$south_top - $sram_height}]
-set north_top [routing_cell_edge [expr {$south_top + 2 * $memory_channel + $pair_height + $sram_height}]]
+set pair_y [expr {[routing_cell_edge [expr {$south_top + $south_channel + $pair_height}]] - $pair_height}]
+set north_top [routing_cell_edge [expr {$pair_y + $pair_height + $north_channel + $sram_height}]]
 set north_y [expr {$north_top - $sram_height}]
-set pair_y [expr {($south_top + $north_y - $pair_height) / 2}]
 if {[info exists ::env(TOP_CHANNEL_SHIFT)]} {
   set pair_y [expr {$pair_y - $::env(TOP_CHANNEL_SHIFT)}]
 }
@@ -71,7 +86,7 @@ if {[info exists ::env(TOP_SRAM_GAP)]} {
   set sram_gap $::env(TOP_SRAM_GAP)
 }
 set sram_row_width [expr {4 * $sram_width + 3 * $sram_gap}]
-set die_width 4200.0
+set die_width 4140.0
 if {[info exists ::env(TOP_DIE_WIDTH)]} {
   set die_width $::env(TOP_DIE_WIDTH)
 }

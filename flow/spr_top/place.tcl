@@ -86,12 +86,17 @@ set merger_place middle
 if {[info exists ::env(TOP_MERGER_PLACE)]} {
   set merger_place $::env(TOP_MERGER_PLACE)
 }
+# The merger sits 50 um above the south memories, 160 um deep. At 200 um
+# deep and 50 um below the row, the top 50 um of its fence overflowed
+# vertically by 1,096 where the point buses turn into it (top-14). Wider and
+# shallower, the buses drop into more columns, with over 100 um of channel
+# above it for the turn.
 if {$merger_place eq "middle"} {
-  set depth [expr {min(200.0, $row_bottom - $band_bottom - 100)}]
+  set depth 160.0
   set width [expr {$merger_area / $depth}]
   set center [expr {($row_west + $row_east) / 2}]
-  dict set fences merger [list u_merger/ [list [expr {$center - $width / 2}] [expr {$row_bottom - 50 - $depth}] \
-    [expr {$center + $width / 2}] [expr {$row_bottom - 50}]]]
+  dict set fences merger [list u_merger/ [list [expr {$center - $width / 2}] [expr {$band_bottom + 50}] \
+    [expr {$center + $width / 2}] [expr {$band_bottom + 50 + $depth}]]]
 } else {
   set width [expr {$memory_east - 10 - ($row_east + 20)}]
   set height [expr {$merger_area / $width}]
@@ -110,9 +115,11 @@ global_placement -skip_io -density $place_density
 source [file join [file dirname [info script]] pins.tcl]
 global_placement -density $place_density -timing_driven
 
-# Stitch the top's chains by location
-stitch_scan_chains clk {24 25 26 27 28 29 30}
-stitch_scan_chains ring_clk {31}
+# Stitch the top's chains on each side of the partition row
+source [file join [file dirname [info script]] scan_halves.tcl]
+set row_middle [expr {([lindex $pair_box(0) 1] + [lindex $pair_box(0) 3]) / 2}]
+stitch_scan_halves clk {24 25 26 27 28 29 30} $row_middle
+stitch_scan_halves ring_clk {31} $row_middle
 
 # Carry each partition's chains to their top ports
 set block [ord::get_db_block]
