@@ -335,22 +335,27 @@ pins in the east.
      - 557.52 x 837.76 um
      - 1.5 tall, sized for 50% utilization of its final cell area
    * - Top die
-     - 4200 x 2340 um
-     - 1.79 wide. The height follows from the stack below; the width keeps
-       the outline near 2:1 within the specification's area goal of
-       10.12 mm2 (9.83 mm2)
+     - 4140 x 2430 um
+     - 1.70 wide. The height follows from the stack below. The width is the
+       least that keeps the height at most 1/1.7 of it, and the area
+       (10.06 mm2) stays within the specification's goal of 10.12 mm2
    * - Memory rows
-     - 32.76 um (south) and 34.6 um (north) inside the die edges, 60 um
+     - 32.76 um (south) and 34.9 um (north) inside the die edges, 60 um
        apart, centred on the die (2912.4 um long)
      - A copies mirrored (MX) north, B copies R0 south, so that ``dout1``
        and ``clk1`` face the partitions
    * - Memory-to-partition channels
-     - 300.9 um
+     - 335.2 um south, 356.3 um north
      - Each holds one row of fenced units, the table ports and the buses
-       along it
+       along it. The north channel also carries the slot bus past the
+       lists, and at 300 um it overflowed horizontally by 4,031 (run
+       top-13)
    * - Partition row
-     - ``u_pair0`` to ``u_pair3``, R0, 40 um channels, centred on the die
-     - The channels have no rows, so they hold no cells
+     - ``u_pair0`` to ``u_pair3``, R0, 40 um channels, centred on the die,
+       top edge 0.8 um above a global-routing cell edge
+     - The channels have no rows, so they hold no cells. With the top edge
+       0.06 um above a cell edge, the router saw every north pin inside a
+       blocked cell (946 of overflow in run top-14)
    * - Router list fences
      - One per partition, the partition's width less 5 um at each side, from
        10 um above the partition, deep enough for a 38% fill of the list's
@@ -359,12 +364,14 @@ pins in the east.
        north pins. One slot bus of 259 bits a list runs once along the
        channel, in place of four list buses out of one crossbar
    * - Merger fence
-     - 200 um deep in the south channel, 50 um below the partition row,
-       centred on the row and wide enough for a 38% fill (about 1,370 um)
+     - 160 um deep, 50 um above the south memories, centred on the row and
+       wide enough for a 38% fill (about 1,720 um)
      - The point buses (198 bits a partition) meet half way along the row,
-       and only the 121-bit result runs on to the east edge. The band above
-       it keeps room for the window multiplexers of ``u_pair1`` and
-       ``u_pair2``
+       and only the 121-bit result runs on to the east edge. The band of
+       about 125 um above it lets the buses turn into the fence and keeps
+       room for the window multiplexers of ``u_pair1`` and ``u_pair2``. At
+       200 um deep and 50 um below the row, the fence's top 50 um
+       overflowed vertically by 1,096 (run top-14)
    * - Gaps between memories
      - Rows kept, no blockage
      - The memories' side address pins need their port registers beside
@@ -376,6 +383,15 @@ placement judge read 16,604 of overflow and -1.74 ns placed, at 38% 9,138
 and +0.58 ns (runs top-12 t3 and t4). Placement blockages are not used: the
 global placer counts each blockage against every fence's free area and
 diverged (GPL-0305).
+
+The top's scan chains are stitched by place after global placement, and
+each stays on one side of the partition row. The flops south of the row's
+middle get two chains and those north of it five, in proportion to their
+counts (770 and 591 flops a chain in run top-15). The ring chain runs
+through the south half and back through the north half, so it crosses the
+row once. Stitched in bands of height, the middle band crossed the row in
+every 20 um column (58 scan nets in run top-13), and the row can be crossed
+only in its three channels and beyond its ends.
 
 Each memory's top edge sits 0.8 um above a multiple of the 6.9 um
 global-routing cell, since other offsets overflowed at the memories' edges.
