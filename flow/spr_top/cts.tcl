@@ -52,16 +52,7 @@ center_clock_gates
 fence_adopt_cells
 detailed_placement
 
-# Build the trees
-# clkbuf_8 and clkbuf_16 only: with clkbuf_4 and clkbuf_8, clkbuf_8s drove 0.2 to 0.3 pF of tree wire at 0.5 to 0.8 ns a level, and the mean register arrival was 6.95 ns at the slow corner; with these it was 6.04 (run top-8, trials c2 and c3 on run top-7's placement).
-# The partitions' views carry their own insertion delay, which the tree builder balances against the top's registers.
-# Dummy loads are left out, because the tree builder finds no layout for its dummy inverter with two corners loaded (CTS-0118).
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
-  -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -sink_clustering_size 20 -sink_clustering_max_diameter 40
-move_stray_sinks
-
-# Balance the branches by removing the builder's surplus delay buffers
+# Read the partition's own latency at both corners
 # The partition's latency is the mean of its slow view's shortest and longest clock tree paths.
 proc partition_latency {{corner slow}} {
   set lib_file [lsearch -inline $::env([string toupper $corner]_LIB_FILES) *spr_pair_$corner.lib]
@@ -80,6 +71,38 @@ proc partition_latency {{corner slow}} {
   return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
 }
 set ::partition_latency [partition_latency]
+set ::partition_latency_fast [partition_latency fast]
+
+# Read a pin's clk arrival at one corner in ns
+proc corner_arrival {pin_name corner} {
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set arrivals [::clock_arrival::at_vertex $vertex rise]
+  if {![dict exists $arrivals clk $corner]} {
+    return ""
+  }
+  return [expr {[dict get $arrivals clk $corner] * 1e9}]
+}
+
+# Build the trees
+# clkbuf_8 and clkbuf_16 only: with clkbuf_4 and clkbuf_8, clkbuf_8s drove 0.2 to 0.3 pF of tree wire at 0.5 to 0.8 ns a level, and the mean register arrival was 6.95 ns at the slow corner; with these it was 6.04 (run top-8, trials c2 and c3 on run top-7's placement).
+# The partitions' views carry their own insertion delay, which the tree builder balances against the top's registers.
+# Dummy loads are left out, because the tree builder finds no layout for its dummy inverter with two corners loaded (CTS-0118).
+# A designed trunk feeds the regions' taps and the builder works below them
+# (trunk.tcl). On top-14's placement it took the slow corner's register
+# skew from 2.13 to 0.45 ns and put 16 of 16 memory clocks in their window
+# (trials k7 and k8); TOP_CLOCK_TRUNK=0 builds the stock tree instead, for
+# comparison. The trunk moves its own stray registers, because
+# move_stray_sinks would take its delay pads for registers.
+if {![info exists ::env(TOP_CLOCK_TRUNK)] || $::env(TOP_CLOCK_TRUNK) ne "0"} {
+  source [file join [file dirname [info script]] trunk.tcl]
+} else {
+  clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+    -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+    -sink_clustering_size 20 -sink_clustering_max_diameter 40
+  move_stray_sinks
+}
+
+# Balance the branches by removing the builder's surplus delay buffers
 puts [format "cts: partition latency %.3f ns at the slow corner" $::partition_latency]
 # Trimmed so, the mean register arrival fell from 6.04 to 5.70 ns (run top-8, trial c4).
 trim_delay_buffers $::partition_latency 0.6 0.1
@@ -105,28 +128,24 @@ proc clock_root {net} {
         set driver $pin
       }
     }
-    if {$driver eq "" || ![string match *clkbuf* [[[$driver getInst] getMaster] getName]]} {
+    # Pass the trunk's delay pads too
+    if {$driver eq "" || ![regexp {__clk(dly)?buf} [[[$driver getInst] getMaster] getName]]} {
       return $net
     }
     set net [[[$driver getInst] findITerm A] getNet]
   }
   return $net
 }
-proc corner_arrival {pin_name corner} {
-  set vertex [lindex [[get_pins $pin_name] vertices] 0]
-  set arrivals [::clock_arrival::at_vertex $vertex rise]
-  if {![dict exists $arrivals clk $corner]} {
-    return ""
-  }
-  return [expr {[dict get $arrivals clk $corner] * 1e9}]
-}
-set ::partition_latency_fast [partition_latency fast]
 set clock_port_net [[$block findBTerm clk] getNet]
 estimate_parasitics -placement
 report_worst_slack -max > /dev/null
 set ::candidates {}
 foreach inst [$block getInsts] {
   if {![string match *clkbuf* [[$inst getMaster] getName]] || [string match clkbuf_memory_* [$inst getName]]} {
+    continue
+  }
+  # Keep the memories off the trunk, whose taps are already balanced
+  if {[regexp {^clkbuf_(trunk|tap|pad)_} [$inst getName]]} {
     continue
   }
   set output [$inst findITerm X]
