@@ -107,21 +107,22 @@ The worst lane is lane 2 in group-0 cycles, read from port 0 of copy A.
 Copy A is mirrored, so its port 0 faces the north die edge, while lane 2
 enters the partition on its south edge. Its data goes round the memory,
 down a channel between partitions or past the row's end, and across the
-south channel. In the 4200 x 2340 um floorplan this is 2.0 to 2.4 mm, and
-the two outer copies, which stand about 220 um off their memories, have
-the longest paths.
+south channel. In the 4140 x 2430 um floorplan this is 2.1 to 2.5 mm (the
+north channel is 356 um and the south one 335 um), and the two outer
+copies, which stand about 220 um off their memories, have the longest
+paths.
 
 ============================================  ==========
 Part of the path                              Delay (ns)
 ============================================  ==========
 SRAM clock later than the window registers    0.5
 SRAM clock to read data, with the 10% derate  0.58
-Wire, about 2.4 mm                            2.28
+Wire, about 2.5 mm                            2.38
 Forwarding multiplexer at the top             0.4
-Total after the falling edge                  3.76
+Total after the falling edge                  3.86
 ============================================  ==========
 
-The budget of 4.0 ns leaves the top only 0.24 ns on this path, so the flat
+The budget of 4.0 ns leaves the top only 0.14 ns on this path, so the flat
 timing of the final layout decides it (the window rows of the generated
 table in the flat timing section, marked as estimates). The geometry above
 is that of the first plan; this path was derived again for the floorplan

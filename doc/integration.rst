@@ -16,7 +16,7 @@ configuration ring. The main clock ``clk`` runs at 80 MHz and the ring clock
 ``ring_clk`` at 10 MHz, asynchronous to it. The behaviour at the ports is given
 in the interface specification, and the floorplan, clocks and power grid in
 the implementation plan. The floorplan that the flow now builds is
-4200 x 2340 um (implementation plan, section Floorplan).
+4140 x 2430 um (implementation plan, section Floorplan).
 
 What you receive
 ----------------
@@ -80,7 +80,7 @@ and east edges (section Supplies and IR drop).
 
 The table below was generated from the abstract that a development run of the
 hand-off wrote from run top-11, the last top routed to GDS, which is
-4400 x 2300 um. The flow has since moved to the 4200 x 2340 um floorplan and
+4400 x 2300 um. The flow has since moved to the 4140 x 2430 um floorplan and
 places the pins along the data flow, so the release run's table will differ in
 its spans. On the west edge the cluster
 slots now run from the middle of the partition row to 20 um below the north
@@ -411,8 +411,8 @@ What has not been run:
   development run at commit ``2270393`` with uncommitted changes, on the
   databases of top-11 and pair-11. Its views in ``build/handoff_dev/run/`` are
   not for integration.
-- The 4200 x 2340 um floorplan and its pin placement have been taken to
-  placement only (run top-12, placement judge), not routed.
+- The 4140 x 2430 um floorplan, its pin placement and the designed clock
+  trunk have not yet been through a whole sign-off run.
 - The Clock arrival page and the section Flat timing of the Partition port
   budgets page have not been generated from a release run.
 - No chip-level check of any kind has been run against the block, in

@@ -272,27 +272,66 @@ partition's insertion delay at each corner. Each memory clock pin is reached
 is held only until the next rising edge. ``ring_clk`` has its own tree. Clock
 gates (``spr_clock_gate``) hold the banks that load once per crossing.
 
-At the top the stock tree builder is steered in four places
-(``flow/spr_top/cts.tcl``). A ``clkbuf_16`` beside each clock pin drives
-the wire to its tree's root, which the port's ``buf_4`` drove in 1.3 to
-1.5 ns at the slow corner for ``clk``; the ``ring_clk`` port saw 683 fF and
-its root buffer a 2.94 ns slew without one (run top-11). Each clock gate moves to the middle of its
-registers before the tree is built, since a gate left beside its enable
-logic drove up to 0.33 pF of wire into its own tree. The builder pads every
-branch to its latest one with delay buffers and overshoots behind clock
-gates (table-port registers came 1.1 ns after the latest unpadded branch),
-so a balancing step of its own removes surplus delay buffers, round by
-round, wherever every sink below one stays within 0.6 ns before the latest
-unpadded arrival and some lie more than 0.1 ns after it; a partition pin
-counts with the partition's latency from its slow view. The memory clock
-pins are taken off before the tree and hang on the ungated register tree
-after it, each through a ``clkbuf_4``. Each hangs on the tree buffer whose
-arrival, with the new buffer and its wire, comes nearest 0.25 ns after the
-window registers of its partition at both corners (the partition's clock
-pin plus its latency from the views), and a memory that misses is moved
-once more with the error that it showed. On the nearest leaf buffer, 14 of
-16 memories came 0.5 to 1.7 ns late at the slow corner (run top-12 t5);
-hung by arrival, 15 of 16 land inside the window at both corners.
+At the top, ``clk`` is distributed by a designed trunk, and the stock tree
+builder builds only below its taps (``flow/spr_top/cts.tcl`` and
+``flow/spr_top/trunk.tcl``). A ``clkbuf_16`` beside each clock pin drives
+the wire onwards, since the port's ``buf_4`` took 1.3 to 1.5 ns at the slow
+corner for ``clk`` and the ``ring_clk`` port saw 683 fF with a 2.94 ns slew
+at its root buffer without one (run top-11). From the ``clk`` buffer a hub
+about 650 um east starts two spines of ``clkbuf_16``, one just north and one
+just south of the partition row, with a node at each end of the row and in
+each channel, about 600 um apart. A spine stage drives about 150 fF and
+takes about 0.45 ns at the slow corner. The taps hang on the nearest node
+on their own side of the row, since only met5 crosses it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - Place
+     - Sinks
+   * - Partition
+     - Beside each partition's clock pin, fed from the north end of its
+       channel (``u_pair0`` from the west end)
+     - The partition's ``clk`` pin
+   * - Register region
+     - At the median of its registers
+     - The port registers, each router list, the merger, the table ports
+       north and south of the row, the table engine, the ring and snapshot
+       logic, and the pass-through. A register more than 600 um from its
+       region's tap moves to the nearest register tap
+   * - Clock gates
+     - At the median of the region's gates
+     - Every clock gate of a region, so that its registers come one gate
+       and one tree later than the region's own
+
+Each tap gets a chain of ``clkdlybuf4s50_1`` and ``clkbuf_1`` pads, sized at
+both corners, so that the middle of its registers' arrivals meets the
+latest tap, and each partition pin leads by the partition's own latency
+from its slow and fast views. Four rounds of sizing and one of timing only
+settle it. ``ring_clk`` gets its own stock tree below its pin buffer. On
+run top-14's placement this gave register arrivals of 5.10 to 5.55 ns at
+the slow corner and 2.01 to 2.27 ns at the fast one, the partitions'
+registers 5.26 to 5.40 ns through their pins, and 377 hold buffers, against
+4.13 to 6.26 ns and 1,554 hold buffers with the stock tree (trials k7 and
+k8, placement parasitics). Skew is 0.45 ns across the registers and 0.68 ns
+with the memory clock pins, against the specification's 0.7 ns.
+
+Each clock gate moves to the middle of its registers before the tree is
+built, since a gate left beside its enable logic drove up to 0.33 pF of wire
+into its own tree. A balancing step then removes the builder's surplus
+delay buffers below the taps. The memory clock pins are taken off before the
+tree and hang on the ungated register tree after it, each through a
+``clkbuf_4``, never on a trunk, tap or pad buffer. Each hangs on the tree
+buffer whose arrival, with the new buffer and its wire, comes nearest
+0.25 ns after the window registers of its partition at both corners (the
+partition's clock pin plus its latency from the views), and a memory that
+misses is moved once more with the error that it showed. With the trunk, 16
+of 16 land inside the window at both corners on run top-14's placement.
+Note that a memory 0.5 ns after registers that sit in the middle of a
+0.45 ns spread stands 0.725 ns after the earliest register, so the window
+alone does not hold the skew limit. The clock-arrival check measures skew
+over every sink, memories included.
 
 Size
 ----

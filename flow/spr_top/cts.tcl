@@ -84,23 +84,12 @@ proc corner_arrival {pin_name corner} {
 }
 
 # Build the trees
-# clkbuf_8 and clkbuf_16 only: with clkbuf_4 and clkbuf_8, clkbuf_8s drove 0.2 to 0.3 pF of tree wire at 0.5 to 0.8 ns a level, and the mean register arrival was 6.95 ns at the slow corner; with these it was 6.04 (run top-8, trials c2 and c3 on run top-7's placement).
-# The partitions' views carry their own insertion delay, which the tree builder balances against the top's registers.
-# Dummy loads are left out, because the tree builder finds no layout for its dummy inverter with two corners loaded (CTS-0118).
-# A designed trunk feeds the regions' taps and the builder works below them
-# (trunk.tcl). On top-14's placement it took the slow corner's register
+# A designed trunk feeds the regions' taps and the stock builder works below
+# them (trunk.tcl). On top-14's placement it took the slow corner's register
 # skew from 2.13 to 0.45 ns and put 16 of 16 memory clocks in their window
-# (trials k7 and k8); TOP_CLOCK_TRUNK=0 builds the stock tree instead, for
-# comparison. The trunk moves its own stray registers, because
+# (trials k7 and k8). The trunk moves its own stray registers, because
 # move_stray_sinks would take its delay pads for registers.
-if {![info exists ::env(TOP_CLOCK_TRUNK)] || $::env(TOP_CLOCK_TRUNK) ne "0"} {
-  source [file join [file dirname [info script]] trunk.tcl]
-} else {
-  clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
-    -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-    -sink_clustering_size 20 -sink_clustering_max_diameter 40
-  move_stray_sinks
-}
+source [file join [file dirname [info script]] trunk.tcl]
 
 # Balance the branches by removing the builder's surplus delay buffers
 puts [format "cts: partition latency %.3f ns at the slow corner" $::partition_latency]

@@ -95,16 +95,16 @@ proc eco_measure {what} {
     slew [sta::max_slew_violation_count] \
     capacitance [sta::max_capacitance_violation_count] \
     fanout [llength [eco_fanout_nets]] \
-    setup [worst_slack -max -corner slow] \
+    setup [expr {min([worst_slack -max -corner slow], [worst_slack -max -corner fast])}] \
     setup_tns [total_negative_slack -max -corner slow] \
-    hold [worst_slack -min -corner fast] \
+    hold [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast])}] \
     hold_tns [total_negative_slack -min -corner fast] \
     antennas [check_antennas] \
     violations $::route_violations \
     unrouted [eco_unrouted_nets]]
   dict with figures {
-    puts [format "eco: %s: %d slew, %d capacitance and %d fanout misses, setup %.3f ns (TNS %.2f) at slow,\
-      hold %.3f ns (TNS %.2f) at fast, %d antenna nets, %d route violations, %d unrouted nets" \
+    puts [format "eco: %s: %d slew, %d capacitance and %d fanout misses, setup %.3f ns (TNS %.2f at slow),\
+      hold %.3f ns (TNS %.2f at fast), %d antenna nets, %d route violations, %d unrouted nets" \
       $what $slew $capacitance $fanout $setup $setup_tns $hold $hold_tns $antennas $violations $unrouted]
   }
   return $figures
@@ -175,6 +175,10 @@ proc eco_upsize {} {
       if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
         error "eco: no net on the pin $name"
       }
+      # Leave the clock trees alone, since a new size would shift a balanced branch
+      if {[[$pin getNet] getSigType] eq "CLOCK"} {
+        continue
+      }
       foreach net_pin [[$pin getNet] getITerms] {
         if {[$net_pin isOutputSignal]} {
           dict set drivers [[$net_pin getInst] getName] $net_pin
@@ -214,23 +218,35 @@ proc eco_upsize {} {
   }
   puts "eco: [dict size $resized] drivers upsized"
 
-  # Buffer the data drivers that have no larger size
-  # A clock driver is left to the record, because a data buffer in a tree
-  # would shift its branch.
+  # Split the wires of the data drivers that have no larger size
+  # A buf_16 goes half way from the driver to its loads, so each half of the
+  # wire gets a full-size driver.
   set buffered 0
   set units [expr {double([$block getDbUnitsPerMicron])}]
   dict for {name driver_pin} $stuck {
     set net [$driver_pin getNet]
-    if {[$net getSigType] eq "CLOCK"} {
-      puts "eco: clock driver $name has no larger size"
+    lassign [$driver_pin getAvgXY] found x y
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach pin [$net getITerms] {
+      if {[eco_is_load $pin]} {
+        lassign [$pin getAvgXY] found load_x load_y
+        set sum_x [expr {$sum_x + $load_x}]
+        set sum_y [expr {$sum_y + $load_y}]
+        incr count
+      }
+    }
+    if {$count == 0} {
       continue
     }
-    lassign [[$driver_pin getInst] getLocation] x y
-    insert_buffer -net [sta::find_net [$net getName]] -buffer_cell sky130_fd_sc_hd__buf_8 -buffer_name eco_slew \
-      -location [list [expr {$x / $units}] [expr {$y / $units}]]
+    set middle_x [expr {($x + $sum_x / $count) / 2 / $units}]
+    set middle_y [expr {($y + $sum_y / $count) / 2 / $units}]
+    insert_buffer -net [sta::find_net [$net getName]] -buffer_cell sky130_fd_sc_hd__buf_16 -buffer_name eco_slew \
+      -location [list $middle_x $middle_y]
     incr buffered
   }
-  puts "eco: $buffered buffers after drivers with no larger size"
+  puts "eco: $buffered buffers half way along wires whose drivers have no larger size"
 }
 
 # Move the farthest loads of each data net over the fanout limit to a buffer
@@ -424,6 +440,7 @@ eco_extract $::env(TOP_BUILD)/6_droute.odb $::env(TOP_BUILD)/6_eco_droute.spef
 report_check_types -max_slew -max_capacitance -violators > $::env(TOP_BUILD)/reports/6_eco_before_misses.rpt
 set first [eco_measure "detailed route"]
 set last $first
+set candidates [list [list "the detailed route" $::env(TOP_BUILD)/6_droute.odb $first]]
 
 # Repair in rounds while anything is left
 # Each round repairs antennas first, because diodes placed at global route
@@ -462,6 +479,7 @@ for {set round 0} {$round < $rounds && [eco_open $last]} {incr round} {
   eco_extract $::env(TOP_BUILD)/6_eco_round$round.odb $::env(TOP_BUILD)/6_eco_round$round.spef
   report_check_types -max_slew -max_capacitance -violators > $::env(TOP_BUILD)/reports/6_eco_round${round}_misses.rpt
   set last [eco_measure "round $round"]
+  lappend candidates [list "round $round" $::env(TOP_BUILD)/6_eco_round$round.odb $last]
 }
 
 # Report the result
@@ -474,16 +492,29 @@ report_worst_slack -min
 report_tns -min
 report_check_types -max_slew -max_capacitance -violators
 
-# Keep the detailed route where the ECO made the route worse
-if {$round == 0} {
-  puts "eco: nothing to repair, so 6_eco.odb is the detailed route unchanged"
-  file copy -force $::env(TOP_BUILD)/6_droute.odb $::env(TOP_BUILD)/6_eco.odb
-} elseif {[dict get $last violations] > [dict get $first violations]
-          || [dict get $last unrouted] > [dict get $first unrouted]} {
-  puts "eco: the ECO left [dict get $last violations] route violations and [dict get $last unrouted] unrouted nets\
-    against [dict get $first violations] and [dict get $first unrouted], so 6_eco.odb is the detailed route unchanged"
-  file copy -force $::env(TOP_BUILD)/6_droute.odb $::env(TOP_BUILD)/6_eco.odb
-} else {
-  puts "eco: 6_eco.odb is the database after round [expr {$round - 1}]"
-  write_db $::env(TOP_BUILD)/6_eco.odb
+# Keep the best database
+# A round counts only if it leaves no more route violations and unrouted
+# nets than the detailed route. Of those, the one with the least negative
+# setup and hold slack wins, then the one with the fewest electrical and
+# antenna misses, so a round that made timing worse is never kept.
+proc eco_score {figures} {
+  dict with figures {
+    return [list [expr {min($setup, 0.0) + min($hold, 0.0)}] [expr {-($slew + $capacitance + $fanout + $antennas)}]]
+  }
 }
+set best [lindex $candidates 0]
+foreach candidate [lrange $candidates 1 end] {
+  set figures [lindex $candidate 2]
+  if {[dict get $figures violations] > [dict get $first violations] || [dict get $figures unrouted] > [dict get $first unrouted]} {
+    puts "eco: [lindex $candidate 0] left [dict get $figures violations] route violations and\
+      [dict get $figures unrouted] unrouted nets, so it is not kept"
+    continue
+  }
+  lassign [eco_score $figures] timing misses
+  lassign [eco_score [lindex $best 2]] best_timing best_misses
+  if {$timing > $best_timing + 0.001 || (abs($timing - $best_timing) <= 0.001 && $misses > $best_misses)} {
+    set best $candidate
+  }
+}
+puts "eco: 6_eco.odb is [lindex $best 0]"
+file copy -force [lindex $best 1] $::env(TOP_BUILD)/6_eco.odb

@@ -48,7 +48,12 @@ report_worst_slack -min
 # a whole new global route follows them.
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -repair_tns 100
+# Repair setup with a 1 ns margin, which the global routes then take back.
+# Their detours in the list fences cost the router lists' compaction paths
+# about 1.1 ns against placement parasitics: without a margin, setup read
+# -0.08 ns after the tree and -1.38 ns on the global routes after repair;
+# with it, -0.36 ns (run top-16, trial t20).
+repair_timing -setup -repair_tns 100 -setup_margin 1.0
 repair_timing -hold -hold_margin 0.08
 fence_adopt_cells
 detailed_placement

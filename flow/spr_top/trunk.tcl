@@ -372,6 +372,26 @@ dict for {region tap_net} $taps {
     }
   }
 }
+
+# Give the ring clock its own stock tree, with the nets behind its gates
+set ring_nets [list [$block findNet ring_clk_port_buffered]]
+for {set index 0} {$index < [llength $ring_nets]} {incr index} {
+  set net [lindex $ring_nets $index]
+  lappend tree_nets [$net getName]
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal] && [string match *dlclkp* [[[$pin getInst] getMaster] getName]]} {
+      set output [[$pin getInst] findITerm GCLK]
+      if {[$output getNet] ne "NULL" && [lsearch -exact $ring_nets [$output getNet]] < 0} {
+        lappend ring_nets [$output getNet]
+      }
+    }
+  }
+}
+puts "trunk: [llength $ring_nets] ring_clk nets go to the builder as they are"
+
+# Run the builder on the listed nets
+# clkbuf_8 and clkbuf_16 only: with clkbuf_4 and clkbuf_8, clkbuf_8s drove 0.2 to 0.3 pF of tree wire at 0.5 to 0.8 ns a level (run top-8, trials c2 and c3).
+# Dummy loads are left out, because the builder finds no layout for its dummy inverter with two corners loaded (CTS-0118).
 set before [llength [$block getInsts]]
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
   -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
