@@ -119,17 +119,23 @@ two that survive are the two proved above. The rule's other half, selects held i
 `scan_en` or `test_mode` is high, is not exercised, since the bench holds
 both low.
 
-The top's congestion came from where the placer put the logic, not from
-the channels' width: in top-8 two thirds of the overflow lay over the
-partitions and memory a0, where about 400 nets crossed the partition row
-on met5 alone. On a 4400 um die the router and the merger move to the ends
-by themselves, and the overflow fell to 12,981 in the placement judge; the
-fences that hold them there explicitly (`TOP_FENCES=1`) made it worse
-(69,612). What still overflows lies over the partitions: the merger's
-registers and the table ports still straddle the row. The antenna repair
-on the global routes now only moves wires up a layer, since its diodes
-took setup from -0.10 to -5.45 ns (run top-9). The project's own checks
-(`scripts/flat_timing.sh`, `clock_arrival.sh`, `hold_buffers.sh`,
+The top is laid out along its data flow: each router list is fenced in the
+north channel in front of its own partition, the merger in the south
+channel, and the die is 4140 x 2430 um (1.70:1, 10.06 mm2). Its global
+route overflowed by 24,062 on the old floorplan (top-11), by 11,796 on the
+first one along the data flow (top-13), and by 890 now (top-17). Three
+causes were read from the congestion reports and fixed at their source: the
+scan stitching crossed the partition row in every column (the top's chains
+now stay on one side of it), the partition row's edge sat 0.06 um above a
+global-routing cell edge so that every north pin counted as overflow, and
+the channels and the merger fence were too shallow for the buses that turn
+there (runs top-14 and top-15). The clock is a designed trunk of
+`clkbuf_16` spines with a tap for each region and each partition, balanced
+by delay pads at both corners, with the stock tree builder working only
+below the taps (run top-16). The antenna repair on the global routes only
+moves wires up a layer, since its diodes took setup from -0.10 to -5.45 ns
+(run top-9), and the routed ECO repairs what is left. The project's own
+checks (`scripts/flat_timing.sh`, `clock_arrival.sh`, `hold_buffers.sh`,
 `scan_shift.sh`, `four_state.sh`, `check_floorplan.py` and
 `signoff_level.sh`, which reads `signoff`'s verdict line) run in
 `make signoff` and each has a bad-input test; they stand for the targets
@@ -159,7 +165,7 @@ that `signoff` does not measure.
 | `make formal` | Proves with SymbiYosys that the surviving top mutants change no port (outside CI); `make formal-fail-test` shows the same flow failing on mutants that do |
 | `make spr_pair-gds` | Partition: synthesis, floorplan, power grid, scan, placement, clock trees, global and detailed route, routed ECO, fill, GDS |
 | `make spr_pair-views` | Partition abstract (LEF) and timing views from the routed partition, one corner per session |
-| `make spr_top-gds` | Top: synthesis, floorplan with power grid, placement, clock trees, global and detailed route, fill, GDS |
+| `make spr_top-gds` | Top: synthesis, floorplan with power grid, placement with scan stitching, clock trunk and trees, global and detailed route, routed ECO, fill, GDS |
 
 Every stage writes one database under `build/`, and reruns only when the
 content of its inputs changes.
