@@ -14,28 +14,28 @@ partition `spr_pair` is hardened once and placed four times.
 
 The routed partition (`runs/spr_pair_final.png`, run pair-12), both
 placements and the top's congestion map after its repairs
-(`runs/spr_top_congestion.png`, run top-9) lie beside it in `runs/`, with
+(`runs/spr_top_congestion.png`, run top-15) lie beside it in `runs/`, with
 the worst setup and hold paths of both levels' sign-off runs as report
 excerpts and pictures (`runs/spr_*_worst_paths.txt` and `.svg`, written by
-`make worst-paths`; the partition's from pair-12, the top's from top-11). The top picture and the congestion map show the old
-floorplan, with the router at the west end and the merger at the east end.
+`make worst-paths`; the partition's from pair-12, the top's from top-11).
+The top picture and the top's worst paths still show the old floorplan of
+top-11, with the router at the west end and the merger at the east end.
 
 **Status: the partition is signed off by `signoff`; the top is not.**
 The partition `spr_pair` of pair-12 (`make signoff` from a clone at commit
 `a8b324c`) passes the whole sign-off run (`SIGNOFF PASS spr_pair`, 27
 checks) with its new pins and the 50% outline (557.52 x 837.76 um, 50.8%
-final), and the project's outline check. The top is being rebuilt along
-its data flow (run record top-12): each unit is synthesized as a module,
-each router list is fenced in the north channel in front of its own
-partition, the merger in the south channel, and the die is 4200 x 2340 um
-(1.79:1, 9.83 mm2). Placement judges fell from 28,384 to 9,138 of global
-route overflow across ten trials, and the first global route of the full
-flow reads 11,796 against 24,062 in top-11 (run top-13, whose detailed
-route was stopped after two iterations because it did not converge over
-that overflow); after the tree, the mean register arrival is 5.3 ns at the
-slow corner against about 10 ns in top-11, and 13 to 15 of 16 memory
-clocks land in their window. The last
-top that went through detailed route and sign-off is still top-11 (the old
+final), and the project's outline check. The top is laid out along its data
+flow on a 4140 x 2430 um die, with a designed clock trunk. Its first global
+route after the trees overflows by 890 (top-17), against 11,796 for the
+first floorplan along the data flow (top-13) and 24,062 for the old one
+(top-11); on the global routes setup reads -0.56 ns and hold +0.02 ns, and
+after the trunk the register arrivals lie within 0.45 ns of each other at
+the slow corner (2.13 ns with the stock tree), with 16 of 16 memory clocks
+in their window. Its detailed route does not yet converge: 134,109
+violations after the first pass and 78,574 after the fourth, so no top on
+this floorplan has been through a whole sign-off run. The last top that
+went through detailed route and sign-off is still top-11 (the old
 floorplan, `make signoff` from a clean checkout at `7ecc353`): it is open
 on routing, DRC, LVS, antennas, timing, clocks and electrical, and every
 miss stands with its figure in `signoff/pending`. The RTL is frozen at
@@ -70,8 +70,8 @@ parentheses. The own checks are those that `make signoff` runs.
 | Throughput | 2 cycles per crossing | 2.0 | bench |
 | Latency, cluster to space point | at most 17 cycles | 17 | bench |
 | Raw pass-through | exactly 2 cycles | 2 | bench |
-| Top global route overflow | none | 24,062 (15,573) | top-11 (top-10) |
-| Top detailed route | no violation | 19,154 router violations after seven iterations (9,780); sign-off router check 22,361 and 4,256 shorts (13,324 and 2,490) | top-11 (top-10) |
+| Top global route overflow | none | 890 after the trees, 1,212 after repair, new floorplan (24,062 in top-11, old floorplan) | top-17 (top-11) |
+| Top detailed route | no violation | 78,574 router violations after four iterations, still falling, new floorplan; old floorplan 19,154 after seven iterations, sign-off router check 22,361 and 4,256 shorts | top-17 (top-11) |
 | Top sign-off setup, hold | 0 ns | setup -2.993 ns at ss, 668 of 11,031 endpoints (-2.448 ns, 797); hold -1.803 ns at ss, -1.116 ns at tt, -0.647 ns at ff (-1.195, -0.686, -0.403 ns) | top-11 (top-10) |
 | Top clock | port skew 0.5 ns, slew 150 ps | port skew 0.519 ns in func and 2.162 ns in shift (0.733 ns in func); clock slew 484.55 ps (1,597.9 ps on the router lists' gated leaves) | top-11 (top-10) |
 | Top slew and capacitance | 0.75 ns, Liberty limits | 3,884 pins over the slew limit at ss, worst the `ring_clk` root buffer at 2.94 ns (4,467, 3.04 ns); 27 over capacitance (25); 159 ports without a buffer (178) | top-11 (top-10) |
@@ -81,11 +81,11 @@ parentheses. The own checks are those that `make signoff` runs.
 | Top levels | partitions signed off | `spr_pair` reads PASS; the item failed only on its stale pending row, now removed | top-11 |
 | Top power, IR drop | 2% drop | 211.9 mW over the workload, 0.80% static drop (212.5 mW, 0.78%) | top-11 (top-10) |
 | Flat timing, whole hierarchy | 0 ns setup and hold | setup -2.577 ns (func, slow), hold -1.372 ns (slow) and -0.799 ns (fast) (-2.086, -1.045, -0.549 ns) | top-11 (top-10) |
-| Clock arrival through the partitions | insertion 6.0 ns, skew 0.7 ns | insertion 10.74 ns (latest 11.27 ns) and skew 3.77 ns at the slow corner, 4.31 and 1.58 ns fast (7.74 and 1.82 ns slow, 3.47 and 1.10 ns fast) | top-11 (top-10) |
-| Memory clocks | 0 to 0.5 ns after their window registers | 2 of 16 pins inside at the slow corner, 9 of 16 at the fast corner (5 and 12) | top-11 (top-10) |
+| Clock arrival through the partitions | insertion 6.0 ns, skew 0.7 ns | with the trunk, on placement parasitics: registers 5.10 to 5.55 ns slow and 2.01 to 2.27 ns fast, insertion 5.78 ns and skew 0.68 ns with the memory pins (trials k7 and k8 on top-14's placement); at sign-off on the old floorplan insertion 10.74 ns and skew 3.77 ns slow | top-16 (top-11) |
+| Memory clocks | 0 to 0.5 ns after their window registers | 16 of 16 at both corners after the tree (placement parasitics, new floorplan); 2 of 16 at the slow corner and 9 of 16 fast at sign-off on the old floorplan | top-17 (top-11) |
 | Top hold buffers | under 8% of cell area | 1.56% with the four partitions (1.57%) | top-11 (top-10) |
 | Top scan shift | every chain | 32 of 32 chains pass, the partitions' 24 included | top-11, top-10 |
-| Top outline | about 2:1, met5, partition channels at most 40 um | 4400 x 2300 um (1.91), met5, 40 um; the floorplan check passes | top-11, top-10 |
+| Top outline | about 2:1, met5, partition channels at most 40 um; die at most 10.12 mm2 | 4140 x 2430 um (1.70, 10.06 mm2), met5, 40 um; the floorplan check passes on the placement | top-15 |
 | Cells | about 86,000 (18,000 per partition, 42,000 top at RTL freeze) | 16,562 per partition; top 48,824 at synthesis with its units kept as modules (41,414 flat in top-11), under the specification's 1.5 times 42,000 | pair-12, top-12 |
 | Mutants, top | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; the two survivors proved unable to change a port (`make formal`) | CI run of `22501cb` |
 | Mutants, partition | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | pair-12 |
