@@ -6,6 +6,7 @@ read_guides $::env(TOP_BUILD)/5_groute.guide
 # Eight threads, as the partition's route; make signoff runs the two one after the other.
 set_thread_count 8
 set_routing_layers -signal met1-met5 -clock met3-met5
+file mkdir $::env(TOP_BUILD)/reports
 
 # Route in detail
 # Over the 44,499 overflow of top-8 the first pass left 454,928 violations
