@@ -33,8 +33,12 @@ first floorplan along the data flow (top-13) and 24,062 for the old one
 after the trunk the register arrivals lie within 0.45 ns of each other at
 the slow corner (2.13 ns with the stock tree), with 16 of 16 memory clocks
 in their window. Its detailed route does not yet converge: 134,109
-violations after the first pass and 78,574 after the fourth, so no top on
-this floorplan has been through a whole sign-off run. The last top that
+violations after the first pass and 45,962 after the sixth, so no top on
+this floorplan has been through a whole sign-off run. A three-iteration
+route taken through the final stage and `signoff run --only timing,layout`
+reads setup -1.578 ns at the slow corner, hold passing at every corner,
+0.58% static IR drop, and clock insertion 5.68 ns with 0.89 ns of skew
+through the partitions (run top-17). The last top that
 went through detailed route and sign-off is still top-11 (the old
 floorplan, `make signoff` from a clean checkout at `7ecc353`): it is open
 on routing, DRC, LVS, antennas, timing, clocks and electrical, and every
@@ -49,7 +53,7 @@ sign-off figures come from pair-12 (`make signoff` from a clone at commit
 tree and read as up to date). That run was stopped in the top's detailed
 route, so the partition's own checks (clock arrival, hold buffers, scan
 shift) were run on pair-12's final database by their scripts from the
-working tree at commit `0362ca1`. The top's come from top-11 (the same run at `7ecc353`, old floorplan),
+working tree at commit `0362ca1`. The top's come from top-17 where it is named (development runs at commits `0b06350` to `a7ee7ca`, new floorplan, on a detailed route of three iterations that is not clean) and otherwise from top-11 (the same run at `7ecc353`, old floorplan),
 with top-10 (`make signoff` from a clean checkout at commit `323c071`) in
 parentheses. The own checks are those that `make signoff` runs.
 
@@ -71,19 +75,19 @@ parentheses. The own checks are those that `make signoff` runs.
 | Latency, cluster to space point | at most 17 cycles | 17 | bench |
 | Raw pass-through | exactly 2 cycles | 2 | bench |
 | Top global route overflow | none | 890 after the trees, 1,212 after repair, new floorplan (24,062 in top-11, old floorplan) | top-17 (top-11) |
-| Top detailed route | no violation | 78,574 router violations after four iterations, still falling, new floorplan; old floorplan 19,154 after seven iterations, sign-off router check 22,361 and 4,256 shorts | top-17 (top-11) |
-| Top sign-off setup, hold | 0 ns | setup -2.993 ns at ss, 668 of 11,031 endpoints (-2.448 ns, 797); hold -1.803 ns at ss, -1.116 ns at tt, -0.647 ns at ff (-1.195, -0.686, -0.403 ns) | top-11 (top-10) |
-| Top clock | port skew 0.5 ns, slew 150 ps | port skew 0.519 ns in func and 2.162 ns in shift (0.733 ns in func); clock slew 484.55 ps (1,597.9 ps on the router lists' gated leaves) | top-11 (top-10) |
-| Top slew and capacitance | 0.75 ns, Liberty limits | 3,884 pins over the slew limit at ss, worst the `ring_clk` root buffer at 2.94 ns (4,467, 3.04 ns); 27 over capacitance (25); 159 ports without a buffer (178) | top-11 (top-10) |
+| Top detailed route | no violation | 45,962 router violations after six iterations, still falling, new floorplan; old floorplan 19,154 after seven iterations, sign-off router check 22,361 and 4,256 shorts | top-17 (top-11) |
+| Top sign-off setup, hold | 0 ns | setup -1.578 ns at ss in func, 555 of 11,211 endpoints; hold +0.050 ns, every corner and mode passes (on a three-iteration route, not clean; top-11: -2.993 and -1.803 ns) | top-17 (top-11) |
+| Top clock | port skew 0.5 ns, slew 150 ps | port skew passes in both modes; clock slew 1,226.7 ps on `ring_clk` at tt (top-11: port skew 2.162 ns in shift, slew 484.55 ps) | top-17 (top-11) |
+| Top slew and capacitance | 0.75 ns, Liberty limits | 5,940 pins over the slew limit at ss, worst the `ring_clk` pin buffer at 2.20 ns; 15 over capacitance; every port buffered (unfinished route, no routed ECO) | top-17 |
 | Top DRC, LVS, antennas | clean | 6,178 deck violations (4,189); 327 shorts, 10 faults at the memories' edges and 5 at the partitions' (124, 119, 2); 1,827 antenna nets (1,654) | top-11 (top-10) |
 | Top crossings, equivalence with synthesis, grid, placement, macros, constraints, gate-level bench | clean | clean | top-11, top-10 |
 | Top netlist against RTL | equal | equal: 4,964 of 4,990 registers proved, the rest in 64 random runs without a difference (top-10, with memory inference: 316 registers paired with the wrong RTL bits, see `runs/runs.rst`) | top-11 (top-10) |
 | Top levels | partitions signed off | `spr_pair` reads PASS; the item failed only on its stale pending row, now removed | top-11 |
-| Top power, IR drop | 2% drop | 211.9 mW over the workload, 0.80% static drop (212.5 mW, 0.78%) | top-11 (top-10) |
-| Flat timing, whole hierarchy | 0 ns setup and hold | setup -2.577 ns (func, slow), hold -1.372 ns (slow) and -0.799 ns (fast) (-2.086, -1.045, -0.549 ns) | top-11 (top-10) |
-| Clock arrival through the partitions | insertion 6.0 ns, skew 0.7 ns | with the trunk, on placement parasitics: registers 5.10 to 5.55 ns slow and 2.01 to 2.27 ns fast, insertion 5.78 ns and skew 0.68 ns with the memory pins (trials k7 and k8 on top-14's placement); at sign-off on the old floorplan insertion 10.74 ns and skew 3.77 ns slow | top-16 (top-11) |
-| Memory clocks | 0 to 0.5 ns after their window registers | 16 of 16 at both corners after the tree (placement parasitics, new floorplan); 2 of 16 at the slow corner and 9 of 16 fast at sign-off on the old floorplan | top-17 (top-11) |
-| Top hold buffers | under 8% of cell area | 1.56% with the four partitions (1.57%) | top-11 (top-10) |
+| Top power, IR drop | 2% drop | 124.8 mW over the workload, 0.58% static drop (estimates: memories and partitions from their views) | top-17 |
+| Flat timing, whole hierarchy | 0 ns setup and hold | setup -1.201 ns (func, slow), hold -0.017 ns (fast), on a three-iteration route (top-11: -2.577 and -1.372 ns) | top-17 (top-11) |
+| Clock arrival through the partitions | insertion 6.0 ns, skew 0.7 ns | insertion 5.68 ns and skew 0.89 ns at the slow corner, 2.28 and 0.38 ns fast, with the designed trunk (top-11: 10.74 and 3.77 ns slow) | top-17 (top-11) |
+| Memory clocks | 0 to 0.5 ns after their window registers | 6 of 16 at the slow corner and 6 of 16 fast on the routes, the others up to 0.37 ns early (16 of 16 on placement parasitics after the tree; top-11: 2 of 16 slow) | top-17 (top-11) |
+| Top hold buffers | under 8% of cell area | 1.49% with the four partitions | top-17 |
 | Top scan shift | every chain | 32 of 32 chains pass, the partitions' 24 included | top-11, top-10 |
 | Top outline | about 2:1, met5, partition channels at most 40 um; die at most 10.12 mm2 | 4140 x 2430 um (1.70, 10.06 mm2), met5, 40 um; the floorplan check passes on the placement | top-15 |
 | Cells | about 86,000 (18,000 per partition, 42,000 top at RTL freeze) | 16,562 per partition; top 48,824 at synthesis with its units kept as modules (41,414 flat in top-11), under the specification's 1.5 times 42,000 | pair-12, top-12 |
