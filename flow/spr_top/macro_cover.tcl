@@ -6,6 +6,25 @@ set ::routing_adjustment 0.2
 proc set_top_routing_layers {} {
   set_global_routing_layer_adjustment met1-met5 $::routing_adjustment
   set_routing_layers -signal met1-met5 -clock met3-met5
+  # Trial option: derate the lower layers over the fences (TOP_FENCE_ROUTING,
+  # e.g. met1=0.45), as a global route that counts the cells' pins on met1.
+  # On top-17's tree, met1 at 0.45 over the fences overflowed by 12,564 and
+  # met1 at 0.55 with met2 at 0.3 by 33,185 (trials t23a and t23b of top-18).
+  if {[info exists ::env(TOP_FENCE_ROUTING)] && $::env(TOP_FENCE_ROUTING) ne ""} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach region [$block getRegions] {
+      foreach box [$region getBoundaries] {
+        set area [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+          [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+        foreach item [split $::env(TOP_FENCE_ROUTING) ,] {
+          lassign [split $item =] layer adjustment
+          set_global_routing_region_adjustment $area -layer $layer -adjustment $adjustment
+          puts "routing: [$region getName] $layer adjustment $adjustment over $area"
+        }
+      }
+    }
+  }
 }
 
 # Open met5 over the macros to the global router

@@ -29,6 +29,7 @@ set core [$block getCoreArea]
 set band_bottom 0
 set band_top [expr {[$core yMax] / double($dbu)}]
 set memory_east 0
+set memory_west 1e9
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} {
@@ -42,6 +43,7 @@ foreach inst [$block getInsts] {
       set band_top [expr {min($band_top, [$box yMin] / double($dbu))}]
     }
     set memory_east [expr {max($memory_east, [$box xMax] / double($dbu))}]
+    set memory_west [expr {min($memory_west, [$box xMin] / double($dbu))}]
   } elseif {[regexp {^u_pair([0-3])$} [$inst getName] -> pair]} {
     set pair_box($pair) [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
       [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
@@ -64,8 +66,28 @@ for {set pair 0} {$pair < 4} {incr pair} {
   } elseif {$port_in_middle && $pair == 2} {
     set x1 [expr {$x1 - 20 + $column_half}]
   }
+  # Trial option: spread the four fences evenly across the memories' span
+  # (TOP_LIST_SPREAD), 40 um apart. At a 30 to 34% fill the second global
+  # placement diverged, and with it converged the detailed placer crashed
+  # (signal 11 in its group placement), trials t24 and t25 of top-18.
+  if {[info exists ::env(TOP_LIST_SPREAD)] && $::env(TOP_LIST_SPREAD)} {
+    set span [expr {($memory_east - $memory_west - 20 + 40) / 4.0}]
+    set x1 [expr {$memory_west + 10 + $pair * $span}]
+    set x2 [expr {$x1 + $span - 40}]
+  }
   set prefix "g_list\\\[$pair\\\].u_list/"
   set depth [expr {[fence_cell_area $block $prefix] / $fence_fill / ($x2 - $x1 - 10)}]
+  # Trial option: widen the end fences out to the memories' span at the same
+  # depth (TOP_LIST_WIDEN). The first global route after the trees then
+  # overflowed by 6,067 against 1,047, most of it in front of u_pair1 and
+  # u_pair2 (trial t25 of top-18).
+  if {[info exists ::env(TOP_LIST_WIDEN)] && $::env(TOP_LIST_WIDEN)} {
+    if {$pair == 0} {
+      set x1 [expr {$memory_west + 5}]
+    } elseif {$pair == 3} {
+      set x2 [expr {$memory_east - 5}]
+    }
+  }
   dict set fences list$pair [list $prefix [list [expr {$x1 + 5}] [expr {$y2 + 10}] [expr {$x2 - 5}] [expr {$y2 + 10 + $depth}]]]
 }
 if {$port_in_middle} {
@@ -93,6 +115,9 @@ if {[info exists ::env(TOP_MERGER_PLACE)]} {
 # above it for the turn.
 if {$merger_place eq "middle"} {
   set depth 160.0
+  if {[info exists ::env(TOP_MERGER_DEPTH)]} {
+    set depth $::env(TOP_MERGER_DEPTH)
+  }
   set width [expr {$merger_area / $depth}]
   set center [expr {($row_west + $row_east) / 2}]
   dict set fences merger [list u_merger/ [list [expr {$center - $width / 2}] [expr {$band_bottom + 50}] \
@@ -113,7 +138,16 @@ foreach line [fence_create $block $fences] {
 set place_density 0.50
 global_placement -skip_io -density $place_density
 source [file join [file dirname [info script]] pins.tcl]
-global_placement -density $place_density -timing_driven
+# Trial option: start the second placement from the first (TOP_SECOND_GPL
+# skip_initial, or plain without timing); with spread fences both converged
+# where the stock second placement diverged (trial t25 of top-18).
+if {[info exists ::env(TOP_SECOND_GPL)] && $::env(TOP_SECOND_GPL) eq "skip_initial"} {
+  global_placement -density $place_density -timing_driven -skip_initial_place
+} elseif {[info exists ::env(TOP_SECOND_GPL)] && $::env(TOP_SECOND_GPL) eq "plain"} {
+  global_placement -density $place_density -skip_initial_place
+} else {
+  global_placement -density $place_density -timing_driven
+}
 
 # Stitch the top's chains on each side of the partition row
 source [file join [file dirname [info script]] scan_halves.tcl]
@@ -190,6 +224,11 @@ estimate_parasitics -placement
 repair_design
 
 # Legalize
+# Trial option: pad every cell by some sites on each side in legalization (TOP_DPL_PAD)
+if {[info exists ::env(TOP_DPL_PAD)] && $::env(TOP_DPL_PAD) > 0} {
+  set_placement_padding -global -left $::env(TOP_DPL_PAD) -right $::env(TOP_DPL_PAD)
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left [expr {max(1, $::env(TOP_DPL_PAD))}] -right [expr {max(1, $::env(TOP_DPL_PAD))}]
+}
 fence_adopt_cells
 detailed_placement
 optimize_mirroring

@@ -392,11 +392,120 @@ puts "trunk: [llength $ring_nets] ring_clk nets go to the builder as they are"
 # Run the builder on the listed nets
 # clkbuf_8 and clkbuf_16 only: with clkbuf_4 and clkbuf_8, clkbuf_8s drove 0.2 to 0.3 pF of tree wire at 0.5 to 0.8 ns a level (run top-8, trials c2 and c3).
 # Dummy loads are left out, because the builder finds no layout for its dummy inverter with two corners loaded (CTS-0118).
+lassign [[$block findInst clkbuf_port_ring_clk] getLocation] ring_pin_x ring_pin_y
 set before [llength [$block getInsts]]
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
   -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -sink_clustering_size 20 -sink_clustering_max_diameter 40 -clk_nets [join $tree_nets " "]
 puts "trunk: the tree builder added [expr {[llength [$block getInsts]] - $before}] cells below [llength $tree_nets] nets"
+
+# Bring the ring clock's pin buffer back to its pin, with lines to its trees
+# The builder moves the driver of a net that it builds to the middle of the
+# net's sinks: the ring_clk pin buffer went from the west edge to about
+# (1889, 1301) um, over u_pair1, and its port then drove 1.9 mm of wire
+# (505.9 fF against 353.4 fF, a 2.20 ns slew at the buffer, 1,226.7 ps at
+# the ring's clock pins at the typical corner, run top-17). It goes back to
+# its place beside the pin, fixed. Each of its loads (the roots of the
+# partitions' and the registers' ring trees) gets a line of clkbuf_16 at
+# most 750 um apart, up or down the west side of the partition row and
+# along the channel on that side.
+set ring_buffer [$block findInst clkbuf_port_ring_clk]
+set ring_net [$block findNet ring_clk_port_buffered]
+set ring_loads {}
+foreach pin [$ring_net getITerms] {
+  if {[$pin isInputSignal]} {
+    lappend ring_loads $pin
+  }
+}
+$ring_buffer setLocation $ring_pin_x $ring_pin_y
+$ring_buffer setPlacementStatus FIRM
+set ring_x [expr {$ring_pin_x / double($dbu)}]
+dict set ::trunk_points $ring_net [list $ring_x [expr {$ring_pin_y / double($dbu)}]]
+set ring_line 0
+foreach pin $ring_loads {
+  lassign [$pin getAvgXY] found load_x load_y
+  set load_x [expr {$load_x / double($dbu)}]
+  set load_y [expr {$load_y / double($dbu)}]
+  set side_y [expr {$load_y > $row_middle ? $row_top + 6 : $row_bottom - 6}]
+  set net [trunk_line ring${ring_line}_side $ring_net $ring_x $side_y]
+  set net [trunk_line ring$ring_line $net $load_x $side_y]
+  $pin disconnect
+  $pin connect $net
+  puts [format "trunk: ring_clk line %d to %s at (%.0f, %.0f) um" $ring_line [[$pin getInst] getName] $load_x $load_y]
+  incr ring_line
+}
+
+# Split the ring tree's long nets into lines
+# The ring's 265 registers lie in every unit, and the builder's top ring net
+# (clknet_2_0_0 of the register tree) spans 2.4 mm with 14 loads: its
+# clkbuf_16 gave a 0.93 ns slew and 1.22 ns at the ring's clock pins on
+# placement parasitics (top-17's placement), and a net over 482 um with 16
+# loads still gave 0.37 ns. The loads of each ring net whose box spans more
+# than 300 um are grouped by place, each load within
+# 150 um of its group's middle, and each group gets its own line of
+# clkbuf_16 at most 300 um apart from the net's driver (with 300 um groups,
+# a group's buffer still drove 17 loads over 548 um at a 0.38 ns slew). The lines differ in length, so the ring's
+# registers differ by a few buffer delays; its period is 100 ns, and hold
+# repair takes the rest.
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach pin [$net getITerms] {
+    lassign [$pin getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}]
+}
+set saved_span $::trunk_span
+set ::trunk_span 300.0
+set ring_splits 0
+foreach net [$block getNets] {
+  if {![string match *ring_clk_port_buffered* [$net getName]] || [net_span $net] <= 300} {
+    continue
+  }
+  set driver [net_driver $net]
+  lassign [$driver getAvgXY] found driver_x driver_y
+  dict set ::trunk_points $net [list [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}]]
+  set groups {}
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} {
+      continue
+    }
+    lassign [$pin getAvgXY] found x y
+    set x [expr {$x / double($dbu)}]
+    set y [expr {$y / double($dbu)}]
+    set placed 0
+    for {set g 0} {$g < [llength $groups]} {incr g} {
+      lassign [lindex $groups $g] gx gy pins
+      if {abs($gx - $x) + abs($gy - $y) <= 150} {
+        lappend pins $pin
+        set n [llength $pins]
+        lset groups $g [list [expr {($gx * ($n - 1) + $x) / $n}] [expr {($gy * ($n - 1) + $y) / $n}] $pins]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $x $y [list $pin]]
+    }
+  }
+  foreach group $groups {
+    lassign $group gx gy pins
+    if {abs($gx - $driver_x / double($dbu)) + abs($gy - $driver_y / double($dbu)) <= 300} {
+      continue
+    }
+    set line [trunk_line ring_split$ring_splits $net $gx $gy]
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $line
+    }
+    incr ring_splits
+  }
+}
+set ::trunk_span $saved_span
+puts "trunk: $ring_splits lines split the ring tree's long nets"
 
 # Collect the clock nets and sinks below a net
 proc trunk_below {net {through_gates 1}} {
