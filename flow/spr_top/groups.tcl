@@ -74,7 +74,17 @@ proc fence_adopt_cells {} {
     return 0
   }
   set adopted 0
+  # Trial option: keep the padded tie cells out of the fences (TOP_TIES_OUT).
+  # With spread fences the detailed placer still crashed in its group
+  # placement (trial t28 of top-18).
+  set ties_out [expr {[info exists ::env(TOP_TIES_OUT)] && $::env(TOP_TIES_OUT)}]
   foreach inst [$block getInsts] {
+    if {$ties_out && [[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+      if {[$inst getGroup] ne "NULL"} {
+        [$inst getGroup] removeInst $inst
+      }
+      continue
+    }
     if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE" || ![$inst isPlaced]} {
       continue
     }

@@ -224,7 +224,9 @@ estimate_parasitics -placement
 repair_design
 
 # Legalize
-# Trial option: pad every cell by some sites on each side in legalization (TOP_DPL_PAD)
+# Trial option: pad every cell by some sites on each side in legalization
+# (TOP_DPL_PAD). At one site the detailed placer crashed in its padding check
+# of the fences' cells (signal 11, trial t27 of top-18).
 if {[info exists ::env(TOP_DPL_PAD)] && $::env(TOP_DPL_PAD) > 0} {
   set_placement_padding -global -left $::env(TOP_DPL_PAD) -right $::env(TOP_DPL_PAD)
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left [expr {max(1, $::env(TOP_DPL_PAD))}] -right [expr {max(1, $::env(TOP_DPL_PAD))}]
