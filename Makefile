@@ -37,16 +37,21 @@ clean:
 
 # Worst-path excerpts and pictures of both levels from their last whole sign-off runs
 # Generated into runs/ by scripts/worst_paths.py, flow/common/worst_path_cells.tcl and scripts/worst_path_svg.py.
-.PHONY: worst-paths
-worst-paths:
+# worst-paths-top takes the top's alone from another sign-off folder, named with its run, as in
+# make worst-paths-top TOP_SIGNOFF_DIR=build/signoff/spr_top_lt TOP_SIGNOFF_RUN="signoff run --only timing,layout of run top-18".
+TOP_SIGNOFF_DIR ?= build/signoff/spr_top
+TOP_SIGNOFF_RUN ?= whole sign-off run (signoff run signoff/spr_top.toml)
+.PHONY: worst-paths worst-paths-top
+worst-paths: worst-paths-top
 	python3 scripts/worst_paths.py "Worst paths of the partition from its whole sign-off run (signoff run signoff/spr_pair.toml), copied from the timing reports by scripts/worst_paths.py: func mode, worst setup path at ss_100C_1v60 and worst hold path at ff_n40C_1v95." \
 	  build/signoff/spr_pair/timing/func/ss_100C_1v60/setup.rpt build/signoff/spr_pair/timing/func/ff_n40C_1v95/hold.rpt > runs/spr_pair_worst_paths.txt
-	python3 scripts/worst_paths.py "Worst paths of the top from its whole sign-off run (signoff run signoff/spr_top.toml), copied from the timing reports by scripts/worst_paths.py: func mode, worst setup and worst hold path at ss_100C_1v60, the corner where hold is worst." \
-	  build/signoff/spr_top/timing/func/ss_100C_1v60/setup.rpt build/signoff/spr_top/timing/func/ss_100C_1v60/hold.rpt > runs/spr_top_worst_paths.txt
 	PICTURE_ODB=build/spr_pair/9_final.odb PICTURE_PATHS=runs/spr_pair_worst_paths.txt openroad -no_splash -exit flow/common/worst_path_cells.tcl \
 	  | python3 scripts/worst_path_svg.py "Worst paths of spr_pair from its whole sign-off run" runs/spr_pair_worst_paths.svg
+worst-paths-top:
+	python3 scripts/worst_paths.py "Worst paths of the top from its $(TOP_SIGNOFF_RUN), copied from the timing reports by scripts/worst_paths.py: func mode, worst setup and worst hold path at ss_100C_1v60." \
+	  $(TOP_SIGNOFF_DIR)/timing/func/ss_100C_1v60/setup.rpt $(TOP_SIGNOFF_DIR)/timing/func/ss_100C_1v60/hold.rpt > runs/spr_top_worst_paths.txt
 	PICTURE_ODB=build/spr_top/7_final.odb PICTURE_PATHS=runs/spr_top_worst_paths.txt openroad -no_splash -exit flow/common/worst_path_cells.tcl \
-	  | python3 scripts/worst_path_svg.py "Worst paths of spr_top from its whole sign-off run" runs/spr_top_worst_paths.svg
+	  | python3 scripts/worst_path_svg.py "Worst paths of spr_top from its $(TOP_SIGNOFF_RUN)" runs/spr_top_worst_paths.svg
 
 # Hand-off tables for the chip integration team
 # Name the run that made the databases, as in RUN="top-12 at commit 0123abc". Both read the final netlists and parasitics of both levels, the partition's from PARTITION_DIR (build/spr_pair unless set). Each target fails after writing its tables when a figure misses its limit or budget.

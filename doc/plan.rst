@@ -309,13 +309,27 @@ Each tap gets a chain of ``clkdlybuf4s50_1`` and ``clkbuf_1`` pads, sized at
 both corners, so that the middle of its registers' arrivals meets the
 latest tap, and each partition pin leads by the partition's own latency
 from its slow and fast views. Four rounds of sizing and one of timing only
-settle it. ``ring_clk`` gets its own stock tree below its pin buffer. On
-run top-14's placement this gave register arrivals of 5.10 to 5.55 ns at
-the slow corner and 2.01 to 2.27 ns at the fast one, the partitions'
+settle it. On run top-14's placement this gave register arrivals of 5.10
+to 5.55 ns at the slow corner and 2.01 to 2.27 ns at the fast one, the partitions'
 registers 5.26 to 5.40 ns through their pins, and 377 hold buffers, against
 4.13 to 6.26 ns and 1,554 hold buffers with the stock tree (trials k7 and
 k8, placement parasitics). Skew is 0.45 ns across the registers and 0.68 ns
 with the memory clock pins, against the specification's 0.7 ns.
+
+``ring_clk`` gets its own stock tree below its pin buffer. The builder moves
+the driver of each net it builds to the middle of the net's sinks, which
+took the ``ring_clk`` pin buffer 1.9 mm from its pin (505.9 fF on the port,
+run top-17). So after the builder the pin buffer goes back beside its pin,
+fixed, and a line of ``clkbuf_16`` at most 750 um apart runs from it to each
+of the ring's two tree roots (the partitions' ``ring_clk`` pins and the
+ring's registers), up or down the west side of the partition row and along
+the channel on that side. Each ring net whose box spans more than 300 um is
+split into lines of ``clkbuf_16`` at most 300 um apart, one to each group of
+its loads within 150 um of the group's middle: the builder's top register
+net spanned 2.4 mm with 14 loads and a 0.93 ns slew. The ring's registers
+then differ by a few buffer delays, against a 100 ns period; on run top-18's
+routes no ``ring_clk`` pin misses the 150 ps clock slew at the typical
+corner.
 
 Each clock gate moves to the middle of its registers before the tree is
 built, since a gate left beside its enable logic drove up to 0.33 pF of wire
@@ -327,7 +341,10 @@ buffer whose arrival, with the new buffer and its wire, comes nearest
 0.25 ns after the window registers of its partition at both corners (the
 partition's clock pin plus its latency from the views), and a memory that
 misses is moved once more with the error that it showed. With the trunk, 16
-of 16 land inside the window at both corners on run top-14's placement.
+of 16 land inside the window at both corners on run top-14's placement;
+on the routes of runs top-17 and top-18 only 6 of 16 do at the slow corner,
+the others up to 0.33 ns early, because the routes move each memory clock
+0.02 to 0.59 ns earlier against this estimate (slow corner, top-17).
 Note that a memory 0.5 ns after registers that sit in the middle of a
 0.45 ns spread stands 0.725 ns after the earliest register, so the window
 alone does not hold the skew limit. The clock-arrival check measures skew

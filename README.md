@@ -10,38 +10,40 @@ top level `spr_top` holds the router, the merger, eight 512x32 window SRAMs,
 the configuration ring and a 72-bit raw-readout pass-through. The pairing
 partition `spr_pair` is hardened once and placed four times.
 
-![Routed top with its four partitions and eight memories, run top-11](runs/spr_top_final.png)
+![Top with its four partitions and eight memories after a detailed route of seven iterations that is not clean, run top-18](runs/spr_top_final.png)
 
 The routed partition (`runs/spr_pair_final.png`, run pair-12), both
 placements and the top's congestion map after its repairs
 (`runs/spr_top_congestion.png`, run top-15) lie beside it in `runs/`, with
 the worst setup and hold paths of both levels' sign-off runs as report
 excerpts and pictures (`runs/spr_*_worst_paths.txt` and `.svg`, written by
-`make worst-paths`; the partition's from pair-12, the top's from top-11).
-The top picture and the top's worst paths still show the old floorplan of
-top-11, with the router at the west end and the merger at the east end.
+`make worst-paths` and `make worst-paths-top`; the partition's from
+pair-12's whole sign-off run, the top's from the timing and layout
+sign-off of top-18).
 
 **Status: the partition is signed off by `signoff`; the top is not.**
 The partition `spr_pair` of pair-12 (`make signoff` from a clone at commit
 `a8b324c`) passes the whole sign-off run (`SIGNOFF PASS spr_pair`, 27
 checks) with its new pins and the 50% outline (557.52 x 837.76 um, 50.8%
 final), and the project's outline check. The top is laid out along its data
-flow on a 4140 x 2430 um die, with a designed clock trunk. Its first global
-route after the trees overflows by 890 (top-17), against 11,796 for the
-first floorplan along the data flow (top-13) and 24,062 for the old one
-(top-11); on the global routes setup reads -0.56 ns and hold +0.02 ns, and
-after the trunk the register arrivals lie within 0.45 ns of each other at
-the slow corner (2.13 ns with the stock tree), with 16 of 16 memory clocks
-in their window. Its detailed route does not yet converge: 134,109
-violations after the first pass and 45,962 after the sixth, so no top on
-this floorplan has been through a whole sign-off run. A three-iteration
-route taken through the final stage and `signoff run --only timing,layout`
-reads setup -1.578 ns at the slow corner, hold passing at every corner,
-0.58% static IR drop, and clock insertion 5.68 ns with 0.89 ns of skew
-through the partitions (run top-17). The last top that
-went through detailed route and sign-off is still top-11 (the old
-floorplan, `make signoff` from a clean checkout at `7ecc353`): it is open
-on routing, DRC, LVS, antennas, timing, clocks and electrical, and every
+flow on a 4140 x 2430 um die, with a designed clock trunk and, since
+top-18, the ring clock's pin buffer held at its pin with buffer lines to its
+trees. Its global route after the trees overflows by 1,047 (top-18),
+against 11,796 for the first floorplan along the data flow (top-13) and
+24,062 for the old one (top-11). Its detailed route does not converge
+within a working day: top-18's fell from 135,555 to 37,683 violations in
+seven iterations (2 h 11 min on eight threads), mostly met1 shorts and
+spacing in the fences of two router lists, and three different attempts to
+give the lists more room have not made it converge (runs top-17, top-18
+and trials t22 to t30 in `runs/runs.rst`). That route, taken through the
+final stage without the routed ECO and judged by `signoff run --only
+timing,layout`, reads setup -1.486 ns at the slow corner, hold passing at
+every corner (+0.038 ns), 0.58% static IR drop, clock insertion 5.58 ns
+with 0.87 ns of skew through the partitions, and a clock slew of
+313.99 ps on the main clock's leaf nets (1,226.7 ps on the ring clock in
+top-17). No top on this floorplan has been through a whole sign-off run;
+the last top that went through detailed route and `make signoff` is
+top-11 (the old floorplan, from a clean checkout at `7ecc353`), and every
 miss stands with its figure in `signoff/pending`. The RTL is frozen at
 `fc75614` (`doc/plan.rst`, RTL freeze).
 
@@ -53,7 +55,7 @@ sign-off figures come from pair-12 (`make signoff` from a clone at commit
 tree and read as up to date). That run was stopped in the top's detailed
 route, so the partition's own checks (clock arrival, hold buffers, scan
 shift) were run on pair-12's final database by their scripts from the
-working tree at commit `0362ca1`. The top's come from top-17 where it is named (development runs at commits `0b06350` to `a7ee7ca`, new floorplan, on a detailed route of three iterations that is not clean) and otherwise from top-11 (the same run at `7ecc353`, old floorplan),
+working tree at commit `0362ca1`. The top's come from top-18 where it is named (a development run at commit `9394c3d`, new floorplan, on a detailed route of seven iterations that is not clean, judged by `signoff run --only timing,layout` and the own checks), from top-17 (commits `0b06350` to `a7ee7ca`, the same floorplan) and otherwise from top-11 (`make signoff` at `7ecc353`, old floorplan),
 with top-10 (`make signoff` from a clean checkout at commit `323c071`) in
 parentheses. The own checks are those that `make signoff` runs.
 
@@ -74,20 +76,20 @@ parentheses. The own checks are those that `make signoff` runs.
 | Throughput | 2 cycles per crossing | 2.0 | bench |
 | Latency, cluster to space point | at most 17 cycles | 17 | bench |
 | Raw pass-through | exactly 2 cycles | 2 | bench |
-| Top global route overflow | none | 890 after the trees, 1,212 after repair, new floorplan (24,062 in top-11, old floorplan) | top-17 (top-11) |
-| Top detailed route | no violation | 45,962 router violations after six iterations, still falling, new floorplan; old floorplan 19,154 after seven iterations, sign-off router check 22,361 and 4,256 shorts | top-17 (top-11) |
-| Top sign-off setup, hold | 0 ns | setup -1.578 ns at ss in func, 555 of 11,211 endpoints; hold +0.050 ns, every corner and mode passes (on a three-iteration route, not clean; top-11: -2.993 and -1.803 ns) | top-17 (top-11) |
-| Top clock | port skew 0.5 ns, slew 150 ps | port skew passes in both modes; clock slew 1,226.7 ps on `ring_clk` at tt (top-11: port skew 2.162 ns in shift, slew 484.55 ps) | top-17 (top-11) |
-| Top slew and capacitance | 0.75 ns, Liberty limits | 5,940 pins over the slew limit at ss, worst the `ring_clk` pin buffer at 2.20 ns; 15 over capacitance; every port buffered (unfinished route, no routed ECO) | top-17 |
-| Top DRC, LVS, antennas | clean | 6,178 deck violations (4,189); 327 shorts, 10 faults at the memories' edges and 5 at the partitions' (124, 119, 2); 1,827 antenna nets (1,654) | top-11 (top-10) |
+| Top global route overflow | none | 1,047 after the trees, new floorplan (890 in top-17; 12,564 with met1 counted for the cells' pins over the fences, trial t23b; 24,062 in top-11, old floorplan) | top-18 (top-11) |
+| Top detailed route | no violation | not met after three attempts (see `runs/runs.rst`, top-17, top-18, trials t22 to t30): best 37,683 router violations after seven iterations, 28,462 in sign-off's router check (met1 shorts 14,783 first), limited by met1 room in the fences of router lists 0 and 1; old floorplan 19,154 after seven iterations | top-18 (top-11) |
+| Top sign-off setup, hold | 0 ns | setup -1.486 ns at ss in func, 549 of 11,211 endpoints (TNS -217.4 ns), shift +0.770 ns; hold +0.038 ns, every corner and mode passes (on a seven-iteration route, not clean, no routed ECO; top-17: -1.578 ns; top-11: -2.993 and -1.803 ns) | top-18 (top-11) |
+| Top clock | port skew 0.5 ns, slew 150 ps | port skew passes in both modes; clock slew 313.99 ps at tt on the main clock's leaf nets (144 of 4,763 clock pins over, none on `ring_clk`; top-17: 1,226.7 ps on `ring_clk`; top-11: port skew 2.162 ns in shift, slew 484.55 ps) | top-18 (top-11) |
+| Top slew and capacitance | 0.75 ns, Liberty limits | 6,281 pins over the slew limit at ss, worst a repair buffer on a table port's long wire at 1.862 ns; 14 over capacitance; every port buffered (unfinished route, no routed ECO) | top-18 |
+| Top DRC, LVS, antennas | clean | antennas: 1,537 nets (top-18, unfinished route); DRC and LVS not run on the new floorplan: 6,178 deck violations (4,189); 327 shorts, 10 faults at the memories' edges and 5 at the partitions' (124, 119, 2) | top-18; top-11 (top-10) |
 | Top crossings, equivalence with synthesis, grid, placement, macros, constraints, gate-level bench | clean | clean | top-11, top-10 |
 | Top netlist against RTL | equal | equal: 4,964 of 4,990 registers proved, the rest in 64 random runs without a difference (top-10, with memory inference: 316 registers paired with the wrong RTL bits, see `runs/runs.rst`) | top-11 (top-10) |
 | Top levels | partitions signed off | `spr_pair` reads PASS; the item failed only on its stale pending row, now removed | top-11 |
-| Top power, IR drop | 2% drop | 124.8 mW over the workload, 0.58% static drop (estimates: memories and partitions from their views) | top-17 |
-| Flat timing, whole hierarchy | 0 ns setup and hold | setup -1.201 ns (func, slow), hold -0.017 ns (fast), on a three-iteration route (top-11: -2.577 and -1.372 ns) | top-17 (top-11) |
-| Clock arrival through the partitions | insertion 6.0 ns, skew 0.7 ns | insertion 5.68 ns and skew 0.89 ns at the slow corner, 2.28 and 0.38 ns fast, with the designed trunk (top-11: 10.74 and 3.77 ns slow) | top-17 (top-11) |
-| Memory clocks | 0 to 0.5 ns after their window registers | 6 of 16 at the slow corner and 6 of 16 fast on the routes, the others up to 0.37 ns early (16 of 16 on placement parasitics after the tree; top-11: 2 of 16 slow) | top-17 (top-11) |
-| Top hold buffers | under 8% of cell area | 1.49% with the four partitions | top-17 |
+| Top power, IR drop | 2% drop | 125.3 mW over the workload, 0.58% static drop (estimates: memories and partitions from their views) | top-18 |
+| Flat timing, whole hierarchy | 0 ns setup and hold | setup -0.917 ns (func, slow, TNS -73.1 ns), hold -0.010 ns (fast, func and shift), on a seven-iteration route (top-17: -1.201 and -0.017 ns; top-11: -2.577 and -1.372 ns) | top-18 (top-11) |
+| Clock arrival through the partitions | insertion 6.0 ns, skew 0.7 ns | insertion 5.58 ns and skew 0.87 ns at the slow corner, 2.25 and 0.38 ns fast, with the designed trunk (top-11: 10.74 and 3.77 ns slow) | top-18 (top-11) |
+| Memory clocks | 0 to 0.5 ns after their window registers | 6 of 16 at the slow corner and 8 of 16 fast on the routes, the others up to 0.33 ns early (16 of 16 on placement parasitics after the tree; top-11: 2 of 16 slow) | top-18 (top-11) |
+| Top hold buffers | under 8% of cell area | 1.50% with the four partitions | top-18 |
 | Top scan shift | every chain | 32 of 32 chains pass, the partitions' 24 included | top-11, top-10 |
 | Top outline | about 2:1, met5, partition channels at most 40 um; die at most 10.12 mm2 | 4140 x 2430 um (1.70, 10.06 mm2), met5, 40 um; the floorplan check passes on the placement | top-15 |
 | Cells | about 86,000 (18,000 per partition, 42,000 top at RTL freeze) | 16,562 per partition; top 48,824 at synthesis with its units kept as modules (41,414 flat in top-11), under the specification's 1.5 times 42,000 | pair-12, top-12 |
@@ -127,7 +129,7 @@ The top is laid out along its data flow: each router list is fenced in the
 north channel in front of its own partition, the merger in the south
 channel, and the die is 4140 x 2430 um (1.70:1, 10.06 mm2). Its global
 route overflowed by 24,062 on the old floorplan (top-11), by 11,796 on the
-first one along the data flow (top-13), and by 890 now (top-17). Three
+first one along the data flow (top-13), and by 1,047 now (top-18). Three
 causes were read from the congestion reports and fixed at their source: the
 scan stitching crossed the partition row in every column (the top's chains
 now stay on one side of it), the partition row's edge sat 0.06 um above a
@@ -136,7 +138,12 @@ the channels and the merger fence were too shallow for the buses that turn
 there (runs top-14 and top-15). The clock is a designed trunk of
 `clkbuf_16` spines with a tap for each region and each partition, balanced
 by delay pads at both corners, with the stock tree builder working only
-below the taps (run top-16). The antenna repair on the global routes only
+below the taps (run top-16); the ring clock's pin buffer stays beside its
+pin, with lines of `clkbuf_16` to its trees, and its long nets are split
+(run top-18). The detailed route is what remains open: the router lists'
+fences run short of met1 for their cells' pins and wires, and the route
+falls by about a quarter an iteration but does not end within a working
+day (top-17, top-18). The antenna repair on the global routes only
 moves wires up a layer, since its diodes took setup from -0.10 to -5.45 ns
 (run top-9), and the routed ECO repairs what is left. The project's own
 checks (`scripts/flat_timing.sh`, `clock_arrival.sh`, `hold_buffers.sh`,
@@ -163,6 +170,7 @@ that `signoff` does not measure.
 | `make signoff` | Both levels to GDS, `signoff` on each, and the own checks: flat timing, clock arrival, hold buffers, outline and channels, four-state reset, scan shift; fails if any misses, and counts a level as passed only on `SIGNOFF PASS` |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make worst-paths` | Writes the worst-path excerpts and pictures of both levels from their last sign-off runs |
+| `make worst-paths-top` | Writes the top's alone from another sign-off folder (`TOP_SIGNOFF_DIR`), named with its run (`TOP_SIGNOFF_RUN`) |
 | `make handoff` | Writes the hand-off views of both levels into `build/handoff/` from their final databases, without rebuilding either: GDS, LEF, netlists with and without supplies, Liberty and SPEF at the slow, typical and fast corners, the SDC of each mode, and copies of the port-budget and clock-arrival tables. It then reads the views back and times the top from its own model against the flat hierarchy, to within 0.1 ns at every port |
 | `make clock-table RUN="..."` | Writes `doc/clock_arrival.rst`, the clock arrival of every sink class at both corners and in each mode, from the final databases of both levels; fails when a figure misses its limit |
 | `make budgets-table RUN="..."` | Writes the flat-timing section of `doc/budgets.rst`, every partition copy's port budgets against flat timing at both corners; fails when a copy breaks its budget |
