@@ -101,3 +101,17 @@ proc fence_adopt_cells {} {
   puts "groups: $adopted cells inside a fence joined its group"
   return $adopted
 }
+
+# Trial option: legalize without the tie cells' padding (TOP_DPL_NO_TIE_PAD)
+# With the tie cells' padding set, the detailed placer crashed in its padding
+# check on spread fences (signal 11, trials t24 to t29 of top-18), also with
+# every other cell held, and it did not without the padding. A trial that
+# judges the routes of spread fences leaves the padding off, so its tie
+# cells may break npc.2.
+if {[info exists ::env(TOP_DPL_NO_TIE_PAD)] && $::env(TOP_DPL_NO_TIE_PAD) && [info commands stock_detailed_placement] eq ""} {
+  rename detailed_placement stock_detailed_placement
+  proc detailed_placement {args} {
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+    stock_detailed_placement {*}$args
+  }
+}
