@@ -326,10 +326,12 @@ ring's registers), up or down the west side of the partition row and along
 the channel on that side. Each ring net whose box spans more than 300 um is
 split into lines of ``clkbuf_16`` at most 300 um apart, one to each group of
 its loads within 150 um of the group's middle: the builder's top register
-net spanned 2.4 mm with 14 loads and a 0.93 ns slew. The ring's registers
-then differ by a few buffer delays, against a 100 ns period; on run top-18's
-routes no ``ring_clk`` pin misses the 150 ps clock slew at the typical
-corner.
+net spanned 2.4 mm with 14 loads and a 0.93 ns slew. On run top-18's routes
+no ``ring_clk`` pin misses the 150 ps clock slew at the typical corner, but
+every ring sink is reached through the middle of the die: the top ring
+registers spread over 1.57 ns at the slow corner and the latest comes at
+6.11 ns, and the partitions' ``ring_clk`` pins spread over 3.74 to 5.00 ns,
+against a 100 ns period (design review G7 to G12, open).
 
 Each clock gate moves to the middle of its registers before the tree is
 built, since a gate left beside its enable logic drove up to 0.33 pF of wire

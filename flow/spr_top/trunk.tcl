@@ -394,9 +394,17 @@ puts "trunk: [llength $ring_nets] ring_clk nets go to the builder as they are"
 # Dummy loads are left out, because the builder finds no layout for its dummy inverter with two corners loaded (CTS-0118).
 lassign [[$block findInst clkbuf_port_ring_clk] getLocation] ring_pin_x ring_pin_y
 set before [llength [$block getInsts]]
+# Trial option: buffers along the builder's long wires (TOP_CTS_BUF_DISTANCE, um).
+# At 100 um, on top-17's placement, the mean register arrival rose from 5.21
+# to 6.86 ns at the slow corner and clock pins over 0.25 ns from 36 to 60,
+# with the worst unchanged at 0.47 ns (trial t31 of top-18); it stays off.
+set cts_extra {}
+if {[info exists ::env(TOP_CTS_BUF_DISTANCE)] && $::env(TOP_CTS_BUF_DISTANCE) ne ""} {
+  set cts_extra [list -distance_between_buffers $::env(TOP_CTS_BUF_DISTANCE)]
+}
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
   -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -sink_clustering_size 20 -sink_clustering_max_diameter 40 -clk_nets [join $tree_nets " "]
+  -sink_clustering_size 20 -sink_clustering_max_diameter 40 {*}$cts_extra -clk_nets [join $tree_nets " "]
 puts "trunk: the tree builder added [expr {[llength [$block getInsts]] - $before}] cells below [llength $tree_nets] nets"
 
 # Bring the ring clock's pin buffer back to its pin, with lines to its trees
@@ -444,9 +452,11 @@ foreach pin $ring_loads {
 # than 300 um are grouped by place, each load within
 # 150 um of its group's middle, and each group gets its own line of
 # clkbuf_16 at most 300 um apart from the net's driver (with 300 um groups,
-# a group's buffer still drove 17 loads over 548 um at a 0.38 ns slew). The lines differ in length, so the ring's
-# registers differ by a few buffer delays; its period is 100 ns, and hold
-# repair takes the rest.
+# a group's buffer still drove 17 loads over 548 um at a 0.38 ns slew).
+# The lines differ in length: in top-18 the top ring registers spread over
+# 1.57 ns at the slow corner, through 10 to 14 of these buffers each,
+# against a 100 ns period, and hold repair takes the rest. Open faults of
+# this construction: design review G7 to G12.
 proc net_span {net} {
   set xs {}
   set ys {}
