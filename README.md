@@ -35,9 +35,10 @@ against 11,796 for the first floorplan along the data flow (top-13) and
 24,062 for the old one (top-11). Its detailed route does not converge
 within a working day: top-18's fell from 135,555 to 37,683 violations in
 seven iterations (2 h 11 min on eight threads), mostly met1 shorts and
-spacing in the fences of two router lists, and three different attempts to
-give the lists more room have not made it converge (runs top-17, top-18
-and trials t22 to t30 in `runs/runs.rst`). That route, taken through the
+spacing in the fences of two router lists. The routing target stands as
+missed after three different attempts (the long routes of top-17 and
+top-18, and trials t22 to t30 that looked for more room in the list
+fences, all in `runs/runs.rst`). That route, taken through the
 final stage without the routed ECO and judged by `signoff run --only
 timing,layout`, reads setup -1.486 ns at the slow corner, hold passing at
 every corner (+0.038 ns), 0.58% static IR drop, clock insertion 5.58 ns
