@@ -16,6 +16,7 @@ help:
 	@echo "make worst-paths the worst-path excerpts and pictures of both levels from their last sign-off runs"
 	@echo "make formal      the proofs that the surviving top mutants change no port"
 	@echo "make formal-fail-test  the same proofs on mutants that change a port, which must fail"
+	@echo "make formal-compact    the proof that the router list's compaction network equals the gather of the RTL freeze"
 	@echo "make handoff     the hand-off views of both levels from their final databases, read back and checked"
 
 # Generated bench cases
@@ -81,3 +82,13 @@ formal:
 # The proofs of mutants that change a port must end in a counterexample
 formal-fail-test:
 	bash formal/prove.sh --expect-fail stereo_count_bare group_input
+
+# Compaction proofs
+# The router list's compaction network against the gather of the RTL freeze, for both of its widths.
+.PHONY: formal-compact formal-compact-fail-test
+formal-compact:
+	bash formal/compact_equiv.sh
+
+# A network that closes its gaps in the wrong order must end in a counterexample
+formal-compact-fail-test:
+	bash formal/compact_equiv.sh --expect-fail

@@ -52,7 +52,7 @@
       "rtl/spr_ring_head.sv",
       "rtl/spr_ring_status.sv",
       "rtl/spr_router_list.sv",
-      "rtl/spr_slot_select.sv",
+      "rtl/spr_slot_compact.sv",
       "rtl/spr_snapshot.sv",
       "rtl/spr_table_engine.sv",
       "rtl/spr_table_port.sv",

@@ -385,10 +385,12 @@ After the rework of the nearest search the partition has 16,562 cells
 for speed, and had 41,500 cells flat (38,504 without buffers and ties), almost
 three times the estimate of 14,000. With its units kept as modules, so that
 the floorplan can place each one, it has 48,824 (run top-12), inside the
-specification's 1.5 times its planned 42,000. The router lists (a crossbar from 32
-slots into 56 list entries for each partition) and the merger's
-twelve-of-24 ranking make most of it. Nothing was added or removed to move
-either count.
+specification's 1.5 times its planned 42,000. The router lists (each
+compacts the 16 slots of a half crossing into 6 axial and 8 stereo entries,
+once for each half) and the merger's twelve-of-24 ranking make most of it.
+Since the lists compact with a shifter network in place of a crossbar
+(RTL freeze, below), the top has 46,551 cells at synthesis (trial t42).
+Nothing was added or removed to move either count.
 
 Floorplan
 ---------
@@ -543,3 +545,21 @@ with the other function checks. From here on an RTL change needs a reason
 from a report, a review or a failing test, named in its commit. The top's
 global route is such a report: if the router lists' crossbar has to move
 to relieve it, that change is made under this rule.
+
+One change has been made under this rule, with the detailed routes of
+top-17, top-18 and trials t32 and t39 as its reason (``runs/runs.rst``):
+each of those routes stopped in the router lists' fences. Each list used to
+gather its slots with a crossbar, a one-hot place for every slot and an
+AND-OR of all 16 slots into each of its 14 entries, so every slot bit fed 14
+gates spread over the fence. The list now closes the gaps between its
+members with a four-stage shifter (``rtl/spr_slot_compact.sv``). Each
+member moves down by its count of non-members ahead, one bit of that count
+per stage and the lowest bit first, so members keep their order and never
+meet at one position. The compacted members are then shifted up by the
+base, which is zero for the first half and the first half's count for the
+second. Every output equals the crossbar's in every case, empty entries
+included, and ``make formal-compact`` proves it: ABC proves both networks of
+a list (6 entries of 12 bits and 8 entries of 15 bits) equal to the gather
+of the RTL freeze, which is kept in ``formal/reference/``, and the same
+script must find a counterexample on a network whose stages run in the
+wrong order. The specification, the model and the bench are unchanged.

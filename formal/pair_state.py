@@ -11,6 +11,7 @@ def width(value):
 
 def main():
     source, output, top = sys.argv[1:4]
+    lemmas = "--no-lemmas" not in sys.argv[4:]
     with open(source) as netlist:
         design = json.load(netlist)
     module = design["modules"][top]
@@ -55,7 +56,8 @@ def main():
     # Each flop is a $ff named after its register by rename -wire. A flop of mutant shows the value of
     # gold's flop in the first step, so that registers without reset power up equal in both. Their
     # equality after the first step is asserted as well, as a lemma that makes the port comparison
-    # inductive, and is proved with it.
+    # inductive, and is proved with it. A run that must find a port difference leaves the lemmas out,
+    # since a differing register would otherwise end the search before the port shows it.
     def register(name):
         return re.sub(r"\$[a-z_]+$", "", name)
 
@@ -92,7 +94,8 @@ def main():
             {"A_SIGNED": width(0), "B_SIGNED": width(0), "A_WIDTH": width(size),
              "B_WIDTH": width(size), "Y_WIDTH": width(1)},
             {"A": ("input", held), "B": ("input", match["connections"]["Q"]), "Y": ("output", same)})
-        add(name + "$lemma", "$assert", {}, {"A": ("input", same), "EN": ("input", later)})
+        if lemmas:
+            add(name + "$lemma", "$assert", {}, {"A": ("input", same), "EN": ("input", later)})
         paired.append(name)
 
     with open(output, "w") as netlist:

@@ -17,7 +17,7 @@ for name in "$@"; do
     stereo_count | stereo_count_bare)
       top=router_list_miter
       setup=formal/router_list.sby
-      sources="rtl/spr_pkg.sv rtl/spr_port_in.sv rtl/spr_slot_select.sv rtl/spr_counter.sv rtl/spr_clock_gate.sv rtl/spr_router_list.sv"
+      sources="rtl/spr_pkg.sv rtl/spr_port_in.sv rtl/spr_slot_compact.sv rtl/spr_counter.sv rtl/spr_clock_gate.sv rtl/spr_router_list.sv"
       ;;
     group_window | group_input)
       top=pair_miter
@@ -66,7 +66,11 @@ for name in "$@"; do
   fi
 
   # Start both instances from one power-up state
-  if ! python3 formal/pair_state.py "$out/flat.json" "$out/miter.json" "$top" > "$out/pair_state.log"; then
+  lemmas=
+  if [ "$expect" = fail ]; then
+    lemmas=--no-lemmas
+  fi
+  if ! python3 formal/pair_state.py "$out/flat.json" "$out/miter.json" "$top" $lemmas > "$out/pair_state.log"; then
     cat "$out/pair_state.log"
     echo "formal: FAIL $name, the flops could not be paired"
     failed=$((failed + 1))

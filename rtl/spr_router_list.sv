@@ -56,59 +56,55 @@ module spr_router_list
   assign axial_count_next = member_count(axial_member);
   assign stereo_count_next = member_count(stereo_member);
 
-  // One selection network serves both halves. The first half starts at
+  // One compaction network serves both halves. The first half starts at
   // place 0, the second half after the entries of the first. The base is
   // registered from the phase of the next cycle, so that no phase select
-  // sits in the selection path.
-  logic [AXIAL_MAX:0]                axial_base;
-  logic [STEREO_MAX:0]               stereo_base;
-  logic [AXIAL_MAX*CYCLE_SLOTS-1:0]  axial_select;
-  logic [STEREO_MAX*CYCLE_SLOTS-1:0] stereo_select;
+  // sits in the compaction path.
+  localparam int STEREO_DATA_W = SLOT_INDEX_W - 1 + POS_W;
 
-  spr_slot_select #(.ENTRIES(AXIAL_MAX)) u_axial_select (
-    .member (axial_member),
-    .base   (axial_base),
-    .select (axial_select)
-  );
+  logic [AXIAL_MAX:0]                      axial_base;
+  logic [STEREO_MAX:0]                     stereo_base;
+  logic [CYCLE_SLOTS*STEREO_DATA_W-1:0]    stereo_data;
+  logic [AXIAL_MAX-1:0]                    entry_axial_valid;
+  logic [AXIAL_MAX*AXIAL_DATA_W-1:0]       entry_axial_bits;
+  logic [STEREO_MAX-1:0]                   entry_stereo_valid;
+  logic [STEREO_MAX*STEREO_DATA_W-1:0]     entry_stereo_bits;
 
-  spr_slot_select #(.ENTRIES(STEREO_MAX)) u_stereo_select (
-    .member (stereo_member),
-    .base   (stereo_base),
-    .select (stereo_select)
-  );
-
-  // Gather the selected slots
-  logic [AXIAL_MAX-1:0]       entry_axial_valid;
-  logic [AXIAL_DATA_W-1:0]    entry_axial_data [AXIAL_MAX];
-  logic [STEREO_MAX-1:0]      entry_stereo_valid;
-  logic [SLOT_INDEX_W-2:0]    entry_stereo_slot [STEREO_MAX];
-  logic [POS_W-1:0]           entry_stereo_position [STEREO_MAX];
-
-  for (genvar k = 0; k < AXIAL_MAX; k++) begin : g_axial_entry
-    always_comb begin
-      entry_axial_valid[k] = |axial_select[CYCLE_SLOTS*k +: CYCLE_SLOTS];
-      entry_axial_data[k] = '0;
-      for (int i = 0; i < CYCLE_SLOTS; i++) begin
-        entry_axial_data[k] = entry_axial_data[k]
-                              | ({AXIAL_DATA_W{axial_select[CYCLE_SLOTS*k+i]}}
-                                 & axial_data[AXIAL_DATA_W*i +: AXIAL_DATA_W]);
-      end
+  always_comb begin
+    for (int i = 0; i < CYCLE_SLOTS; i++) begin
+      stereo_data[STEREO_DATA_W*i +: STEREO_DATA_W] =
+        {(SLOT_INDEX_W - 1)'(i), slot_position[POS_W*i +: POS_W]};
     end
   end
 
-  for (genvar k = 0; k < STEREO_MAX; k++) begin : g_stereo_entry
-    always_comb begin
-      entry_stereo_valid[k] = |stereo_select[CYCLE_SLOTS*k +: CYCLE_SLOTS];
-      entry_stereo_slot[k] = '0;
-      entry_stereo_position[k] = '0;
-      for (int i = 0; i < CYCLE_SLOTS; i++) begin
-        entry_stereo_slot[k] = entry_stereo_slot[k]
-                               | ({(SLOT_INDEX_W - 1){stereo_select[CYCLE_SLOTS*k+i]}}
-                                  & (SLOT_INDEX_W - 1)'(i));
-        entry_stereo_position[k] = entry_stereo_position[k]
-                                   | ({POS_W{stereo_select[CYCLE_SLOTS*k+i]}}
-                                      & slot_position[POS_W*i +: POS_W]);
-      end
+  spr_slot_compact #(.ENTRIES(AXIAL_MAX), .DATA_W(AXIAL_DATA_W)) u_axial_compact (
+    .member      (axial_member),
+    .base        (axial_base),
+    .slot_data   (axial_data),
+    .entry_valid (entry_axial_valid),
+    .entry_data  (entry_axial_bits)
+  );
+
+  spr_slot_compact #(.ENTRIES(STEREO_MAX), .DATA_W(STEREO_DATA_W)) u_stereo_compact (
+    .member      (stereo_member),
+    .base        (stereo_base),
+    .slot_data   (stereo_data),
+    .entry_valid (entry_stereo_valid),
+    .entry_data  (entry_stereo_bits)
+  );
+
+  // Split the entries into fields
+  logic [AXIAL_DATA_W-1:0]    entry_axial_data [AXIAL_MAX];
+  logic [SLOT_INDEX_W-2:0]    entry_stereo_slot [STEREO_MAX];
+  logic [POS_W-1:0]           entry_stereo_position [STEREO_MAX];
+
+  always_comb begin
+    for (int k = 0; k < AXIAL_MAX; k++) begin
+      entry_axial_data[k] = entry_axial_bits[AXIAL_DATA_W*k +: AXIAL_DATA_W];
+    end
+    for (int k = 0; k < STEREO_MAX; k++) begin
+      {entry_stereo_slot[k], entry_stereo_position[k]} =
+        entry_stereo_bits[STEREO_DATA_W*k +: STEREO_DATA_W];
     end
   end
 

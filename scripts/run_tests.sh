@@ -34,8 +34,12 @@ start function signoff run signoff/spr_top.toml --only lock,design,bench,coverag
 start pair_design signoff run signoff/spr_pair.toml --only lock,design --out build/signoff/ci-pair-design
 start pair_flow make --no-print-directory spr_pair-place
 start four_state bash scripts/four_state.sh
+start compact_equiv make --no-print-directory formal-compact
 finish pair_design
 finish four_state
+finish compact_equiv
+start compact_equiv_fails make --no-print-directory formal-compact-fail-test
+finish compact_equiv_fails
 finish pair_flow
 
 # Synthesize the top, which reads the partition as a black box from its placed views

@@ -1253,6 +1253,81 @@ def merge_probes(rng, tables, config):
     return crossings, covered
 
 
+def merge_with_flip(partition_points, x, y):
+    """Merged output when the merger misjudges which of points x and y (partition, order) is ahead."""
+    kept, _ = m.settle(partition_points)
+    entries = [(pt.score, q, order, pt) for q, points in enumerate(kept) for order, pt in enumerate(points)]
+    ranks = []
+    for e in entries:
+        ahead = 0
+        for f in entries:
+            if f is e:
+                continue
+            before = f[:3] < e[:3]
+            if {e[1:3], f[1:3]} == {x, y}:
+                before = not before
+            ahead += before
+        ranks.append(ahead)
+    value = 0
+    for rank in range(m.CROSSING_POINTS):
+        holders = [e[3] for e, r in zip(entries, ranks) if r == rank]
+        if len(holders) > 1:
+            return None
+        if holders:
+            value |= holders[0].encode() << (20 * rank)
+    return value
+
+
+def comparison_goals(partition_points):
+    """Score comparisons between points of two partitions that the output shows, by the bit that decides."""
+    base = output_of(partition_points)
+    goals = set()
+    for p in range(m.PAIRS):
+        for q in range(p + 1, m.PAIRS):
+            for k, a in enumerate(partition_points[p]):
+                for j, b in enumerate(partition_points[q]):
+                    if merge_with_flip(partition_points, (p, k), (q, j)) == base:
+                        continue
+                    if a.score == b.score:
+                        goals.add((p, k, q, j, "equal"))
+                    else:
+                        bit = (a.score ^ b.score).bit_length() - 1
+                        goals.add((p, k, q, j, bit, "above" if a.score > b.score else "below"))
+    return goals
+
+
+def full_list_probes(seed, tables, config, budget=600, attempts=20000):
+    """Crossings with six points in each of two partitions, kept while they show a new comparison.
+    Scores come from a narrow band, so that low bits also decide some comparisons."""
+    rng = random.Random(seed)
+    crossings = []
+    covered = set()
+    for _ in range(attempts):
+        if len(crossings) == budget:
+            break
+        p, q = sorted(rng.sample(range(m.PAIRS), 2))
+        centre = rng.randrange(256)
+        span = rng.choice((2, 4, 8, 16, 32, 64, 128, 256))
+        clusters = []
+        for part in (p, q):
+            for i in range(m.AXIAL_MAX):
+                score = min(255, max(0, centre + rng.randrange(span) - span // 2))
+                width = 0 if score % 2 == 0 else 7
+                d = offset_for(score, PROBE_WORD, width == 0, rng.choice((1, -1)))
+                x = 512 * part + 140 + 48 * i
+                clusters.append((x, m.axial_slot(x, width)))
+                clusters.append((x + d, m.stereo_slot(x + d)))
+        slots = spread(rng, [word for _, word in sorted(clusters, key=lambda c: c[0])])
+        result = m.crossing(slots, config, tables)
+        goals = comparison_goals(result.partition_points)
+        if goals - covered:
+            covered |= goals
+            crossings.append(slots)
+    total = 6 * m.AXIAL_MAX * m.AXIAL_MAX * 17
+    return crossings, "merger comparisons between two partitions %d of %d in %d crossings" % (
+        len(covered), total, len(crossings))
+
+
 def mirror_probes(rng, tables, config):
     """Crossings with distance ties at the cut of the nearest four between every pair of stereo indices."""
     crossings = []
@@ -1405,6 +1480,10 @@ def run_pairing(seed):
     seq.at(table_ready(fill))
     run.say(seq.cycle, "merger ties and near ties of every point place")
     seq.send(merge_crossings)
+    full_crossings, summary = full_list_probes(seed + 1, tables, probe_config)
+    run.notes.append(summary)
+    run.say(seq.cycle, "score comparisons between full lists of two pairs")
+    seq.send(full_crossings)
     seq.at(cyc(skew) + 60)
     run.say(seq.cycle, "score bits of every candidate place and rank")
     seq.send(score_crossings)
