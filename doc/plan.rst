@@ -440,7 +440,8 @@ pins in the east.
    * - Router list fences
      - One per partition, the partition's width less 5 um at each side, from
        10 um above the partition, deep enough for a 38% fill of the list's
-       cells as synthesized (about 215 um)
+       cells as synthesized (about 200 um with the compaction network, trial
+       t42; 215 um with the crossbar)
      - The list's outputs (182 bits) drop straight into the partition's
        north pins. One slot bus of 259 bits a list runs once along the
        channel, in place of four list buses out of one crossbar
@@ -537,8 +538,7 @@ taken at 3 mW) are not measured yet.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``fc75614``, the last commit that changed
-``rtl/``. The checks of the first routed partition (bench, coverage,
+The RTL was frozen at commit ``fc75614``. The checks of the first routed partition (bench, coverage,
 mutants, gate-level runs, equivalence and the four-state reset check) call
 for no further change, and coverage (90% of lines and branches) runs in CI
 with the other function checks. From here on an RTL change needs a reason
@@ -546,12 +546,13 @@ from a report, a review or a failing test, named in its commit. The top's
 global route is such a report: if the router lists' crossbar has to move
 to relieve it, that change is made under this rule.
 
-One change has been made under this rule, with the detailed routes of
-top-17, top-18 and trials t32 and t39 as its reason (``runs/runs.rst``):
-each of those routes stopped in the router lists' fences. Each list used to
-gather its slots with a crossbar, a one-hot place for every slot and an
-AND-OR of all 16 slots into each of its 14 entries, so every slot bit fed 14
-gates spread over the fence. The list now closes the gaps between its
+One change has been made under this rule, at commit ``c3d46ba``, with the
+detailed routes of top-17, top-18 and trials t32 and t39 as its reason
+(``runs/runs.rst``): each of those routes stopped in the router lists'
+fences. Each list used to gather its slots with a crossbar, a one-hot place
+for every slot and an AND-OR of all 16 slots into each of its 14 entries, so
+each low position bit of a slot fed 14 gates spread over the fence (the
+width bits 6 and the top position bits 8). The list now closes the gaps between its
 members with a four-stage shifter (``rtl/spr_slot_compact.sv``). Each
 member moves down by its count of non-members ahead, one bit of that count
 per stage and the lowest bit first, so members keep their order and never
@@ -561,5 +562,10 @@ second. Every output equals the crossbar's in every case, empty entries
 included, and ``make formal-compact`` proves it: ABC proves both networks of
 a list (6 entries of 12 bits and 8 entries of 15 bits) equal to the gather
 of the RTL freeze, which is kept in ``formal/reference/``, and the same
-script must find a counterexample on a network whose stages run in the
-wrong order. The specification, the model and the bench are unchanged.
+script must find a counterexample on a network whose first stage reads the
+highest bit of each count instead of the lowest. Both run in CI. The
+specification and the model are unchanged. The bench, coverage, the
+mutants and the four-state reset check were run again on the change
+(CI run of ``c3d46ba``), and the pairing test gained crossings that fill
+the lists of two pairs (README, mutants). The gate-level runs are repeated
+by the next whole sign-off run.

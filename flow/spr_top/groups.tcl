@@ -99,6 +99,38 @@ proc fence_adopt_cells {} {
     }
   }
   puts "groups: $adopted cells inside a fence joined its group"
+
+  # Pull members at a fence's edge one row inside
+  # The detailed placer's search for a member that stands on or over its
+  # fence's edge can fail, and one failure hands the whole group to its
+  # corner placement, which stopped with DPL-0017 (trials t41 and t42).
+  set margin [[[lindex [$block getRows] 0] getSite] getHeight]
+  set pulled 0
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+      continue
+    }
+    set box [lindex [$region getBoundaries] 0]
+    set x1 [expr {[$box xMin] + $margin}]
+    set y1 [expr {[$box yMin] + $margin}]
+    set x2 [expr {[$box xMax] - $margin}]
+    set y2 [expr {[$box yMax] - $margin}]
+    foreach inst [$group getInsts] {
+      if {[$inst isFixed]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set master [$inst getMaster]
+      set new_x [expr {min(max($x, $x1), $x2 - [$master getWidth])}]
+      set new_y [expr {min(max($y, $y1), $y2 - [$master getHeight])}]
+      if {$new_x != $x || $new_y != $y} {
+        $inst setLocation $new_x $new_y
+        incr pulled
+      }
+    }
+  }
+  puts "groups: $pulled members pulled inside their fence's edge"
   return $adopted
 }
 

@@ -54,8 +54,11 @@ with 0.87 ns of skew through the partitions, and a clock slew of
 top-17). No top on this floorplan has been through a whole sign-off run;
 the last top that went through detailed route and `make signoff` is
 top-11 (the old floorplan, from a clean checkout at `7ecc353`), and every
-miss stands with its figure in `signoff/pending`. The RTL is frozen at
-`fc75614` (`doc/plan.rst`, RTL freeze).
+miss stands with its figure in `signoff/pending`. The RTL was frozen at
+`fc75614`, and has changed once since, under the freeze's rule: the router
+lists compact their slots with a four-stage shifter in place of the
+crossbar, proved to give the same outputs (`doc/plan.rst`, RTL freeze;
+commit `c3d46ba`).
 
 ## Targets and results
 
@@ -103,7 +106,7 @@ parentheses. The own checks are those that `make signoff` runs.
 | Top scan shift | every chain | 32 of 32 chains pass, the partitions' 24 included | top-11, top-10 |
 | Top outline | about 2:1, met5, partition channels at most 40 um; die at most 10.12 mm2 | 4140 x 2430 um (1.70, 10.06 mm2), met5, 40 um; the floorplan check passes on the placement | top-15 |
 | Cells | about 86,000 (18,000 per partition, 42,000 top at RTL freeze) | 16,562 per partition; top 48,824 at synthesis with its units kept as modules (41,414 flat in top-11), under the specification's 1.5 times 42,000 | pair-12, top-12 |
-| Mutants, top | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; the two survivors proved unable to change a port (`make formal`) | CI run of `22501cb` |
+| Mutants, top | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; the two survivors proved unable to change a port (`make formal`) | CI run of `c3d46ba` (and of `22501cb` before the compaction network) |
 | Mutants, partition | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | pair-12 |
 
 Three top mutants survive the mutant check of run top-11, and two of them
@@ -134,6 +137,19 @@ catches it: 29 of 30 mutants and 19 of 20 in control are caught, and the
 two that survive are the two proved above. The rule's other half, selects held inactive while
 `scan_en` or `test_mode` is high, is not exercised, since the bench holds
 both low.
+
+The router lists' compaction network (commit `c3d46ba`, `doc/plan.rst`,
+RTL freeze) moved the draw. Its first mutant check left a merger mutant
+alive: one term of the score comparison between the fifth point of pair 2
+and the fifth point of pair 3 inverted. The bench's merger probes put a
+point of one pair beside only one or two points of the others, so no
+crossing ever held five points in both pairs. The pairing test now also
+sends 600 crossings with six points in each of two pairs, kept by the case
+generator while each shows a comparison that the earlier ones did not
+(2,875 of the 3,672 comparisons between two partitions, counted by the bit
+that decides each and by its direction). Sign-off's mutant check on the
+RTL of `c3d46ba` then catches 29 of 30 mutants and 19 of 20 in control, and
+the two that survive are again the two proved above.
 
 The top is laid out along its data flow: each router list is fenced in the
 north channel in front of its own partition, the merger in the south
@@ -176,7 +192,7 @@ that `signoff` does not measure.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI checks: lock, design, bench, coverage and mutants, the four-state reset check, the partition flow through placement with its floorplan check, and the early sign-off checks of both levels |
+| `make test` | The CI checks: lock, design, bench, coverage and mutants, the four-state reset check, the compaction proof and its failure test, the partition flow through placement with its floorplan check, and the early sign-off checks of both levels |
 | `make signoff` | Both levels to GDS, `signoff` on each, and the own checks: flat timing, clock arrival, hold buffers, outline and channels, four-state reset, scan shift; fails if any misses, and counts a level as passed only on `SIGNOFF PASS` |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make worst-paths` | Writes the worst-path excerpts and pictures of both levels from their last sign-off runs |
@@ -185,6 +201,7 @@ that `signoff` does not measure.
 | `make clock-table RUN="..."` | Writes `doc/clock_arrival.rst`, the clock arrival of every sink class at both corners and in each mode, from the final databases of both levels; fails when a figure misses its limit |
 | `make budgets-table RUN="..."` | Writes the flat-timing section of `doc/budgets.rst`, every partition copy's port budgets against flat timing at both corners; fails when a copy breaks its budget |
 | `make formal` | Proves with SymbiYosys that the surviving top mutants change no port (outside CI); `make formal-fail-test` shows the same flow failing on mutants that do |
+| `make formal-compact` | Proves with ABC that the router list's compaction network gives the outputs of the RTL freeze's gather at both of its widths; `make formal-compact-fail-test` shows the proof failing on a broken network (both in CI) |
 | `make spr_pair-gds` | Partition: synthesis, floorplan, power grid, scan, placement, clock trees, global and detailed route, routed ECO, fill, GDS |
 | `make spr_pair-views` | Partition abstract (LEF) and timing views from the routed partition, one corner per session |
 | `make spr_top-gds` | Top: synthesis, floorplan with power grid, placement with scan stitching, clock trunk and trees, global and detailed route, routed ECO, fill, GDS |
