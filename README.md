@@ -16,7 +16,7 @@ The routed partition (`runs/spr_pair_final.png`, run pair-12), both
 placements (`runs/spr_pair_place.png` from pair-12, `runs/spr_top_place.png`
 the top's placement density from top-15, the placement that top-17 and
 top-18 route) and the top's congestion map after its repairs
-(`runs/spr_top_congestion.png`, run top-15) lie beside it in `runs/`, with
+(`runs/spr_top_congestion.png`, trial t42, the global route after repair with the compaction network) lie beside it in `runs/`, with
 the worst setup and hold paths of both levels' sign-off runs as report
 excerpts and pictures (`runs/spr_*_worst_paths.txt` and `.svg`, written by
 `make worst-paths` and `make worst-paths-top`; the partition's from
