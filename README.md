@@ -123,7 +123,9 @@ input at the first clock edge of any reset; this is proved on `spr_pair`
 (218 s), with resets acting at clock edges, as the reset synchronizer
 ensures while `test_mode` is low. `make formal-fail-test` runs the same flow
 on two mutants that do change a port and passes only when both end in a
-counterexample. The third survivor, a memory chip select left active for an
+counterexample at a port. It leaves out the lemmas that pair each register
+with its twin, since on the RTL of `c3d46ba` the search otherwise stopped
+at a differing register before the port showed the change. The third survivor, a memory chip select left active for an
 empty lane, breaks the plan's rule (Window memories) that chip selects are
 inactive for empty lanes, which no port shows. The memory model (`tb/sram_model.sv`)
 now reports every clock edge's chip selects and write enable to the bench,
