@@ -30,35 +30,35 @@ checks) with its new pins and the 50% outline (557.52 x 837.76 um, 50.8%
 final), and the project's outline check. The top is laid out along its data
 flow on a 4140 x 2430 um die, with a designed clock trunk and, since
 top-18, the ring clock's pin buffer held at its pin with buffer lines to its
-trees. Its global route after the trees overflows by 1,047 (top-18),
-against 11,796 for the first floorplan along the data flow (top-13) and
-24,062 for the old one (top-11). Its detailed route does not converge
-within a working day: top-18's fell from 135,555 to 37,683 violations in
-seven iterations (2 h 11 min on eight threads), mostly met1 shorts and
-spacing in the fences of two router lists. The routing target stands as
-missed after three different attempts (the long routes of top-17 and
-top-18, and trials t22 to t30 that looked for more room in the list
-fences), and two more since (deeper fences at a lower density, t32, and
-the end lists beside the row, t39), none of which routes better by its
-second iteration; all are in `runs/runs.rst`. The lists are crossbars,
-whose wiring does not thin when they are spread, so what is left to try is
-free routing room on every side of each list or a compaction network with
-fewer long wires. A diagnostic trial with 250 um more channel above the
-fences (t41, die over the area goal) cut the global route's overflow from
-1,047 to 171; its detailed route was not reached. top-18's seven-iteration
-route, taken through the final stage without the routed ECO and judged by
-`signoff run --only timing,layout`, reads setup -1.486 ns at the slow corner, hold passing at
+trees. With the crossbar in each router list, no top on this floorplan
+routed: the global route after the trees overflowed by 1,047 (top-18,
+against 24,062 for the old floorplan, top-11), and top-18's detailed route
+fell only from 135,555 to 37,683 violations in seven iterations, mostly
+met1 shorts in the list fences. Five attempts at more room for the lists
+(top-17, top-18, trials t22 to t30, t32 and t39) did not change that; all
+are in `runs/runs.rst`. The lists now compact their slots with a
+four-stage shifter network in place of the crossbar (commit `c3d46ba`,
+proved to give the same outputs; `doc/plan.rst`, RTL freeze). The same
+floorplan's first global route then overflows by 167 (trial t42; 165 in
+top-20 from commit `e4d9302`), and the detailed route follows the course of
+top-9, the last top that converged: 98,041 violations after the first
+pass, 36,939 after the third iteration and 8,164 after the eighth, mostly
+met1 shorts and spacing in the list fences (`runs/runs.rst`, top-20 and
+trial t42). That route had not ended when this was written, so the
+routing target is still open and no top on this floorplan has a clean
+route, a routed ECO or a whole sign-off run. The network's path from the
+member bits is deeper than the crossbar's, and setup on the global routes
+after repair reads -1.64 ns (t42) and -2.19 ns (top-20) against -0.40 ns in
+top-18 (design review C2). The last sign-off figures of a routed top on
+this floorplan remain those of top-18's seven-iteration route with the
+crossbar, taken through the final stage without the routed ECO and judged by
+`signoff run --only timing,layout`: setup -1.486 ns at the slow corner, hold passing at
 every corner (+0.038 ns), 0.58% static IR drop, clock insertion 5.58 ns
 with 0.87 ns of skew through the partitions, and a clock slew of
 313.99 ps on the main clock's leaf nets (1,226.7 ps on the ring clock in
-top-17). No top on this floorplan has been through a whole sign-off run;
-the last top that went through detailed route and `make signoff` is
-top-11 (the old floorplan, from a clean checkout at `7ecc353`), and every
-miss stands with its figure in `signoff/pending`. The RTL was frozen at
-`fc75614`, and has changed once since, under the freeze's rule: the router
-lists compact their slots with a four-stage shifter in place of the
-crossbar, proved to give the same outputs (`doc/plan.rst`, RTL freeze;
-commit `c3d46ba`).
+top-17). The last top that went through detailed route and `make signoff`
+is top-11 (the old floorplan, from a clean checkout at `7ecc353`), and every
+miss stands with its figure in `signoff/pending`.
 
 ## Targets and results
 
@@ -89,9 +89,9 @@ parentheses. The own checks are those that `make signoff` runs.
 | Throughput | 2 cycles per crossing | 2.0 | bench |
 | Latency, cluster to space point | at most 17 cycles | 17 | bench |
 | Raw pass-through | exactly 2 cycles | 2 | bench |
-| Top global route overflow | none | 1,047 after the trees, new floorplan (890 in top-17; 12,564 with met1 counted for the cells' pins over the fences, trial t23b; 24,062 in top-11, old floorplan) | top-18 (top-11) |
-| Top detailed route | no violation | not met after three attempts (see `runs/runs.rst`, top-17, top-18, trials t22 to t30) and two more (t32, t39, no better by the second iteration): best 37,683 router violations after seven iterations, 28,462 in sign-off's router check (met1 shorts 14,783 first), limited by the router lists' crossbar wiring in fences boxed in by the partitions and memories; old floorplan 19,154 after seven iterations | top-18 (top-11) |
-| Top sign-off setup, hold | 0 ns | setup -1.486 ns at ss in func, 549 of 11,211 endpoints (TNS -217.4 ns), shift +0.770 ns; hold +0.038 ns, every corner and mode passes (on a seven-iteration route, not clean, no routed ECO; top-17: -1.578 ns; top-11: -2.993 and -1.803 ns) | top-18 (top-11) |
+| Top global route overflow | none | 167 after the trees with the compaction network (165 in top-20 from commit `e4d9302`); with the crossbar 1,047 (top-18) and 24,062 on the old floorplan (top-11) | trial t42 (top-18, top-11) |
+| Top detailed route | no violation | open: with the compaction network 8,164 router violations after eight iterations and still falling (98,041 after the first pass), mostly met1 shorts and spacing in the list fences; with the crossbar not met after five attempts, best 37,683 after seven iterations and 28,462 in sign-off's router check (top-18); old floorplan 19,154 after seven iterations (top-11) | trial t42 (top-18, top-11) |
+| Top sign-off setup, hold | 0 ns | with the compaction network not yet signed off: -1.64 ns setup and +0.03 ns hold on the global routes after repair (trial t42; top-20 -2.19 and -0.03 ns). With the crossbar: setup -1.486 ns at ss in func, 549 of 11,211 endpoints (TNS -217.4 ns), shift +0.770 ns; hold +0.038 ns, every corner and mode passes (on a seven-iteration route, not clean, no routed ECO; top-17: -1.578 ns; top-11: -2.993 and -1.803 ns) | top-18 (top-11) |
 | Top clock | port skew 0.5 ns, slew 150 ps | port skew passes in both modes; clock slew 313.99 ps at tt on the main clock's leaf nets (144 of 4,763 clock pins over, none on `ring_clk`, whose lines now reach its latest register at 6.11 ns at the slow corner; top-17: 1,226.7 ps on `ring_clk`; top-11: port skew 2.162 ns in shift, slew 484.55 ps). The clock stage has since been changed and judged on placement only (trials t34 to t37 in `runs/runs.rst`): the ring's buffers are legalized before its lines (latest top ring register 6.29 to 5.31 ns, design review G8, G9 in part; G7 and G10 open), registers across the partition row from their leaf driver get a buffer of their own, and the memories hang on `clkbuf_8`, which leaves no main-clock pin over 200 ps at tt on placement parasitics (worst 0.195 ns) | top-18 (top-11) |
 | Top slew and capacitance | 0.75 ns, Liberty limits | 6,281 pins over the slew limit at ss, worst a repair buffer on a table port's long wire at 1.862 ns; 14 over capacitance; every port buffered (unfinished route, no routed ECO) | top-18 |
 | Top DRC, LVS, antennas | clean | antennas: 1,537 nets (top-18, unfinished route); DRC and LVS not run on the new floorplan: 6,178 deck violations (4,189); 327 shorts, 10 faults at the memories' edges and 5 at the partitions' (124, 119, 2) | top-18; top-11 (top-10) |
@@ -105,7 +105,7 @@ parentheses. The own checks are those that `make signoff` runs.
 | Top hold buffers | under 8% of cell area | 1.50% with the four partitions | top-18 |
 | Top scan shift | every chain | 32 of 32 chains pass, the partitions' 24 included | top-11, top-10 |
 | Top outline | about 2:1, met5, partition channels at most 40 um; die at most 10.12 mm2 | 4140 x 2430 um (1.70, 10.06 mm2), met5, 40 um; the floorplan check passes on the placement | top-15 |
-| Cells | about 86,000 (18,000 per partition, 42,000 top at RTL freeze) | 16,562 per partition; top 48,824 at synthesis with its units kept as modules (41,414 flat in top-11), under the specification's 1.5 times 42,000 | pair-12, top-12 |
+| Cells | about 86,000 (18,000 per partition, 42,000 top at RTL freeze) | 16,562 per partition; top 46,551 at synthesis with its units kept as modules and the compaction network (48,824 with the crossbar, top-12; 41,414 flat in top-11), under the specification's 1.5 times 42,000 | pair-12, trial t42 |
 | Mutants, top | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; the two survivors proved unable to change a port (`make formal`) | CI run of `c3d46ba` (and of `22501cb` before the compaction network) |
 | Mutants, partition | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | pair-12 |
 
