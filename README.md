@@ -42,14 +42,18 @@ proved to give the same outputs; `doc/plan.rst`, RTL freeze). The same
 floorplan's first global route then overflows by 167 (trial t42; 165 in
 top-20 from commit `e4d9302`), and the detailed route follows the course of
 top-9, the last top that converged: 98,041 violations after the first
-pass, 36,939 after the third iteration and 8,164 after the eighth, mostly
+pass, 36,939 after the third iteration and 6,899 after the ninth, mostly
 met1 shorts and spacing in the list fences (`runs/runs.rst`, top-20 and
-trial t42). That route had not ended when this was written, so the
-routing target is still open and no top on this floorplan has a clean
-route, a routed ECO or a whole sign-off run. The network's path from the
-member bits is deeper than the crossbar's, and setup on the global routes
-after repair reads -1.64 ns (t42) and -2.19 ns (top-20) against -0.40 ns in
-top-18 (design review C2). The last sign-off figures of a routed top on
+trial t42). Its late iterations removed only 15 to 20% each at up to
+19 minutes, so it was stopped in its tenth, and the routing target is
+still open: no top on this floorplan has a clean route, a routed ECO or a
+whole sign-off run. The network's path from the member bits is deeper
+than the crossbar's, and setup on the global routes after repair reads
+-1.64 ns (t42) and -2.19 ns (top-20) against -0.40 ns in top-18 (design
+review C2). A merge-tree network (trial t44, on the branch
+`trial-merge-tree`, also proved equal) reads -0.17 ns there with an
+overflow of 614; its detailed route decides which network the next top
+takes. The last sign-off figures of a routed top on
 this floorplan remain those of top-18's seven-iteration route with the
 crossbar, taken through the final stage without the routed ECO and judged by
 `signoff run --only timing,layout`: setup -1.486 ns at the slow corner, hold passing at
@@ -90,7 +94,7 @@ parentheses. The own checks are those that `make signoff` runs.
 | Latency, cluster to space point | at most 17 cycles | 17 | bench |
 | Raw pass-through | exactly 2 cycles | 2 | bench |
 | Top global route overflow | none | 167 after the trees with the compaction network (165 in top-20 from commit `e4d9302`); with the crossbar 1,047 (top-18) and 24,062 on the old floorplan (top-11) | trial t42 (top-18, top-11) |
-| Top detailed route | no violation | open: with the compaction network 8,164 router violations after eight iterations and still falling (98,041 after the first pass), mostly met1 shorts and spacing in the list fences; with the crossbar not met after five attempts, best 37,683 after seven iterations and 28,462 in sign-off's router check (top-18); old floorplan 19,154 after seven iterations (top-11) | trial t42 (top-18, top-11) |
+| Top detailed route | no violation | open: with the compaction network 6,899 router violations after nine iterations, when the route was stopped (98,041 after the first pass), mostly met1 shorts and spacing in the list fences; with the crossbar not met after five attempts, best 37,683 after seven iterations and 28,462 in sign-off's router check (top-18); old floorplan 19,154 after seven iterations (top-11) | trial t42 (top-18, top-11) |
 | Top sign-off setup, hold | 0 ns | with the compaction network not yet signed off: -1.64 ns setup and +0.03 ns hold on the global routes after repair (trial t42; top-20 -2.19 and -0.03 ns). With the crossbar: setup -1.486 ns at ss in func, 549 of 11,211 endpoints (TNS -217.4 ns), shift +0.770 ns; hold +0.038 ns, every corner and mode passes (on a seven-iteration route, not clean, no routed ECO; top-17: -1.578 ns; top-11: -2.993 and -1.803 ns) | top-18 (top-11) |
 | Top clock | port skew 0.5 ns, slew 150 ps | port skew passes in both modes; clock slew 313.99 ps at tt on the main clock's leaf nets (144 of 4,763 clock pins over, none on `ring_clk`, whose lines now reach its latest register at 6.11 ns at the slow corner; top-17: 1,226.7 ps on `ring_clk`; top-11: port skew 2.162 ns in shift, slew 484.55 ps). The clock stage has since been changed and judged on placement only (trials t34 to t37 in `runs/runs.rst`): the ring's buffers are legalized before its lines (latest top ring register 6.29 to 5.31 ns, design review G8, G9 in part; G7 and G10 open), registers across the partition row from their leaf driver get a buffer of their own, and the memories hang on `clkbuf_8`, which leaves no main-clock pin over 200 ps at tt on placement parasitics (worst 0.195 ns) | top-18 (top-11) |
 | Top slew and capacitance | 0.75 ns, Liberty limits | 6,281 pins over the slew limit at ss, worst a repair buffer on a table port's long wire at 1.862 ns; 14 over capacitance; every port buffered (unfinished route, no routed ECO) | top-18 |
