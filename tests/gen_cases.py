@@ -920,7 +920,7 @@ def changed_point(partition_points, p, index, **fields):
 def merge_with_fault(partition_points, p, k, bit, mode):
     """Merged output when the comparisons of point k of partition p misjudge one score bit,
     as smaller when both scores have it set or as larger when both have it clear,
-    with equal higher bits. None when two points share a rank."""
+    with equal higher bits. None when two points share a rank; ranks past the last point stay empty."""
     kept, _ = m.settle(partition_points)
     entries = [(pt.score, q, order, pt) for q, points in enumerate(kept) for order, pt in enumerate(points)]
     target = None
@@ -946,9 +946,10 @@ def merge_with_fault(partition_points, p, k, bit, mode):
     value = 0
     for rank in range(m.CROSSING_POINTS):
         holders = [e[3] for e, r in zip(entries, ranks) if r == rank]
-        if len(holders) != 1:
+        if len(holders) > 1:
             return None
-        value |= holders[0].encode() << (20 * rank)
+        if holders:
+            value |= holders[0].encode() << (20 * rank)
     return value
 
 

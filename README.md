@@ -155,7 +155,12 @@ generator while each shows a comparison that the earlier ones did not
 (2,875 of the 3,672 comparisons between two partitions, counted by the bit
 that decides each and by its direction). Sign-off's mutant check on the
 RTL of `c3d46ba` then catches 29 of 30 mutants and 19 of 20 in control, and
-the two that survive are again the two proved above.
+the two that survive are again the two proved above. The case generator's
+count of merger comparison goals (one point's comparisons misjudging one
+score bit) had counted a crossing with fewer than twelve points as showing
+every such fault, because an empty rank read as a changed output; counted
+only where the output changes, the pairing test shows 377 of the 384 (the
+generated cases are unchanged, since no probe is chosen by those goals).
 
 The top is laid out along its data flow: each router list is fenced in the
 north channel in front of its own partition, the merger in the south
