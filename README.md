@@ -52,8 +52,8 @@ than the crossbar's, and setup on the global routes after repair reads
 -1.64 ns (t42) and -2.19 ns (top-20) against -0.40 ns in top-18 (design
 review C2). A merge-tree network (trial t44, on the branch
 `trial-merge-tree`, also proved equal) reads -0.17 ns there with an
-overflow of 614, but its detailed route falls more slowly (28,405
-violations after the fifth iteration against t42's 15,721), and its RTL
+overflow of 614, but its detailed route falls more slowly (18,330
+violations after the seventh iteration against t42's 9,718), and its RTL
 does not yet simulate in Icarus Verilog. Neither network yet gives a top
 that both routes and meets setup. The last sign-off figures of a routed top on
 this floorplan remain those of top-18's seven-iteration route with the
