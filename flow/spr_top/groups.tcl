@@ -131,7 +131,40 @@ proc fence_adopt_cells {} {
     }
   }
   puts "groups: $pulled members pulled inside their fence's edge"
+  fence_report_strays
   return $adopted
+}
+
+# Report the unit's cells that stand outside its fence
+# A cell that carries a fenced unit's name but joined no group is placed
+# outside the fence, and its nets leave the fence and come back.
+proc fence_report_strays {} {
+  set block [ord::get_db_block]
+  set prefixes {}
+  foreach group [$block getGroups] {
+    set name [$group getName]
+    if {[regexp {^fence_list(\d)$} $name -> list]} {
+      dict set prefixes "g_list\[$list\].u_list/" $name
+    } elseif {[regexp {^fence_(merger|port_in)$} $name -> unit]} {
+      dict set prefixes "u_$unit/" $name
+    }
+  }
+  set strays [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL"} {
+      continue
+    }
+    set name [string map {\\ ""} [$inst getName]]
+    dict for {prefix group} $prefixes {
+      if {[string first $prefix $name] == 0} {
+        dict incr strays $group
+        break
+      }
+    }
+  }
+  dict for {group count} $strays {
+    puts "groups: $count cells of $group stand outside it"
+  }
 }
 
 # Trial option: legalize without the tie cells' padding (TOP_DPL_NO_TIE_PAD)

@@ -162,15 +162,22 @@ if {[info exists ::env(TOP_GPL_PAD)] && $::env(TOP_GPL_PAD) > 0} {
 }
 global_placement -skip_io -density $place_density {*}$gpl_pad
 source [file join [file dirname [info script]] pins.tcl]
+# The timing-driven placement keeps none of its own buffers. They join no
+# fence, so the placer put them outside their unit's fence (419 to 811 a
+# list and 2,537 for the merger in t42), every buffered net left its fence
+# and came back, and the detailed route's violations gathered where those
+# nets cross a fence's edge. repair_design below buffers the same nets from
+# the placed cells, and its buffers join their fences.
+set timing_args [list -timing_driven -keep_resize_below_overflow 0]
 # Trial option: start the second placement from the first (TOP_SECOND_GPL
 # skip_initial, or plain without timing); with spread fences both converged
 # where the stock second placement diverged (trial t25 of top-18).
 if {[info exists ::env(TOP_SECOND_GPL)] && $::env(TOP_SECOND_GPL) eq "skip_initial"} {
-  global_placement -density $place_density -timing_driven -skip_initial_place {*}$gpl_pad
+  global_placement -density $place_density {*}$timing_args -skip_initial_place {*}$gpl_pad
 } elseif {[info exists ::env(TOP_SECOND_GPL)] && $::env(TOP_SECOND_GPL) eq "plain"} {
   global_placement -density $place_density -skip_initial_place {*}$gpl_pad
 } else {
-  global_placement -density $place_density -timing_driven {*}$gpl_pad
+  global_placement -density $place_density {*}$timing_args {*}$gpl_pad
 }
 
 # Stitch the top's chains on each side of the partition row
