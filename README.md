@@ -16,7 +16,7 @@ The routed partition (`runs/spr_pair_final.png`, run pair-12), both
 placements (`runs/spr_pair_place.png` from pair-12, `runs/spr_top_place.png`
 the top's placement density from top-15, the placement that top-17 and
 top-18 route) and the top's congestion map after its repairs
-(`runs/spr_top_congestion.png`, trial t42, the global route after repair with the compaction network) lie beside it in `runs/`, with
+(`runs/spr_top_congestion.png`, top-21 at commit `f9eac31`, the global route after repair) lie beside it in `runs/`, with
 the worst setup and hold paths of both levels' sign-off runs as report
 excerpts and pictures (`runs/spr_*_worst_paths.txt` and `.svg`, written by
 `make worst-paths` and `make worst-paths-top`; the partition's from
@@ -44,17 +44,24 @@ top-20 from commit `e4d9302`), and the detailed route follows the course of
 top-9, the last top that converged: 98,041 violations after the first
 pass, 36,939 after the third iteration and 6,899 after the ninth, mostly
 met1 shorts and spacing in the list fences (`runs/runs.rst`, top-20 and
-trial t42). Its late iterations removed only 15 to 20% each at up to
-19 minutes, so it was stopped in its tenth, and the routing target is
-still open: no top on this floorplan has a clean route, a routed ECO or a
-whole sign-off run. The network's path from the member bits is deeper
-than the crossbar's, and setup on the global routes after repair reads
--1.64 ns (t42) and -2.19 ns (top-20) against -0.40 ns in top-18 (design
-review C2). A merge-tree network (trial t44, on the branch
-`trial-merge-tree`, also proved equal) reads -0.17 ns there with an
-overflow of 614, but its detailed route falls more slowly (18,330
-violations after the seventh iteration against t42's 9,718), and its RTL
-does not yet simulate in Icarus Verilog. Neither network yet gives a top
+trial t42). A second run of that route reached 2,033 violations after
+its twelfth iteration, but each late iteration took half an hour on two
+threads. Half of its violations lay along list 3's fence, where the
+timing-driven placement's own buffers stood outside it (422 to 807 cells
+of each list, 2,544 of the merger). They joined no fence, so every
+buffered net left its fence and came back. Since commit `f9eac31` the placement keeps none
+of them; the placement then reads -0.14 ns (from -1.59 ns), and the
+global routes after repair -0.91 ns (from -1.44 ns) with an overflow of
+237 (top-21, `make spr_top-groute` at `f9eac31`). Its detailed route
+(trial t48) started about one iteration behind t42's and is not yet known
+to converge, so the routing target is still open: no top on this
+floorplan has a clean route, a routed ECO or a whole sign-off run
+(`runs/runs.rst`, t42's route continued, trial t48). The network's path
+from the member bits is deeper than the crossbar's (design review C2). A
+merge-tree network (trial t44, on the branch `trial-merge-tree`, also
+proved equal) read -0.17 ns on the global routes, but its detailed route
+fell more slowly, and its RTL does not yet simulate in Icarus Verilog.
+Neither network yet gives a top
 that both routes and meets setup. The last sign-off figures of a routed top on
 this floorplan remain those of top-18's seven-iteration route with the
 crossbar, taken through the final stage without the routed ECO and judged by
@@ -95,9 +102,9 @@ parentheses. The own checks are those that `make signoff` runs.
 | Throughput | 2 cycles per crossing | 2.0 | bench |
 | Latency, cluster to space point | at most 17 cycles | 17 | bench |
 | Raw pass-through | exactly 2 cycles | 2 | bench |
-| Top global route overflow | none | 167 after the trees with the compaction network (165 in top-20 from commit `e4d9302`); with the crossbar 1,047 (top-18) and 24,062 on the old floorplan (top-11) | trial t42 (top-18, top-11) |
-| Top detailed route | no violation | open: with the compaction network 6,899 router violations after nine iterations, when the route was stopped (98,041 after the first pass), mostly met1 shorts and spacing in the list fences; with the crossbar not met after five attempts, best 37,683 after seven iterations and 28,462 in sign-off's router check (top-18); old floorplan 19,154 after seven iterations (top-11) | trial t42 (top-18, top-11) |
-| Top sign-off setup, hold | 0 ns | with the compaction network not yet signed off: -1.64 ns setup and +0.03 ns hold on the global routes after repair (trial t42; top-20 -2.19 and -0.03 ns). With the crossbar: setup -1.486 ns at ss in func, 549 of 11,211 endpoints (TNS -217.4 ns), shift +0.770 ns; hold +0.038 ns, every corner and mode passes (on a seven-iteration route, not clean, no routed ECO; top-17: -1.578 ns; top-11: -2.993 and -1.803 ns) | top-18 (top-11) |
+| Top global route overflow | none | 237 after the trees (top-21, commit `f9eac31`, no stray buffers); 167 with the stray buffers (trial t42); with the crossbar 1,047 (top-18) and 24,062 on the old floorplan (top-11) | top-21 (t42, top-18, top-11) |
+| Top detailed route | no violation | open: with the compaction network 2,033 router violations after twelve iterations, when the route was stopped (98,041 after the first pass, 6,899 after nine), half of them along list 3's fence where the stray buffers stood (trial t42); without them 57,766 after the third iteration against t42's 36,939, still running (trial t48); with the crossbar not met after five attempts, best 37,683 after seven iterations and 28,462 in sign-off's router check (top-18); old floorplan 19,154 after seven iterations (top-11) | trial t42 (top-18, top-11) |
+| Top sign-off setup, hold | 0 ns | with the compaction network not yet signed off: -0.91 ns setup and +0.01 ns hold on a fresh global route after repair (top-21; -0.14 ns placed), -1.44 ns with the stray buffers (trial t42). With the crossbar: setup -1.486 ns at ss in func, 549 of 11,211 endpoints (TNS -217.4 ns), shift +0.770 ns; hold +0.038 ns, every corner and mode passes (on a seven-iteration route, not clean, no routed ECO; top-17: -1.578 ns; top-11: -2.993 and -1.803 ns) | top-18 (top-11) |
 | Top clock | port skew 0.5 ns, slew 150 ps | port skew passes in both modes; clock slew 313.99 ps at tt on the main clock's leaf nets (144 of 4,763 clock pins over, none on `ring_clk`, whose lines now reach its latest register at 6.11 ns at the slow corner; top-17: 1,226.7 ps on `ring_clk`; top-11: port skew 2.162 ns in shift, slew 484.55 ps). The clock stage has since been changed and judged on placement only (trials t34 to t37 in `runs/runs.rst`): the ring's buffers are legalized before its lines (latest top ring register 6.29 to 5.31 ns, design review G8, G9 in part; G7 and G10 open), registers across the partition row from their leaf driver get a buffer of their own, and the memories hang on `clkbuf_8`, which leaves no main-clock pin over 200 ps at tt on placement parasitics (worst 0.195 ns) | top-18 (top-11) |
 | Top slew and capacitance | 0.75 ns, Liberty limits | 6,281 pins over the slew limit at ss, worst a repair buffer on a table port's long wire at 1.862 ns; 14 over capacitance; every port buffered (unfinished route, no routed ECO) | top-18 |
 | Top DRC, LVS, antennas | clean | antennas: 1,537 nets (top-18, unfinished route); DRC and LVS not run on the new floorplan: 6,178 deck violations (4,189); 327 shorts, 10 faults at the memories' edges and 5 at the partitions' (124, 119, 2) | top-18; top-11 (top-10) |
