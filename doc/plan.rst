@@ -466,6 +466,14 @@ and +0.58 ns (runs top-12 t3 and t4). Placement blockages are not used: the
 global placer counts each blockage against every fence's free area and
 diverged (GPL-0305).
 
+Every buffer and resized cell of a fenced unit must stay in its fence.
+The timing-driven placement therefore keeps none of its own buffers, which
+would join no fence, and each legalization first adopts the new cells that
+stand inside a fence and reports any of the unit's cells left outside it.
+With the repairs inside, the fences end 46 to 52% full after the global
+route's repair (run top-21), so 38% at synthesis leaves them fuller than
+the placement judge assumed.
+
 The top's scan chains are stitched by place after global placement, and
 each stays on one side of the partition row. The flops south of the row's
 middle get two chains and those north of it five, in proportion to their
