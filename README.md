@@ -50,12 +50,12 @@ threads. Half of its violations lay along list 3's fence, where the
 timing-driven placement's own buffers stood outside it (422 to 807 cells
 of each list, 2,544 of the merger). They joined no fence, so every
 buffered net left its fence and came back. Since commit `f9eac31` the placement keeps none
-of them; the placement then reads -0.14 ns (from -1.59 ns), and the
-global routes after repair -0.91 ns (from -1.44 ns) with an overflow of
-237 (top-21, `make spr_top-groute` at `f9eac31`). Its detailed route
-(trial t48) leaves twice as many violations as t42's after five
-iterations, since the fences now hold the repairs' buffers too (46 to 52%
-full), and is not yet known to converge, so the routing target is still open: no top on this
+of them. The placement then reads -0.14 ns (from -1.59 ns), a fresh
+global route after repair -0.91 ns (from -1.44 ns), and the first global
+route overflows by 237 (top-21, `make spr_top-groute` at `f9eac31`). Its
+detailed route (trial t48) leaves twice as many violations as t42's after
+five iterations, with the fences now holding the repairs' buffers too (46
+to 52% full), and is not yet known to converge, so the routing target is still open: no top on this
 floorplan has a clean route, a routed ECO or a whole sign-off run
 (`runs/runs.rst`, t42's route continued, trial t48). The network's path
 from the member bits is deeper than the crossbar's (design review C2). A
