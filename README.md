@@ -53,9 +53,10 @@ buffered net left its fence and came back. Since commit `f9eac31` the placement 
 of them. The placement then reads -0.14 ns (from -1.59 ns), a fresh
 global route after repair -0.91 ns (from -1.44 ns), and the first global
 route overflows by 237 (top-21, `make spr_top-groute` at `f9eac31`). Its
-detailed route (trial t48) leaves twice as many violations as t42's after
-five iterations, with the fences now holding the repairs' buffers too (46
-to 52% full), and is not yet known to converge, so the routing target is still open: no top on this
+detailed route (trial t48) left twice as many violations as t42's after
+ten iterations (8,785 against 4,026), most of them in the fences that the
+repairs filled most (list 0 at 52%: 2,760, list 3 at 46%: 80), and had not
+ended at this writing, so the routing target is still open: no top on this
 floorplan has a clean route, a routed ECO or a whole sign-off run
 (`runs/runs.rst`, t42's route continued, trial t48). The network's path
 from the member bits is deeper than the crossbar's (design review C2). A
@@ -104,7 +105,7 @@ parentheses. The own checks are those that `make signoff` runs.
 | Latency, cluster to space point | at most 17 cycles | 17 | bench |
 | Raw pass-through | exactly 2 cycles | 2 | bench |
 | Top global route overflow | none | 237 after the trees (top-21, commit `f9eac31`, no stray buffers); 167 with the stray buffers (trial t42); with the crossbar 1,047 (top-18) and 24,062 on the old floorplan (top-11) | top-21 (t42, top-18, top-11) |
-| Top detailed route | no violation | open: with the compaction network 2,033 router violations after twelve iterations, when the route was stopped (98,041 after the first pass, 6,899 after nine), half of them along list 3's fence where the stray buffers stood (trial t42); without them 31,788 after the fifth iteration against t42's 15,721, still running, with the fences 46 to 52% full after the repairs (trial t48); with the crossbar not met after five attempts, best 37,683 after seven iterations and 28,462 in sign-off's router check (top-18); old floorplan 19,154 after seven iterations (top-11) | trial t42 (top-18, top-11) |
+| Top detailed route | no violation | open: with the compaction network 2,033 router violations after twelve iterations, when the route was stopped (98,041 after the first pass, 6,899 after nine), half of them along list 3's fence where the stray buffers stood (trial t42); without them 8,785 after the tenth iteration against t42's 4,026, most in the fences that the repairs filled most (46 to 52%), still running (trial t48); with the crossbar not met after five attempts, best 37,683 after seven iterations and 28,462 in sign-off's router check (top-18); old floorplan 19,154 after seven iterations (top-11) | trial t42 (top-18, top-11) |
 | Top sign-off setup, hold | 0 ns | with the compaction network not yet signed off: -0.91 ns setup and +0.01 ns hold on a fresh global route after repair (top-21; -0.14 ns placed), -1.44 ns with the stray buffers (trial t42). With the crossbar: setup -1.486 ns at ss in func, 549 of 11,211 endpoints (TNS -217.4 ns), shift +0.770 ns; hold +0.038 ns, every corner and mode passes (on a seven-iteration route, not clean, no routed ECO; top-17: -1.578 ns; top-11: -2.993 and -1.803 ns) | top-18 (top-11) |
 | Top clock | port skew 0.5 ns, slew 150 ps | port skew passes in both modes; clock slew 313.99 ps at tt on the main clock's leaf nets (144 of 4,763 clock pins over, none on `ring_clk`, whose lines now reach its latest register at 6.11 ns at the slow corner; top-17: 1,226.7 ps on `ring_clk`; top-11: port skew 2.162 ns in shift, slew 484.55 ps). The clock stage has since been changed and judged on placement only (trials t34 to t37 in `runs/runs.rst`): the ring's buffers are legalized before its lines (latest top ring register 6.29 to 5.31 ns, design review G8, G9 in part; G7 and G10 open), registers across the partition row from their leaf driver get a buffer of their own, and the memories hang on `clkbuf_8`, which leaves no main-clock pin over 200 ps at tt on placement parasitics (worst 0.195 ns) | top-18 (top-11) |
 | Top slew and capacitance | 0.75 ns, Liberty limits | 6,281 pins over the slew limit at ss, worst a repair buffer on a table port's long wire at 1.862 ns; 14 over capacitance; every port buffered (unfinished route, no routed ECO) | top-18 |
