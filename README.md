@@ -58,8 +58,8 @@ ten iterations (8,785 against 4,026), most of them in the fences that the
 repairs filled most (list 0 at 52%: 2,760, list 3 at 46%: 80), and had not
 ended at this writing. With the list fences sized for the repairs (trial
 t49, about 40% full after them) the route leads every earlier one from
-its third iteration (17,354 after the fourth against t42's 22,095), and it
-too was still running, so the routing target is still open: no top on this
+its third iteration (4,157 after the eighth against t42's 8,164, at 4 to
+6 minutes an iteration), and it too was still running, so the routing target is still open: no top on this
 floorplan has a clean route, a routed ECO or a whole sign-off run
 (`runs/runs.rst`, t42's route continued, trial t48). The network's path
 from the member bits is deeper than the crossbar's (design review C2). A
