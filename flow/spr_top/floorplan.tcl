@@ -59,8 +59,12 @@ if {[info exists ::env(TOP_EDGE_GAP)]} {
 # partition, and every pin there counted as vertical overflow (946 of the
 # row's 1,283). The die height of 2430 um keeps the outline inside the
 # specification's area goal (10.12 mm2) at a width of 1.7 times the height.
-set south_channel 335.0
-set north_channel 355.0
+# The north channel gained 41 um from the south one when the list fences
+# were sized for the repairs' growth (place.tcl): the lists' fences are
+# 253 um deep, and the table ports' A sides keep 134 um in front of their
+# memories (trial t49).
+set south_channel 287.0
+set north_channel 396.0
 if {[info exists ::env(TOP_SOUTH_CHANNEL)]} {
   set south_channel $::env(TOP_SOUTH_CHANNEL)
 }

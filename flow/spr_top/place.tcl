@@ -20,8 +20,14 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # Each router list sits in the north channel in front of its own partition's
 # input pins, fed by the slot bus that runs along the channel. The merger
 # sits in the south channel, where the point buses leave the partitions.
-# Each fence is filled to about 45% by its unit's cells as synthesized, and
-# the memory side of each channel stays free for the table ports.
+# Each list's fence is filled to 30% by its unit's cells as synthesized,
+# and the memory side of each channel stays free for the table ports. The
+# repairs after placement add buffers that join their unit's fence: fences
+# sized for 38% ended at 46 to 52% (trial t48), and the detailed route's
+# violations gathered in the fullest ones (list 0 at 52.2% held 2,760 of
+# 8,785 after the tenth iteration, list 3 at 46.5% held 80). Sized for 30%,
+# the lists ended at 38 to 42% and the route lost about a quarter of its
+# violations an iteration (trial t49).
 source [file join [file dirname [info script]] groups.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -49,7 +55,7 @@ foreach inst [$block getInsts] {
       [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
   }
 }
-set fence_fill 0.38
+set fence_fill 0.30
 if {[info exists ::env(TOP_FENCE_FILL)]} {
   set fence_fill $::env(TOP_FENCE_FILL)
 }
@@ -113,7 +119,9 @@ if {$port_in_middle} {
 }
 lassign $pair_box(0) row_west row_bottom
 lassign $pair_box(3) - - row_east row_top
-set merger_fill $fence_fill
+# The merger grows more than the lists in the repairs (34% at synthesis
+# became 52% in trial t49), so its fence is sized apart.
+set merger_fill 0.34
 if {[info exists ::env(TOP_MERGER_FILL)]} {
   set merger_fill $::env(TOP_MERGER_FILL)
 }
@@ -122,13 +130,14 @@ set merger_place middle
 if {[info exists ::env(TOP_MERGER_PLACE)]} {
   set merger_place $::env(TOP_MERGER_PLACE)
 }
-# The merger sits 50 um above the south memories, 160 um deep. At 200 um
+# The merger sits 50 um above the south memories, 140 um deep (trial t49;
+# 160 um before the south channel gave 41 um to the north one). At 200 um
 # deep and 50 um below the row, the top 50 um of its fence overflowed
 # vertically by 1,096 where the point buses turn into it (top-14). Wider and
 # shallower, the buses drop into more columns, with over 100 um of channel
 # above it for the turn.
 if {$merger_place eq "middle"} {
-  set depth 160.0
+  set depth 140.0
   if {[info exists ::env(TOP_MERGER_DEPTH)]} {
     set depth $::env(TOP_MERGER_DEPTH)
   }
@@ -148,8 +157,9 @@ foreach line [fence_create $block $fences] {
 
 # Place cells, move pins to them, and place again
 # The placer applies one target density to every fence and to the rest, so
-# it must lie above the fences' fill: at 0.28 it diverged (GPL-0305).
-set place_density 0.50
+# it must lie above the fences' fill: at 0.28 it diverged (GPL-0305). At
+# 0.36 it lies just above the merger's 34% (trial t49).
+set place_density 0.36
 if {[info exists ::env(TOP_PLACE_DENSITY)]} {
   set place_density $::env(TOP_PLACE_DENSITY)
 }
