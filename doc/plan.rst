@@ -426,11 +426,13 @@ pins in the east.
      - A copies mirrored (MX) north, B copies R0 south, so that ``dout1``
        and ``clk1`` face the partitions
    * - Memory-to-partition channels
-     - 335.2 um south, 356.3 um north
+     - 293.8 um south, 397.7 um north
      - Each holds one row of fenced units, the table ports and the buses
        along it. The north channel also carries the slot bus past the
        lists, and at 300 um it overflowed horizontally by 4,031 (run
-       top-13)
+       top-13). The north channel holds the deeper fences (253 um) and
+       keeps 134 um in front of its memories for the table ports (trial
+       t49)
    * - Partition row
      - ``u_pair0`` to ``u_pair3``, R0, 40 um channels, centred on the die,
        top edge 0.8 um above a global-routing cell edge
@@ -439,18 +441,18 @@ pins in the east.
        blocked cell (946 of overflow in run top-14)
    * - Router list fences
      - One per partition, the partition's width less 5 um at each side, from
-       10 um above the partition, deep enough for a 38% fill of the list's
-       cells as synthesized (about 200 um with the compaction network, trial
-       t42; 215 um with the crossbar)
+       10 um above the partition, deep enough for a 30% fill of the list's
+       cells as synthesized (about 253 um with the compaction network, trial
+       t49)
      - The list's outputs (182 bits) drop straight into the partition's
        north pins. One slot bus of 259 bits a list runs once along the
        channel, in place of four list buses out of one crossbar
    * - Merger fence
-     - 160 um deep, 50 um above the south memories, centred on the row and
-       wide enough for a 38% fill (about 1,720 um)
+     - 140 um deep, 50 um above the south memories, centred on the row and
+       wide enough for a 34% fill (2,194 um, trial t49)
      - The point buses (198 bits a partition) meet half way along the row,
        and only the 121-bit result runs on to the east edge. The band of
-       about 125 um above it lets the buses turn into the fence and keeps
+       about 104 um above it lets the buses turn into the fence and keeps
        room for the window multiplexers of ``u_pair1`` and ``u_pair2``. At
        200 um deep and 50 um below the row, the fence's top 50 um
        overflowed vertically by 1,096 (run top-14)
@@ -459,20 +461,25 @@ pins in the east.
      - The memories' side address pins need their port registers beside
        them (0.04 ns slew limit)
 
-The fences are filled to 38% by their units' cells as synthesized (the
-placer's target density is 0.5 inside and outside them). At 45% the
-placement judge read 16,604 of overflow and -1.74 ns placed, at 38% 9,138
-and +0.58 ns (runs top-12 t3 and t4). Placement blockages are not used: the
-global placer counts each blockage against every fence's free area and
-diverged (GPL-0305).
+The list fences are filled to 30% by their units' cells as synthesized and
+the merger's to 34% (the placer's target density is 0.36 inside and
+outside them, just above the fullest fence). At 45% the placement judge
+read 16,604 of overflow and -1.74 ns placed, at 38% 9,138 and +0.58 ns
+(runs top-12 t3 and t4). Placement blockages are not used: the global
+placer counts each blockage against every fence's free area and diverged
+(GPL-0305).
 
 Every buffer and resized cell of a fenced unit must stay in its fence.
 The timing-driven placement therefore keeps none of its own buffers, which
 would join no fence, and each legalization first adopts the new cells that
 stand inside a fence and reports any of the unit's cells left outside it.
-With the repairs inside, the fences end 46 to 52% full after the global
-route's repair (run top-21), so 38% at synthesis leaves them fuller than
-the placement judge assumed.
+With the repairs inside, fences sized for 38% at synthesis ended 46 to 52%
+full after the global route's repair (run top-21), and the detailed route's
+violations gathered in the fullest (trial t48: list 0 at 52.2% held 2,760
+of 8,785 after the tenth iteration, list 3 at 46.5% held 80). Sized for 30%
+(the merger for 34%), the lists ended 38 to 42% full and the merger 52%,
+and the detailed route lost about a quarter of its violations an iteration
+(trial t49: 4,157 after the eighth iteration, against 18,733 for t48).
 
 The top's scan chains are stitched by place after global placement, and
 each stays on one side of the partition row. The flops south of the row's
