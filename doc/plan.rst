@@ -449,7 +449,8 @@ pins in the east.
        channel, in place of four list buses out of one crossbar
    * - Merger fence
      - 140 um deep, 50 um above the south memories, centred on the row and
-       wide enough for a 34% fill (2,194 um, trial t49)
+       wide enough for a 27% fill (2,762 um, inside the memories' span;
+       trial t50)
      - The point buses (198 bits a partition) meet half way along the row,
        and only the 121-bit result runs on to the east edge. The band of
        about 104 um above it lets the buses turn into the fence and keeps
@@ -462,7 +463,7 @@ pins in the east.
        them (0.04 ns slew limit)
 
 The list fences are filled to 30% by their units' cells as synthesized and
-the merger's to 34% (the placer's target density is 0.36 inside and
+the merger's to 27% (the placer's target density is 0.36 inside and
 outside them, just above the fullest fence). At 45% the placement judge
 read 16,604 of overflow and -1.74 ns placed, at 38% 9,138 and +0.58 ns
 (runs top-12 t3 and t4). Placement blockages are not used: the global
@@ -480,6 +481,11 @@ of 8,785 after the tenth iteration, list 3 at 46.5% held 80). Sized for 30%
 (the merger for 34%), the lists ended 38 to 42% full and the merger 52%,
 and the detailed route lost about a quarter of its violations an iteration
 (trial t49: 4,157 after the eighth iteration, against 18,733 for t48).
+The merger, still 52% full, then held 710 of the 1,199 violations left
+after the tenth iteration (run top-22), and its late iterations took up
+to 34 minutes. Sized for 27%, it ends 42% full, the first global route
+overflows by 121 in place of 836, and 927 violations were left after the
+ninth iteration in place of 3,189 (trial t50).
 
 The top's scan chains are stitched by place after global placement, and
 each stays on one side of the partition row. The flops south of the row's

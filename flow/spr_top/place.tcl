@@ -119,9 +119,15 @@ if {$port_in_middle} {
 }
 lassign $pair_box(0) row_west row_bottom
 lassign $pair_box(3) - - row_east row_top
-# The merger grows more than the lists in the repairs (34% at synthesis
-# became 52% in trial t49), so its fence is sized apart.
-set merger_fill 0.34
+# The merger grows more than the lists in the repairs, so its fence is
+# sized apart. Sized for 34% at synthesis it ended 52% full (trial t49 and
+# run top-22), and after the tenth iteration of top-22's detailed route it
+# held 710 of the 1,199 violations; its late iterations took 11 to 34
+# minutes. Sized for 27% (2,762 um wide, inside the memories' span) it ends
+# 42% full, the first global route overflows by 121 in place of 836, and
+# the route left 927 violations after its ninth iteration in place of 3,189
+# (trial t50).
+set merger_fill 0.27
 if {[info exists ::env(TOP_MERGER_FILL)]} {
   set merger_fill $::env(TOP_MERGER_FILL)
 }
@@ -158,7 +164,7 @@ foreach line [fence_create $block $fences] {
 # Place cells, move pins to them, and place again
 # The placer applies one target density to every fence and to the rest, so
 # it must lie above the fences' fill: at 0.28 it diverged (GPL-0305). At
-# 0.36 it lies just above the merger's 34% (trial t49).
+# 0.36 it lies just above the fullest fence (trial t49).
 set place_density 0.36
 if {[info exists ::env(TOP_PLACE_DENSITY)]} {
   set place_density $::env(TOP_PLACE_DENSITY)
