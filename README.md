@@ -27,56 +27,30 @@ sign-off of top-18).
 The partition `spr_pair` of pair-12 (`make signoff` from a clone at commit
 `a8b324c`) passes the whole sign-off run (`SIGNOFF PASS spr_pair`, 27
 checks) with its new pins and the 50% outline (557.52 x 837.76 um, 50.8%
-final), and the project's outline check. The top is laid out along its data
-flow on a 4140 x 2430 um die, with a designed clock trunk and, since
-top-18, the ring clock's pin buffer held at its pin with buffer lines to its
-trees. With the crossbar in each router list, no top on this floorplan
-routed: the global route after the trees overflowed by 1,047 (top-18,
-against 24,062 for the old floorplan, top-11), and top-18's detailed route
-fell only from 135,555 to 37,683 violations in seven iterations, mostly
-met1 shorts in the list fences. Five attempts at more room for the lists
-(top-17, top-18, trials t22 to t30, t32 and t39) did not change that; all
-are in `runs/runs.rst`. The lists now compact their slots with a
-four-stage shifter network in place of the crossbar (commit `c3d46ba`,
-proved to give the same outputs; `doc/plan.rst`, RTL freeze). The same
-floorplan's first global route then overflows by 167 (trial t42; 165 in
-top-20 from commit `e4d9302`), and the detailed route follows the course of
-top-9, the last top that converged: 98,041 violations after the first
-pass, 36,939 after the third iteration and 6,899 after the ninth, mostly
-met1 shorts and spacing in the list fences (`runs/runs.rst`, top-20 and
-trial t42). A second run of that route reached 2,033 violations after
-its twelfth iteration, but each late iteration took half an hour on two
-threads. Half of its violations lay along list 3's fence, where the
-timing-driven placement's own buffers stood outside it (422 to 807 cells
-of each list, 2,544 of the merger). They joined no fence, so every
-buffered net left its fence and came back. Since commit `f9eac31` the placement keeps none
-of them. The placement then reads -0.14 ns (from -1.59 ns), a fresh
-global route after repair -0.91 ns (from -1.44 ns), and the first global
-route overflows by 237 (top-21, `make spr_top-groute` at `f9eac31`). Its
-detailed route (trial t48) left twice as many violations as t42's after
-ten iterations (8,785 against 4,026), most of them in the fences that the
-repairs filled most (list 0 at 52%: 2,760, list 3 at 46%: 80), and had not
-ended at this writing. With the list fences sized for the repairs (trial
-t49, about 40% full after them) the route leads every earlier one from
-its third iteration (4,157 after the eighth against t42's 8,164, at 4 to
-6 minutes an iteration), and it too was still running, so the routing target is still open: no top on this
-floorplan has a clean route, a routed ECO or a whole sign-off run
-(`runs/runs.rst`, t42's route continued, trial t48). The network's path
-from the member bits is deeper than the crossbar's (design review C2). A
-merge-tree network (trial t44, on the branch `trial-merge-tree`, also
-proved equal) read -0.17 ns on the global routes, but its detailed route
-fell more slowly, and its RTL does not yet simulate in Icarus Verilog.
-Neither network yet gives a top
-that both routes and meets setup. The last sign-off figures of a routed top on
-this floorplan remain those of top-18's seven-iteration route with the
-crossbar, taken through the final stage without the routed ECO and judged by
-`signoff run --only timing,layout`: setup -1.486 ns at the slow corner, hold passing at
-every corner (+0.038 ns), 0.58% static IR drop, clock insertion 5.58 ns
-with 0.87 ns of skew through the partitions, and a clock slew of
-313.99 ps on the main clock's leaf nets (1,226.7 ps on the ring clock in
-top-17). The last top that went through detailed route and `make signoff`
-is top-11 (the old floorplan, from a clean checkout at `7ecc353`), and every
-miss stands with its figure in `signoff/pending`.
+final), and the project's outline check.
+
+The top is laid out along its data flow on a 4140 x 2430 um die, with a
+designed clock trunk, each router list fenced in front of its own
+partition and the merger fenced in the south channel (`doc/plan.rst`,
+Floorplan). Its routing was the open target of every run on this
+floorplan. With the crossbar in each router list no route converged
+(top-18: 37,683 violations after seven iterations). The lists now compact
+their slots with a four-stage shifter network (commit `c3d46ba`, proved to
+give the same outputs), the placement keeps none of its own buffers
+outside the fences (commit `f9eac31`), and the fences are sized for the
+repairs' growth (commits `aed960c` and `2966912`). With those, trial t50's
+detailed route fell from 92,505 violations after the first pass to 927
+after the ninth iteration and 8 after the 24th, where top-22 (the lists
+sized, the merger not yet) still had 523 after the fifteenth, most of
+them in the merger's fence (`runs/runs.rst`, top-22, trial t50). No top
+on this floorplan has yet gone through the antenna repair, the routed ECO
+and a whole sign-off run, so the top's sign-off figures below are still
+those of top-18 (the crossbar, a seven-iteration route that is not clean,
+judged by `signoff run --only timing,layout`) and of top-11 (the old
+floorplan, the last top through `make signoff`). Setup on the global
+routes reads -1.06 to -1.27 ns (top-22, t50), from the port registers'
+slot bus into a list's network (design review C2). Every miss stands with
+its figure in `signoff/pending`.
 
 ## Targets and results
 
@@ -107,8 +81,8 @@ parentheses. The own checks are those that `make signoff` runs.
 | Throughput | 2 cycles per crossing | 2.0 | bench |
 | Latency, cluster to space point | at most 17 cycles | 17 | bench |
 | Raw pass-through | exactly 2 cycles | 2 | bench |
-| Top global route overflow | none | 237 after the trees (top-21, commit `f9eac31`, no stray buffers); 167 with the stray buffers (trial t42); with the crossbar 1,047 (top-18) and 24,062 on the old floorplan (top-11) | top-21 (t42, top-18, top-11) |
-| Top detailed route | no violation | open: with the compaction network 2,033 router violations after twelve iterations, when the route was stopped (98,041 after the first pass, 6,899 after nine), half of them along list 3's fence where the stray buffers stood (trial t42); without them 8,785 after the tenth iteration against t42's 4,026, most in the fences that the repairs filled most (46 to 52%), still running (trial t48); with the crossbar not met after five attempts, best 37,683 after seven iterations and 28,462 in sign-off's router check (top-18); old floorplan 19,154 after seven iterations (top-11) | trial t42 (top-18, top-11) |
+| Top global route overflow | none | 121 after the trees with the merger's fence sized for its repairs (trial t50; 146 on a fresh global route after repair); 836 with the lists' fences alone sized (top-22, commit `aed960c`); 237 with fences sized for synthesis (top-21); with the crossbar 1,047 (top-18) and 24,062 on the old floorplan (top-11) | t50 (top-22, top-21, top-18, top-11) |
+| Top detailed route | no violation | open: 8 router violations after 24 iterations (trial t50; 92,505 after the first pass, 927 after the ninth), before its antenna round and routed ECO; top-22 had 523 after the fifteenth and was stopped, 710 of 1,199 in the merger's fence after the tenth; with the crossbar not met after five attempts, best 37,683 after seven iterations (top-18); old floorplan 19,154 (top-11) | t50 (top-22, top-18, top-11) |
 | Top sign-off setup, hold | 0 ns | with the compaction network not yet signed off: -0.91 ns setup and +0.01 ns hold on a fresh global route after repair (top-21; -0.14 ns placed), -1.44 ns with the stray buffers (trial t42). With the crossbar: setup -1.486 ns at ss in func, 549 of 11,211 endpoints (TNS -217.4 ns), shift +0.770 ns; hold +0.038 ns, every corner and mode passes (on a seven-iteration route, not clean, no routed ECO; top-17: -1.578 ns; top-11: -2.993 and -1.803 ns) | top-18 (top-11) |
 | Top clock | port skew 0.5 ns, slew 150 ps | port skew passes in both modes; clock slew 313.99 ps at tt on the main clock's leaf nets (144 of 4,763 clock pins over, none on `ring_clk`, whose lines now reach its latest register at 6.11 ns at the slow corner; top-17: 1,226.7 ps on `ring_clk`; top-11: port skew 2.162 ns in shift, slew 484.55 ps). The clock stage has since been changed and judged on placement only (trials t34 to t37 in `runs/runs.rst`): the ring's buffers are legalized before its lines (latest top ring register 6.29 to 5.31 ns, design review G8, G9 in part; G7 and G10 open), registers across the partition row from their leaf driver get a buffer of their own, and the memories hang on `clkbuf_8`, which leaves no main-clock pin over 200 ps at tt on placement parasitics (worst 0.195 ns) | top-18 (top-11) |
 | Top slew and capacitance | 0.75 ns, Liberty limits | 6,281 pins over the slew limit at ss, worst a repair buffer on a table port's long wire at 1.862 ns; 14 over capacitance; every port buffered (unfinished route, no routed ECO) | top-18 |
