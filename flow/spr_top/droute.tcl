@@ -36,6 +36,9 @@ set violations [route_violations $::env(TOP_BUILD)/reports/6_droute_drc.rpt]
 puts "droute: $violations violations after the route"
 for {set round 0} {$round < 2 && $violations < 1000 && [check_antennas]} {incr round} {
   repair_antennas
+  # Tie the new diodes' supply pins: without this, sign-off's grid check
+  # found 21,524 diode supply pins on no net (trial t50's route).
+  global_connect
   detailed_route {*}$route_args
   set violations [route_violations $::env(TOP_BUILD)/reports/6_droute_drc.rpt]
   puts "droute: $violations violations after antenna round [expr {$round + 1}]"

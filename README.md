@@ -45,14 +45,20 @@ sized, the merger not yet) still had 523 after the fifteenth, most of
 them in the merger's fence (`runs/runs.rst`, top-22, trial t50). The main
 flow at commit `2966912` repeats t50's route exactly (top-23, 8 violations
 after 24 iterations, the same antenna count), so it was stopped there and
-t50 went on: its first antenna round inserted 3,899 diodes and routed
-again from the first pass to 25 violations, and its second round
-(364 antenna nets left, 1,482 diodes) was routing at this writing. No top
-on this floorplan has yet gone through the antenna repair, the routed ECO
-and a whole sign-off run, so the top's sign-off figures below are still
-those of top-18 (the crossbar, a seven-iteration route that is not clean,
-judged by `signoff run --only timing,layout`) and of top-11 (the old
-floorplan, the last top through `make signoff`). Setup on the global
+t50 went on: its two antenna rounds (3,899 and 1,482 diodes) each routed
+again from the first pass and ended at 45 violations. Sign-off's timing
+and layout groups on that route, without the routed ECO (`runs/runs.rst`,
+trial t50's route through sign-off; excerpt in
+`runs/spr_top_t50_signoff.txt`), find 20 rule violations in the router
+check, 188 antenna nets, setup -1.858 ns and hold -0.025 ns, 3,784 slew
+misses at ss and a clock slew of 283.96 ps at tt, and a grid miss from
+the diodes' untied supply pins (fixed in the route stage since, not yet
+run). No top
+on this floorplan has yet gone through the routed ECO, the final stage
+and a whole sign-off run; where the table below has no figure from t50,
+it gives top-18's (the crossbar, a seven-iteration route, judged by
+`signoff run --only timing,layout`) or top-11's (the old floorplan, the
+last top through `make signoff`). Setup on the global
 routes reads -1.16 ns in the stage's report (top-23), from the port
 registers' shared slot bus into a list's network (design review C2). Every miss stands with
 its figure in `signoff/pending`.
@@ -87,11 +93,11 @@ parentheses. The own checks are those that `make signoff` runs.
 | Latency, cluster to space point | at most 17 cycles | 17 | bench |
 | Raw pass-through | exactly 2 cycles | 2 | bench |
 | Top global route overflow | none | 121 after the trees with every fence sized for the repairs (top-23, commit `2966912`, and trial t50; 146 on a fresh global route after repair); 836 with the lists' fences alone sized (top-22, commit `aed960c`); 237 with fences sized for synthesis (top-21); with the crossbar 1,047 (top-18) and 24,062 on the old floorplan (top-11) | top-23 (top-22, top-21, top-18, top-11) |
-| Top detailed route | no violation | open: 8 router violations after 24 iterations (top-23 and trial t50, 92,505 after the first pass, 927 after the ninth); each antenna round that follows routes again from the first pass: 25 violations after the first (3,899 diodes for 1,031 antenna nets), and a second round for the 364 nets left was routing at this writing (t50); no top on this floorplan has yet reached the routed ECO; top-22 (merger's fence not yet sized) had 523 after the fifteenth and was stopped; with the crossbar not met after five attempts, best 37,683 after seven iterations (top-18); old floorplan 19,154 (top-11) | top-23, t50 (top-22, top-18, top-11) |
-| Top sign-off setup, hold | 0 ns | with the compaction network not yet signed off: -1.16 ns setup in the global route stage's report (top-23), from the shared slot registers through a list's network (design review C2); -0.91 ns setup and +0.01 ns hold on a fresh global route after repair with fuller fences (top-21). With the crossbar: setup -1.486 ns at ss in func, 549 of 11,211 endpoints (TNS -217.4 ns), shift +0.770 ns; hold +0.038 ns, every corner and mode passes (on a seven-iteration route, not clean, no routed ECO; top-17: -1.578 ns; top-11: -2.993 and -1.803 ns) | top-18 (top-11) |
-| Top clock | port skew 0.5 ns, slew 150 ps | port skew passes in both modes; clock slew 313.99 ps at tt on the main clock's leaf nets (144 of 4,763 clock pins over, none on `ring_clk`, whose lines now reach its latest register at 6.11 ns at the slow corner; top-17: 1,226.7 ps on `ring_clk`; top-11: port skew 2.162 ns in shift, slew 484.55 ps). The clock stage has since been changed and judged on placement only (trials t34 to t37 in `runs/runs.rst`): the ring's buffers are legalized before its lines (latest top ring register 6.29 to 5.31 ns, design review G8, G9 in part; G7 and G10 open), registers across the partition row from their leaf driver get a buffer of their own, and the memories hang on `clkbuf_8`, which leaves no main-clock pin over 200 ps at tt on placement parasitics (worst 0.195 ns) | top-18 (top-11) |
-| Top slew and capacitance | 0.75 ns, Liberty limits | 6,281 pins over the slew limit at ss, worst a repair buffer on a table port's long wire at 1.862 ns; 14 over capacitance; every port buffered (unfinished route, no routed ECO) | top-18 |
-| Top DRC, LVS, antennas | clean | antennas: 1,537 nets (top-18, unfinished route); DRC and LVS not run on the new floorplan: 6,178 deck violations (4,189); 327 shorts, 10 faults at the memories' edges and 5 at the partitions' (124, 119, 2) | top-18; top-11 (top-10) |
+| Top detailed route | no violation | open: sign-off's router check finds 20 rule violations (6 shorts) on trial t50's route after its two antenna rounds (the router's count 45), without the routed ECO; the route itself leaves 8 after 24 iterations (top-23 and t50, 92,505 after the first pass), and each antenna round routes again from the first pass; top-22 (merger's fence not yet sized) had 523 after the fifteenth and was stopped; with the crossbar not met after five attempts, best 37,683 after seven iterations and 28,462 in sign-off's router check (top-18); old floorplan 19,154 (top-11) | t50, top-23 (top-22, top-18, top-11) |
+| Top sign-off setup, hold | 0 ns | setup -1.858 ns at ss in func (a window read into `u_pair2`, an estimate on the memory's typical-only view, then -1.856 ns from the shared slot registers into list 2, design review C2), 1,201 of 11,211 endpoints (TNS -710.4 ns); hold -0.025 ns at ff and -0.021 ns at tt, from a table port and `u_pair2` into the merger; on t50's route without the routed ECO (top-18 with the crossbar: -1.486 ns and +0.038 ns; top-11: -2.993 and -1.803 ns) | t50 (top-18, top-11) |
+| Top clock | port skew 0.5 ns, slew 150 ps | port skew passes in both modes; clock slew 283.96 ps at tt on the main clock's leaf nets, 193 of 4,763 pins over (t50's route without the routed ECO); top-18: 313.99 ps, 144 pins over; top-11: port skew 2.162 ns in shift, slew 484.55 ps | t50 (top-18, top-11) |
+| Top slew and capacitance | 0.75 ns, Liberty limits | 3,784 pins over the slew limit at ss (worst the route's diodes on long nets, 1.845 ns; 45 at tt), 4 over capacitance, on t50's route without the routed ECO (top-18: 6,281 and 14); every port buffered | t50 (top-18) |
+| Top DRC, LVS, antennas | clean | antennas: 188 nets on t50's route after the route stage's two antenna rounds, without the routed ECO (top-18: 1,537); DRC and LVS not run on the new floorplan: 6,178 deck violations (4,189); 327 shorts, 10 faults at the memories' edges and 5 at the partitions' (124, 119, 2) | t50; top-11 (top-10) |
 | Top crossings, equivalence with synthesis, grid, placement, macros, constraints, gate-level bench | clean | clean | top-11, top-10 |
 | Top netlist against RTL | equal | equal: 4,964 of 4,990 registers proved, the rest in 64 random runs without a difference (top-10, with memory inference: 316 registers paired with the wrong RTL bits, see `runs/runs.rst`) | top-11 (top-10) |
 | Top levels | partitions signed off | `spr_pair` reads PASS; the item failed only on its stale pending row, now removed | top-11 |
