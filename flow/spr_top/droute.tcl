@@ -21,28 +21,18 @@ set route_args [list \
   -output_drc $::env(TOP_BUILD)/reports/6_droute_drc.rpt -droute_end_iter 24 -verbose 1 -drc_report_iter_step 10]
 detailed_route {*}$route_args
 
-# Repair the antennas that remain, then route again
-# The global route's jumpers leave some, and diodes placed there took setup
-# from -0.10 to -5.45 ns (run top-9), so they go in after the route. Each
-# round costs another route of up to an hour, so it runs only on a route
-# that is nearly clean.
+# Count the route's violations
+# Antennas are repaired in the routed ECO, not here. A repair here is
+# followed by a whole new route from the first pass: on trial t50 two such
+# rounds took about an hour each (3,899 and 1,482 diodes) and ended at 45
+# violations, where the ECO routes again only the nets that its diodes touch.
 proc route_violations {report} {
   set stream [open $report]
   set count [regexp -all -line {^\s*violation type:} [read $stream]]
   close $stream
   return $count
 }
-set violations [route_violations $::env(TOP_BUILD)/reports/6_droute_drc.rpt]
-puts "droute: $violations violations after the route"
-for {set round 0} {$round < 2 && $violations < 1000 && [check_antennas]} {incr round} {
-  repair_antennas
-  # Tie the new diodes' supply pins: without this, sign-off's grid check
-  # found 21,524 diode supply pins on no net (trial t50's route).
-  global_connect
-  detailed_route {*}$route_args
-  set violations [route_violations $::env(TOP_BUILD)/reports/6_droute_drc.rpt]
-  puts "droute: $violations violations after antenna round [expr {$round + 1}]"
-}
+puts "droute: [route_violations $::env(TOP_BUILD)/reports/6_droute_drc.rpt] violations after the route"
 check_antennas -report_file $::env(TOP_BUILD)/reports/6_droute_antennas.rpt
 report_design_area
 

@@ -118,12 +118,18 @@ proc eco_open {figures} {
 }
 
 # Find a cell by the name that the timing reports print
-# The database escapes brackets and the hierarchy divider in flat names.
+# The database escapes brackets in flat names, and in some the hierarchy
+# divider too: the top's kept modules give names such as
+# g_list\[2\].u_list/first_stereo_position\[56\]$_DFF_P_ (trial t50's ECO
+# stopped on that one when only the fully escaped and the plain form were tried).
 proc eco_find_inst {name} {
   set block [ord::get_db_block]
-  set inst [$block findInst [string map [list "\[" "\\\[" "\]" "\\\]" "/" "\\/"] $name]]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst $name]
+  set brackets [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
+  foreach form [list [string map [list "/" "\\/"] $brackets] $brackets $name] {
+    set inst [$block findInst $form]
+    if {$inst ne "NULL"} {
+      break
+    }
   }
   if {$inst eq "NULL"} {
     error "eco: no cell named $name"
@@ -330,8 +336,11 @@ proc eco_cells {block} {
 # The router stopped on single nets of the partition's routed database
 # (DRT-1010). Each net that an error names loses its wires and is routed
 # again from its guide. The router counts its iterations from 0, so it runs
-# one more than route_iterations.
-set route_iterations [eco_limit TOP_ECO_ROUTE_ITERATIONS 5]
+# one more than route_iterations. Twenty: on trial t50's route the first
+# antenna pass (812 cells, 188 nets) left 9,328 violations after the first
+# iteration and 382 after the fifth, still falling; the router stops early
+# once none is left.
+set route_iterations [eco_limit TOP_ECO_ROUTE_ITERATIONS 20]
 set route_args [list -output_drc $::env(TOP_BUILD)/reports/6_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1]
 proc eco_detailed_route {} {
   set block [ord::get_db_block]
