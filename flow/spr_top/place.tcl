@@ -161,6 +161,31 @@ foreach line [fence_create $block $fences] {
   puts $line
 }
 
+# Put each partition's member registers in its list's fence
+# The port stage's member bits (slot_axial and slot_stereo, bits 16p to
+# 16p+15 for partition p) each feed list p's network only. Left free, the
+# placement put them up to 1,300 um from their list (trial t50: pair 2's
+# slot_stereo[34] at x = 829 um, list 2's fence from about 2,095 um), and
+# 1,088 of that route's 1,201 setup misses ran from them into the lists
+# over the slot bus. In the fence the long wire lies on the input side,
+# where the cluster ports' budget leaves the decode and the wire about
+# 6 ns, instead of on the network's side.
+set members 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_port_in/slot_(axial|stereo)\[(\d+)\]} [string map {\\ ""} [$inst getName]] -> kind bit]} {
+    set fence [$block findGroup fence_list[expr {$bit / 16}]]
+    if {$fence eq "NULL"} {
+      error "place: no fence for list [expr {$bit / 16}]"
+    }
+    $fence addInst $inst
+    incr members
+  }
+}
+if {$members != 128} {
+  error "place: $members member registers found, not 128"
+}
+puts "place: 128 member registers put in their lists' fences"
+
 # Place cells, move pins to them, and place again
 # The placer applies one target density to every fence and to the rest, so
 # it must lie above the fences' fill: at 0.28 it diverged (GPL-0305). At
