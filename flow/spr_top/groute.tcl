@@ -48,9 +48,11 @@ report_worst_slack -min
 # a whole new global route follows them.
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
-# Space the new repeaters of long wires as at placement (repeaters.tcl)
+# Space the new repeaters of long wires as at placement, then mend what that broke
 source [file join [file dirname [info script]] repeaters.tcl]
 puts [thin_repeaters 900 sky130_fd_sc_hd__buf_16]
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
 # Repair setup with a 1 ns margin, which the global routes then take back.
 # Their detours in the list fences cost the router lists' compaction paths
 # about 1.1 ns against placement parasitics: without a margin, setup read

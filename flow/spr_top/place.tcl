@@ -294,9 +294,11 @@ global_connect
 set_max_fanout 16 [current_design]
 estimate_parasitics -placement
 repair_design
-# Space the long wires' repeaters for their light load (repeaters.tcl)
+# Space the long wires' repeaters for their light load, then mend what that broke
 source [file join [file dirname [info script]] repeaters.tcl]
 puts [thin_repeaters 900 sky130_fd_sc_hd__buf_16]
+estimate_parasitics -placement
+repair_design
 
 # Legalize
 # Trial option: pad every cell by some sites on each side in legalization

@@ -10,8 +10,11 @@
 # 0.42 ns each, 1.8 ns a millimetre at the slow corner. On each chain of
 # single-load repeaters this keeps the first and then one repeater every
 # `spacing` um, removes the rest and makes the kept ones `cell`. On t50's
-# placement at 900 um and buf_16 that path's arrival fell from 10.95 to
-# 9.73 ns with no new slew or capacitance miss (placement parasitics).
+# placement at 900 um and buf_16 this removed 2,022 of 7,548 repeaters in
+# 1,197 chains, the window read into u_pair2/window[71] arrived 2.2 ns
+# earlier and that member-bit path 1.2 ns earlier (placement parasitics,
+# slow corner). It left 31 more slew and capacitance misses, which a second
+# repair_design mends with 57 buffers.
 # Returns a report line.
 proc thin_repeaters {spacing cell} {
   set block [ord::get_db_block]
@@ -22,9 +25,11 @@ proc thin_repeaters {spacing cell} {
   }
 
   # Find the repeaters and link each to the repeater that is its only load
+# A repeater takes the hierarchy of the net that it repeats, as in
+# g_port[2].u_table_port/wire42898.
   set repeaters [dict create]
   foreach inst [$block getInsts] {
-    if {[string match wire* [$inst getName]] && [string match sky130_fd_sc_hd__buf_* [[$inst getMaster] getName]]} {
+    if {[regexp {(^|/)wire\d+$} [$inst getName]] && [string match sky130_fd_sc_hd__buf_* [[$inst getMaster] getName]]} {
       dict set repeaters [$inst getName] $inst
     }
   }
@@ -51,7 +56,7 @@ proc thin_repeaters {spacing cell} {
   # A repeater stays when the one after it lies beyond the spacing from the
   # last one kept, and the chain's last repeater always stays.
   set remove {}
-  set kept 0
+  set resize {}
   set chains 0
   dict for {name inst} $repeaters {
     if {[dict exists $has_previous $name] || ![dict exists $next $name]} {
@@ -84,16 +89,31 @@ proc thin_repeaters {spacing cell} {
       }
     }
     if {$removed_here > 0} {
-      foreach repeater $keep_list {
-        $repeater swapMaster $big
-        incr kept
-      }
+      lappend resize {*}$keep_list
     }
   }
 
-  # remove_buffers without names would remove every buffer
-  if {[llength $remove] > 0} {
-    remove_buffers {*}$remove
+  # Hand the timer's own instances to remove_buffers
+  # Given the database's escaped names in a list, it looked up names with
+  # doubled escapes and found none. Without any instance it would remove
+  # every buffer.
+  set instances {}
+  foreach name $remove {
+    set instance [sta::find_instance $name]
+    if {$instance eq "NULL" || $instance eq ""} {
+      error "repeaters: the timer has no instance $name"
+    }
+    lappend instances $instance
   }
-  return "repeaters: [dict size $repeaters] wire repeaters in $chains chains, [llength $remove] removed, $kept kept as $cell"
+  if {[llength $instances] > 0} {
+    remove_buffers {*}$instances
+  }
+
+  # Size the kept repeaters up once the others are gone
+  # Swapped first, they left the estimated parasitics stale for
+  # remove_buffers (EST-0104).
+  foreach repeater $resize {
+    $repeater swapMaster $big
+  }
+  return "repeaters: [dict size $repeaters] wire repeaters in $chains chains, [llength $remove] removed, [llength $resize] kept as $cell"
 }
