@@ -117,7 +117,9 @@ foreach pin [$trunk_root getITerms] {
     continue
   }
   lassign [$pin getAvgXY] found x y
+  # The member registers of partition p stand in list p's fence (place.tcl)
   switch -regexp -matchvar match -- $name {
+    {^u_port_in/slot_(?:axial|stereo)\\?\[([0-9]+)\\?\]} {set region list[expr {[lindex $match 1] / 16}]}
     {^u_port_in/} {set region port}
     {^g_list\\?\[([0-9])\\?\]\.u_list/} {set region list[lindex $match 1]}
     {^u_merger/} {set region merger}
