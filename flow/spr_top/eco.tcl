@@ -502,10 +502,13 @@ report_tns -min
 report_check_types -max_slew -max_capacitance -violators
 
 # Keep the best database
-# A round counts only if it leaves no more route violations and unrouted
-# nets than the detailed route. Of those, the one with the least negative
-# setup and hold slack wins, then the one with the fewest electrical and
-# antenna misses, so a round that made timing worse is never kept.
+# A round counts only if it leaves no more route violations and antenna
+# nets together, and no more unrouted nets, than the detailed route: the
+# route stage repairs no antennas, and on top-24's route the first antenna
+# pass took 1,031 antenna nets for 7 route violations more. Of those, the
+# one with the least negative setup and hold slack wins, then the one with
+# the fewest electrical and antenna misses, so a round that made timing
+# worse is never kept.
 proc eco_score {figures} {
   dict with figures {
     return [list [expr {min($setup, 0.0) + min($hold, 0.0)}] [expr {-($slew + $capacitance + $fanout + $antennas)}]]
@@ -514,9 +517,10 @@ proc eco_score {figures} {
 set best [lindex $candidates 0]
 foreach candidate [lrange $candidates 1 end] {
   set figures [lindex $candidate 2]
-  if {[dict get $figures violations] > [dict get $first violations] || [dict get $figures unrouted] > [dict get $first unrouted]} {
-    puts "eco: [lindex $candidate 0] left [dict get $figures violations] route violations and\
-      [dict get $figures unrouted] unrouted nets, so it is not kept"
+  if {[dict get $figures violations] + [dict get $figures antennas] > [dict get $first violations] + [dict get $first antennas]
+      || [dict get $figures unrouted] > [dict get $first unrouted]} {
+    puts "eco: [lindex $candidate 0] left [dict get $figures violations] route violations,\
+      [dict get $figures antennas] antenna nets and [dict get $figures unrouted] unrouted nets, so it is not kept"
     continue
   }
   lassign [eco_score $figures] timing misses
