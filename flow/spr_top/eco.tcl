@@ -23,6 +23,11 @@ proc eco_limit {name default} {
   return $value
 }
 
+# Route and extract on twelve threads, as the route stage does
+# The detailed route gave the same counts at eight and twelve threads
+# (trial t50 and run top-23). TOP_ECO_THREADS serves a run beside another.
+set_thread_count [eco_limit TOP_ECO_THREADS 12]
+
 # Extract a database in a session of its own and load its parasitics
 # Extraction in this session would rewrite the routed wires, which the
 # detailed router then refuses (DRT-1010 on the partition).
@@ -459,7 +464,9 @@ set candidates [list [list "the detailed route" $::env(TOP_BUILD)/6_droute.odb $
 # top-11's route one stopped with RSZ-0074 and another crashed. Hold repair
 # stops after 1,000 iterations, since on that route it went on adding buffers
 # for 500 more without gain.
-set rounds [eco_limit TOP_ECO_ROUNDS 3]
+# Two rounds: on top-24's route one antenna pass and its route of 20
+# iterations took about 25 minutes on four threads.
+set rounds [eco_limit TOP_ECO_ROUNDS 2]
 for {set round 0} {$round < $rounds && [eco_open $last]} {incr round} {
 
   # Repair antennas
