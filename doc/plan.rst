@@ -296,10 +296,11 @@ on their own side of the row, since only met5 crosses it.
      - The partition's ``clk`` pin
    * - Register region
      - At the median of its registers
-     - The port registers, each router list, the merger, the table ports
-       north and south of the row, the table engine, the ring and snapshot
-       logic, and the pass-through. A register more than 600 um from its
-       region's tap moves to the nearest register tap
+     - The port registers, each router list with its partition's member
+       registers, the merger, the table ports north and south of the row,
+       the table engine, the ring and snapshot logic, and the pass-through.
+       A register more than 600 um from its region's tap moves to the
+       nearest register tap
    * - Clock gates
      - At the median of the region's gates
      - Every clock gate of a region, so that its registers come one gate
@@ -401,10 +402,26 @@ own partition's inputs, and the merger sits in the south channel, where the
 points leave the partitions. Every unit is synthesized as a module of its
 own (``SYNTH_KEEP_MODULES`` in ``flow/spr_top/config.mk``), so the
 placement script finds its cells by name and fences the router lists and the
-merger (``flow/spr_top/groups.tcl``). The other units stay free and settle
-between their neighbours: the port registers near the west edge, each table
-port between its memories and its partition, and the pass-through near its
-pins in the east.
+merger (``flow/spr_top/groups.tcl``). The port stage's member registers
+(``slot_axial`` and ``slot_stereo``, bits 16p to 16p+15) feed router list p
+alone, so each partition's 32 stand in its list's fence and are clocked
+from its tap. Their long wire from the west edge then lies between the
+segment decode and the register, on the cluster inputs' budget of about
+6 ns, and not between the register and the list's network, which takes
+about 10 ns of the period by itself (design review C2 and M1 to M5). The
+other units stay free and settle between their neighbours: the slot field
+and phase registers near the west edge, each table port between its
+memories and its partition, and the pass-through near its pins in the east.
+
+Long wires are repeated far apart. ``repair_design`` spaces a long wire's
+repeaters about 230 um apart whatever its settings, and at the slow corner
+each such buf_6 stage costs about 0.4 ns, although the wire between two of
+them adds only a few picoseconds (1.8 ns a millimetre on t50's routes).
+After each ``repair_design`` the place and global route stages therefore
+keep the first repeater of each chain and then one every 900 um, sized to
+buf_16, and repair again what that leaves over its slew or capacitance
+limit (``flow/spr_top/repeaters.tcl``). On t50's placement a window read
+into ``u_pair2`` arrived 2.2 ns earlier for it (``runs/runs.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -443,10 +460,13 @@ pins in the east.
      - One per partition, the partition's width less 5 um at each side, from
        10 um above the partition, deep enough for a 30% fill of the list's
        cells as synthesized (about 253 um with the compaction network, trial
-       t49)
+       t49). Each also holds its partition's 32 member registers (about
+       1,000 um2, 30.7% in all)
      - The list's outputs (182 bits) drop straight into the partition's
-       north pins. One slot bus of 259 bits a list runs once along the
-       channel, in place of four list buses out of one crossbar
+       north pins. The shared slot fields run once along the channel, and
+       each list's 32 decoded member bits come on its own wires from the
+       decode near the west edge, in place of four list buses out of one
+       crossbar
    * - Merger fence
      - 140 um deep, 50 um above the south memories, centred on the row and
        wide enough for a 27% fill (2,762 um, inside the memories' span;
@@ -507,6 +527,13 @@ edge, and every point leaves on its south edge. Pins stand 1.75 to 3.1 um
 apart on met2 tracks. Lane 2 of the window comes from port 0, whose pins
 face the die edge in both copies, so its read data runs around a memory to
 the partition. It is the longest window path and is read in flat timing.
+
+The partition's abstract carries antenna values that the stock abstract
+leaves out: a gate area of 0.06 um2 on each input, and on each output the
+drain area of the buffer inside the partition that drives it (0.891 um2
+for the buf_4 of 204 outputs, from the kit's cell abstract). Without the
+drain area the top's antenna check took every net from a partition output
+as unprotected.
 
 .. list-table::
    :header-rows: 1
