@@ -44,8 +44,8 @@ PAIR_DROUTE_INPUTS := $(PAIR_BUILD)/7_groute.odb flow/spr_pair/droute.tcl $(PAIR
 PAIR_ECO_INPUTS := $(PAIR_BUILD)/8_droute.odb flow/spr_pair/eco.tcl flow/spr_pair/extract.tcl $(PAIR_COMMON) flow/common/corners.tcl sdc/spr_pair.sdc
 PAIR_FINAL_INPUTS := $(PAIR_BUILD)/8_eco.odb flow/spr_pair/final.tcl $(PAIR_COMMON) flow/common/corners.tcl sdc/spr_pair.sdc
 PAIR_GDS_INPUTS := $(PAIR_BUILD)/9_final.odb $(PAIR_CONFIG)
-PAIR_VIEWS_PLACED_INPUTS := $(PAIR_BUILD)/5_place.odb flow/spr_pair/views.tcl $(PAIR_COMMON) sdc/spr_pair.sdc
-PAIR_VIEWS_INPUTS := $(PAIR_BUILD)/9_final.odb flow/spr_pair/views.tcl $(PAIR_COMMON) sdc/spr_pair.sdc
+PAIR_VIEWS_PLACED_INPUTS := $(PAIR_BUILD)/5_place.odb flow/spr_pair/views.tcl flow/common/abstract_antenna.tcl $(PAIR_COMMON) sdc/spr_pair.sdc
+PAIR_VIEWS_INPUTS := $(PAIR_BUILD)/9_final.odb flow/spr_pair/views.tcl flow/common/abstract_antenna.tcl $(PAIR_COMMON) sdc/spr_pair.sdc
 
 # Stamp each stage's inputs by content
 $(PAIR_BUILD)/stamps/synth.sha: $(PAIR_SYNTH_INPUTS) pair-stamp-force

@@ -192,7 +192,7 @@ for corner in $corners; do
   extra=()
   if [ "${corner_role[$corner]}" = slow ]; then
     extra=(HANDOFF_LEF="$top_out/spr_top.lef" HANDOFF_PG_NETLIST="$top_out/spr_top.pg.v" HANDOFF_OUTLINE="$work/outline.txt")
-    echo "$top_out/spr_top.lef written by write_abstract_lef from $top_dir/7_final.odb" >> "$work/sources.txt"
+    echo "$top_out/spr_top.lef written by write_abstract_lef from $top_dir/7_final.odb, with antenna areas from flow/common/abstract_antenna.tcl" >> "$work/sources.txt"
     echo "$top_out/spr_top.pg.v written by write_verilog -include_pwr_gnd from $top_dir/7_final.odb" >> "$work/sources.txt"
   fi
   run_session "model_spr_top_$corner" openroad scripts/handoff_model.tcl \

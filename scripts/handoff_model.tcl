@@ -1,6 +1,7 @@
 # Top timing model of one corner
 
 source flow/common/checks.tcl
+source flow/common/abstract_antenna.tcl
 read_db $::env(HANDOFF_ODB)
 
 # Load one corner
@@ -20,6 +21,7 @@ puts "model: wrote $::env(HANDOFF_LIB)"
 # Write the abstract, the netlist with supplies and the outlines, once
 if {[info exists ::env(HANDOFF_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_LEF)
+  puts "model: [abstract_add_antenna $::env(HANDOFF_LEF) loads]"
   write_verilog -include_pwr_gnd $::env(HANDOFF_PG_NETLIST)
 
   # Record the die and the partition's outline for the read-back checks
