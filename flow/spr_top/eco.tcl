@@ -123,17 +123,31 @@ proc eco_open {figures} {
 }
 
 # Find a cell by the name that the timing reports print
-# The database escapes brackets in flat names, and in some the hierarchy
-# divider too: the top's kept modules give names such as
-# g_list\[2\].u_list/first_stereo_position\[56\]$_DFF_P_ (trial t50's ECO
-# stopped on that one when only the fully escaped and the plain form were tried).
+# The database escapes brackets and some hierarchy dividers in flat names,
+# in no fixed pattern (g_list\[0\].u_list/u_stereo_overflow\/count\[1\]),
+# and the timer does not find such a name unescaped. Both trial t50's and
+# top-24's ECO stopped on one, so each cell is found by its name with the
+# escapes taken out, from a table built once.
 proc eco_find_inst {name} {
-  set block [ord::get_db_block]
-  set brackets [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
-  foreach form [list [string map [list "/" "\\/"] $brackets] $brackets $name] {
-    set inst [$block findInst $form]
-    if {$inst ne "NULL"} {
-      break
+  if {![info exists ::eco_plain_names]} {
+    set ::eco_plain_names [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+      dict set ::eco_plain_names [string map {\\ ""} [$inst getName]] [$inst getName]
+    }
+  }
+  set plain [string map {\\ ""} $name]
+  set inst "NULL"
+  if {[dict exists $::eco_plain_names $plain]} {
+    set inst [[ord::get_db_block] findInst [dict get $::eco_plain_names $plain]]
+  }
+  if {$inst eq "NULL"} {
+    # A cell added since the table was built
+    foreach candidate [[ord::get_db_block] getInsts] {
+      if {[string map {\\ ""} [$candidate getName]] eq $plain} {
+        dict set ::eco_plain_names $plain [$candidate getName]
+        set inst $candidate
+        break
+      }
     }
   }
   if {$inst eq "NULL"} {
@@ -464,9 +478,9 @@ set candidates [list [list "the detailed route" $::env(TOP_BUILD)/6_droute.odb $
 # top-11's route one stopped with RSZ-0074 and another crashed. Hold repair
 # stops after 1,000 iterations, since on that route it went on adding buffers
 # for 500 more without gain.
-# Two rounds: on top-24's route one antenna pass and its route of 20
-# iterations took about 25 minutes on four threads.
-set rounds [eco_limit TOP_ECO_ROUNDS 2]
+# One round: on top-25's route, on twelve threads, its two antenna passes
+# and their routes of 20 iterations took 45 minutes.
+set rounds [eco_limit TOP_ECO_ROUNDS 1]
 for {set round 0} {$round < $rounds && [eco_open $last]} {incr round} {
 
   # Repair antennas
