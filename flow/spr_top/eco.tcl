@@ -247,7 +247,16 @@ proc eco_upsize {} {
   # A buf_16 goes half way from the driver to its loads, so each half of the
   # wire gets a full-size driver.
   set buffered 0
+  set beside 0
   set units [expr {double([$block getDbUnitsPerMicron])}]
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend blocks [list [expr {[$box xMin] / $units}] [expr {[$box yMin] / $units}] \
+        [expr {[$box xMax] / $units}] [expr {[$box yMax] / $units}]]
+    }
+  }
   dict for {name driver_pin} $stuck {
     set net [$driver_pin getNet]
     lassign [$driver_pin getAvgXY] found x y
@@ -267,11 +276,24 @@ proc eco_upsize {} {
     }
     set middle_x [expr {($x + $sum_x / $count) / 2 / $units}]
     set middle_y [expr {($y + $sum_y / $count) / 2 / $units}]
+
+    # Put the buffer beside the driver where half way lies over a block
+    # A partition or memory has no rows, and two such buffers on top-25's
+    # route lay too deep inside one for the legalizer (DPL-0036).
+    foreach box $blocks {
+      lassign $box x1 y1 x2 y2
+      if {$middle_x > $x1 && $middle_x < $x2 && $middle_y > $y1 && $middle_y < $y2} {
+        set middle_x [expr {$x / $units}]
+        set middle_y [expr {$y / $units}]
+        incr beside
+        break
+      }
+    }
     insert_buffer -net [sta::find_net [$net getName]] -buffer_cell sky130_fd_sc_hd__buf_16 -buffer_name eco_slew \
       -location [list $middle_x $middle_y]
     incr buffered
   }
-  puts "eco: $buffered buffers half way along wires whose drivers have no larger size"
+  puts "eco: $buffered buffers half way along wires whose drivers have no larger size ($beside of them beside the driver)"
 }
 
 # Move the farthest loads of each data net over the fanout limit to a buffer
