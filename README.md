@@ -32,36 +32,25 @@ final), and the project's outline check.
 The top is laid out along its data flow on a 4140 x 2430 um die, with a
 designed clock trunk, each router list fenced in front of its own
 partition and the merger fenced in the south channel (`doc/plan.rst`,
-Floorplan). Its routing was the open target of every run on this
-floorplan. With the crossbar in each router list no route converged
-(top-18: 37,683 violations after seven iterations). The lists now compact
-their slots with a four-stage shifter network (commit `c3d46ba`, proved to
-give the same outputs), the placement keeps none of its own buffers
-outside the fences (commit `f9eac31`), and the fences are sized for the
-repairs' growth (commits `aed960c` and `2966912`). With those, trial t50's
-detailed route fell from 92,505 violations after the first pass to 927
-after the ninth iteration and 8 after the 24th, where top-22 (the lists
-sized, the merger not yet) still had 523 after the fifteenth, most of
-them in the merger's fence (`runs/runs.rst`, top-22, trial t50). The main
-flow at commit `2966912` repeats t50's route exactly (top-23, 8 violations
-after 24 iterations, the same antenna count), so it was stopped there and
-t50 went on: its two antenna rounds (3,899 and 1,482 diodes) each routed
-again from the first pass and ended at 45 violations. Sign-off's timing
-and layout groups on that route, without the routed ECO (`runs/runs.rst`,
-trial t50's route through sign-off; excerpt in
-`runs/spr_top_t50_signoff.txt`), find 20 rule violations in the router
-check, 188 antenna nets, setup -1.858 ns and hold -0.025 ns, 3,784 slew
-misses at ss and a clock slew of 283.96 ps at tt, and a grid miss from
-the diodes' untied supply pins (fixed in the route stage since, not yet
-run). No top
-on this floorplan has yet gone through the routed ECO, the final stage
-and a whole sign-off run; where the table below has no figure from t50,
-it gives top-18's (the crossbar, a seven-iteration route, judged by
-`signoff run --only timing,layout`) or top-11's (the old floorplan, the
-last top through `make signoff`). Setup on the global
-routes reads -1.16 ns in the stage's report (top-23), from the port
-registers' shared slot bus into a list's network (design review C2). Every miss stands with
-its figure in `signoff/pending`.
+Floorplan). Run top-25 (commits `f4260a4` to `9ba3fe4`) took three
+changes read from trial t50's sign-off run: the long wires' repeaters
+spaced 900 um apart in place of 230 um (`flow/spr_top/repeaters.tcl`),
+each partition's member registers in its own list's fence (design review
+M1 to M5), and the partition abstract's drain areas on its outputs. Its
+setup after the global route stage reads -0.21 ns (5 endpoints, all on
+list 3's cluster inputs) where top-23's read -1.16 ns (TNS -140 ns), its
+detailed route ends at 12 violations after 24 iterations, and the routed
+ECO's first measure reads setup -0.369 ns and hold -0.142 ns where the
+same route of top-24 read -1.603 ns and -0.145 ns (`runs/runs.rst`,
+top-24 and top-25). The route leaves 856 nets over the antenna rule,
+which the routed ECO's two antenna passes take down (322 left after the
+first) at the cost of 12 to 20 route violations. No top on this floorplan
+has yet been through the final stage and a whole sign-off run: top-25's
+routed ECO stopped twice on flow faults (a name lookup, then two slew
+buffers over a partition), both fixed, and runs again. Where the table
+below has no figure from top-25 it gives trial t50's (sign-off's timing
+and layout groups on a route without the routed ECO), top-18's or
+top-11's. Every miss stands with its figure in `signoff/pending`.
 
 ## Targets and results
 
@@ -92,9 +81,9 @@ parentheses. The own checks are those that `make signoff` runs.
 | Throughput | 2 cycles per crossing | 2.0 | bench |
 | Latency, cluster to space point | at most 17 cycles | 17 | bench |
 | Raw pass-through | exactly 2 cycles | 2 | bench |
-| Top global route overflow | none | 121 after the trees with every fence sized for the repairs (top-23, commit `2966912`, and trial t50; 146 on a fresh global route after repair); 836 with the lists' fences alone sized (top-22, commit `aed960c`); 237 with fences sized for synthesis (top-21); with the crossbar 1,047 (top-18) and 24,062 on the old floorplan (top-11) | top-23 (top-22, top-21, top-18, top-11) |
-| Top detailed route | no violation | open: sign-off's router check finds 20 rule violations (6 shorts) on trial t50's route after its two antenna rounds (the router's count 45), without the routed ECO; the route itself leaves 8 after 24 iterations (top-23 and t50, 92,505 after the first pass), and each antenna round routes again from the first pass; top-22 (merger's fence not yet sized) had 523 after the fifteenth and was stopped; with the crossbar not met after five attempts, best 37,683 after seven iterations and 28,462 in sign-off's router check (top-18); old floorplan 19,154 (top-11) | t50, top-23 (top-22, top-18, top-11) |
-| Top sign-off setup, hold | 0 ns | setup -1.858 ns at ss in func (a window read into `u_pair2`, an estimate on the memory's typical-only view, then -1.856 ns from the shared slot registers into list 2, design review C2), 1,201 of 11,211 endpoints (TNS -710.4 ns); hold -0.025 ns at ff and -0.021 ns at tt, from a table port and `u_pair2` into the merger; on t50's route without the routed ECO (top-18 with the crossbar: -1.486 ns and +0.038 ns; top-11: -2.993 and -1.803 ns) | t50 (top-18, top-11) |
+| Top global route overflow | none | 105 at the first global route, 70 (1 in each of 69 routing cells, most in the merger's fence) after the stage's repair (top-25); 121 in top-23 and t50, 836 in top-22, 24,062 on the old floorplan (top-11) | top-25 (top-23, top-22, top-11) |
+| Top detailed route | no violation | open: 12 violations after 24 iterations (top-25; 8 in top-23, t50 and top-24), then 12 and 20 after the routed ECO's two antenna passes of 20 iterations each (top-25's first ECO); sign-off's router check found 20 rule violations (6 shorts) on t50's route after the route stage's two antenna rounds; old floorplan 19,154 (top-11) | top-25 (t50, top-11) |
+| Top sign-off setup, hold | 0 ns | not yet read by sign-off on top-25: setup -0.369 ns (TNS -5.43 ns) and hold -0.142 ns on the routed ECO's extraction of its route at ss and ff, before repair, and -0.21 ns after the global route stage; on t50's route sign-off read setup -1.858 ns at ss in func (a window read into `u_pair2`, an estimate on the memory's typical-only view, then -1.856 ns from the shared slot registers into list 2, design review C2), 1,201 of 11,211 endpoints (TNS -710.4 ns); hold -0.025 ns at ff and -0.021 ns at tt, from a table port and `u_pair2` into the merger; on t50's route without the routed ECO (top-18 with the crossbar: -1.486 ns and +0.038 ns; top-11: -2.993 and -1.803 ns) | top-25, t50 (top-18, top-11) |
 | Top clock | port skew 0.5 ns, slew 150 ps | port skew passes in both modes; clock slew 283.96 ps at tt on the main clock's leaf nets, 193 of 4,763 pins over (t50's route without the routed ECO); top-18: 313.99 ps, 144 pins over; top-11: port skew 2.162 ns in shift, slew 484.55 ps | t50 (top-18, top-11) |
 | Top slew and capacitance | 0.75 ns, Liberty limits | 3,784 pins over the slew limit at ss (worst the route's diodes on long nets, 1.845 ns; 45 at tt), 4 over capacitance, on t50's route without the routed ECO (top-18: 6,281 and 14); every port buffered | t50 (top-18) |
 | Top DRC, LVS, antennas | clean | antennas: 188 nets on t50's route after the route stage's two antenna rounds, without the routed ECO (top-18: 1,537); DRC and LVS not run on the new floorplan: 6,178 deck violations (4,189); 327 shorts, 10 faults at the memories' edges and 5 at the partitions' (124, 119, 2) | t50; top-11 (top-10) |
