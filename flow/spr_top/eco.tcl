@@ -253,8 +253,8 @@ proc eco_upsize {} {
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       set box [$inst getBBox]
-      lappend blocks [list [expr {[$box xMin] / $units}] [expr {[$box yMin] / $units}] \
-        [expr {[$box xMax] / $units}] [expr {[$box yMax] / $units}]]
+      lappend blocks [list [expr {[$box xMin] / $units - 25}] [expr {[$box yMin] / $units - 25}] \
+        [expr {[$box xMax] / $units + 25}] [expr {[$box yMax] / $units + 25}]]
     }
   }
   dict for {name driver_pin} $stuck {
@@ -278,8 +278,10 @@ proc eco_upsize {} {
     set middle_y [expr {($y + $sum_y / $count) / 2 / $units}]
 
     # Put the buffer beside the driver where half way lies over a block
-    # A partition or memory has no rows, and two such buffers on top-25's
-    # route lay too deep inside one for the legalizer (DPL-0036).
+    # A partition or memory has no rows, nor has a 40 um channel between
+    # two partitions, so each block counts with 25 um around it. Two slew
+    # buffers on top-25's route found no place (DPL-0036), and none of them
+    # lay over a block itself.
     foreach box $blocks {
       lassign $box x1 y1 x2 y2
       if {$middle_x > $x1 && $middle_x < $x2 && $middle_y > $y1 && $middle_y < $y2} {
@@ -410,6 +412,31 @@ proc eco_detailed_route {} {
   error "eco: detailed route still failing after $attempt attempts"
 }
 
+# Legalize, taking out the slew buffers that find no place
+# The legalizer reaches 500 sites and 100 rows, and a slew buffer half way
+# along a wire can land further than that from any row, as two did in
+# top-25's first ECO with the fix below (DPL-0036). Such a buffer is removed
+# and its wire keeps its driver.
+proc eco_detailed_placement {} {
+  if {![catch {tee -variable text detailed_placement} message]} {
+    return
+  }
+  set names [regexp -all -inline -line {DPL-0035\]\s+(\S+)\s*$} $text]
+  set instances {}
+  foreach {line name} $names {
+    if {![regexp {(^|/)eco_slew\d+$} [string map {\\ ""} $name]]} {
+      error "eco: the legalizer found no place for $name: $message"
+    }
+    lappend instances [sta::find_instance $name]
+  }
+  if {[llength $instances] == 0} {
+    error "eco: legalization failed: $message"
+  }
+  remove_buffers {*}$instances
+  puts "eco: [llength $instances] slew buffers that found no place removed"
+  detailed_placement
+}
+
 # Apply one edit to the routed database and route what it changed
 # The edit runs between incremental global routes, with the macros open on
 # met5 as in the global route stage. Only new and resized cells are
@@ -436,7 +463,7 @@ proc eco_apply {what edit} {
     }
   }
   fence_adopt_cells
-  detailed_placement
+  eco_detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
