@@ -363,9 +363,10 @@ specification, section Resets).
 What was run
 ------------
 
-The views and the figures you integrate against come from the release run,
-which is *to be filled from the release run* (the runs of both levels and
-their commit). The release run is one ``make signoff`` from a clean checkout
+The views and the figures you integrate against come from the release run.
+The partition's part of it ran at commit ``e27422a``; the top's has not run
+yet, because no top on the present floorplan has yet been through the
+routed ECO and the final stage (run top-25 is in its routed ECO). The release run is one ``make signoff`` from a clean checkout
 that both levels pass, followed by ``make clock-table``, ``make budgets-table``
 and ``make handoff`` on its databases. The last column gives the latest figure
 that exists, with the run that made it.
@@ -379,28 +380,32 @@ that exists, with the run that made it.
      - Latest
    * - Partition sign-off
      - ``SIGNOFF PASS``
-     - *to be filled from the release run*
-     - ``SIGNOFF PASS spr_pair``, 26 checks (pair-11)
+     - ``SIGNOFF PASS spr_pair``, 28 checks, and 29 with the release bars
+       (``signoff run --release``), on pair-12's databases at commit
+       ``e27422a``
+     - the same
    * - Top sign-off
      - ``SIGNOFF PASS``
-     - *to be filled from the release run*
+     - not run yet
      - ``SIGNOFF FAIL spr_top``, open on routing, antennas, DRC, LVS, timing,
        clocks and electrical (top-11)
    * - Top setup and hold at ss_100C_1v60, window paths estimated
      - 0 ns
-     - *to be filled from the release run*
-     - -2.993 ns and -1.803 ns (top-11)
+     - not run yet
+     - -1.858 ns and -0.025 ns at ff (trial t50, sign-off's timing and
+       layout groups on a route without the routed ECO); -2.993 ns and
+       -1.803 ns in the last whole run (top-11)
    * - ``clk`` insertion and skew at ss_100C_1v60
      - 6.0 ns, 0.7 ns
-     - *to be filled from the release run*
+     - not run yet
      - 10.74 ns and 3.77 ns, flat through the partitions (top-11)
    * - Top static IR drop, estimate
      - 2%
-     - *to be filled from the release run*
+     - not run yet
      - 0.80% (top-11)
    * - Model against flat timing at every port
      - 0.1 ns
-     - *to be filled from the release run*
+     - not run yet
      - 80 port sides over at ss_100C_1v60, most of them ring and scan ports,
        and 1 at ff_n40C_1v95 (development run of the hand-off on top-11)
 
