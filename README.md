@@ -24,6 +24,9 @@ pair-12's whole sign-off run, the top's from the timing and layout
 sign-off of top-18).
 
 **Status: the partition is signed off by `signoff`; the top is not.**
+The partition's sign-off ran again at commit `e27422a` on pair-12's
+databases: `SIGNOFF PASS spr_pair` with 28 checks, and with 29 under the
+release bars (`signoff run --release`).
 The partition `spr_pair` of pair-12 (`make signoff` from a clone at commit
 `a8b324c`) passes the whole sign-off run (`SIGNOFF PASS spr_pair`, 27
 checks) with its new pins and the 50% outline (557.52 x 837.76 um, 50.8%
@@ -47,7 +50,7 @@ which the routed ECO's two antenna passes take down (322 left after the
 first) at the cost of 12 to 20 route violations. No top on this floorplan
 has yet been through the final stage and a whole sign-off run: top-25's
 routed ECO stopped twice on flow faults (a name lookup, then two slew
-buffers over a partition), both fixed, and runs again. Where the table
+buffers that the legalizer could not place), both fixed, and runs again. Where the table
 below has no figure from top-25 it gives trial t50's (sign-off's timing
 and layout groups on a route without the routed ECO), top-18's or
 top-11's. Every miss stands with its figure in `signoff/pending`.
