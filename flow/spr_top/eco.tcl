@@ -379,11 +379,11 @@ proc eco_cells {block} {
 # The router stopped on single nets of the partition's routed database
 # (DRT-1010). Each net that an error names loses its wires and is routed
 # again from its guide. The router counts its iterations from 0, so it runs
-# one more than route_iterations. Twenty: on trial t50's route the first
-# antenna pass (812 cells, 188 nets) left 9,328 violations after the first
-# iteration and 382 after the fifth, still falling; the router stops early
-# once none is left.
-set route_iterations [eco_limit TOP_ECO_ROUTE_ITERATIONS 20]
+# one more than route_iterations. Fourteen: on top-25's route the two
+# antenna passes reached their end counts (12 and 20) in the twelfth and
+# thirteenth iterations and kept them to the twentieth; the router stops
+# early once none is left.
+set route_iterations [eco_limit TOP_ECO_ROUTE_ITERATIONS 14]
 set route_args [list -output_drc $::env(TOP_BUILD)/reports/6_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1]
 proc eco_detailed_route {} {
   set block [ord::get_db_block]
@@ -412,28 +412,38 @@ proc eco_detailed_route {} {
   error "eco: detailed route still failing after $attempt attempts"
 }
 
-# Legalize, taking out the slew buffers that find no place
+# Legalize, moving the slew buffers that find no place beside their drivers
 # The legalizer reaches 500 sites and 100 rows, and a slew buffer half way
 # along a wire can land further than that from any row, as two did in
-# top-25's first ECO with the fix below (DPL-0036). Such a buffer is removed
-# and its wire keeps its driver.
+# top-25's ECO (DPL-0036). Removing such a buffer instead destroyed a net
+# inside the incremental global route, which then crashed (signal 11).
 proc eco_detailed_placement {} {
   if {![catch {tee -variable text detailed_placement} message]} {
     return
   }
-  set names [regexp -all -inline -line {DPL-0035\]\s+(\S+)\s*$} $text]
-  set instances {}
-  foreach {line name} $names {
-    if {![regexp {(^|/)eco_slew\d+$} [string map {\\ ""} $name]]} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach {line name} [regexp -all -inline -line {DPL-0035\]\s+(\S+)\s*$} $text] {
+    set inst [eco_find_inst $name]
+    if {![regexp {(^|/)eco_slew\d+$} [string map {\\ ""} [$inst getName]]]} {
       error "eco: the legalizer found no place for $name: $message"
     }
-    lappend instances [sta::find_instance $name]
+    set driver ""
+    foreach pin [[[$inst findITerm A] getNet] getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "eco: $name has no driver to stand beside"
+    }
+    $inst setLocation {*}[$driver getLocation]
+    incr moved
   }
-  if {[llength $instances] == 0} {
+  if {$moved == 0} {
     error "eco: legalization failed: $message"
   }
-  remove_buffers {*}$instances
-  puts "eco: [llength $instances] slew buffers that found no place removed"
+  puts "eco: $moved slew buffers that found no place moved beside their drivers"
   detailed_placement
 }
 
