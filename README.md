@@ -49,8 +49,11 @@ top-24 and top-25). The route leaves 856 nets over the antenna rule,
 which the routed ECO's two antenna passes take down (322 left after the
 first) at the cost of 12 to 20 route violations. No top on this floorplan
 has yet been through the final stage and a whole sign-off run: top-25's
-routed ECO stopped twice on flow faults (a name lookup, then two slew
-buffers that the legalizer could not place), both fixed, and runs again (its fifth run, after a third fault: a crash in the incremental global route after a buffer was removed). Where the table
+routed ECO stopped on three flow faults (a name lookup, two slew buffers
+that the legalizer could not place, then a crash in the incremental global
+route after such a buffer was removed), each fixed, and in its fifth run
+the route of its timing repair (4,497 nets rerouted) was still running
+when this was written. Where the table
 below has no figure from top-25 it gives trial t50's (sign-off's timing
 and layout groups on a route without the routed ECO), top-18's or
 top-11's. Every miss stands with its figure in `signoff/pending`.
