@@ -74,7 +74,8 @@
       "+test=reset_sweep",
       "+test=ring_reset",
       "+test=reset_handshake",
-      "+test=reset_start"
+      "+test=reset_start",
+      "+test=cut_short"
     ]
   },
   "spec": "doc/interface.rst",

@@ -74,6 +74,13 @@ Each partition stage after stage 5 works on lanes 0 to 2 in even cycles and
 on lanes 3 to 5 in odd cycles, as the lane group that the router sends with
 the lanes says. The partition has no phase counter of its own.
 
+A crossing enters the lanes only with its second half, so the merger takes
+``spt_first`` from a line of 15 registers behind the port stage's phase, not
+from the lane group: a first half that the next cycle's ``clu_first`` cuts
+short never reaches the lanes but still gets its ``spt_first``. Points leave
+only in the two output cycles of a crossing that went through the lanes, and
+``spt_point`` is zero in every other cycle.
+
 Partition ports
 ---------------
 

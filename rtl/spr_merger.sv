@@ -6,6 +6,7 @@ module spr_merger
   input  logic                                    rst_n,
   input  logic                                    scan_en,
   input  logic                                    lane_group,
+  input  logic                                    first_half,
   input  logic [PAIRS*AXIAL_MAX*PAIR_POINT_W-1:0] pair_point,
   input  logic                                    count_clear,
   output logic [CYCLE_POINTS*POINT_W-1:0]         spt_point,
@@ -36,6 +37,8 @@ module spr_merger
   end
 
   // Track the crossing phase from the lanes to the output
+  // A crossing enters the lanes only with its second half, so this line
+  // marks the crossings that went through the pipeline.
   logic [15:5] phase;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -43,6 +46,19 @@ module spr_merger
       phase <= '0;
     end else begin
       phase <= {phase[14:5], !lane_group};
+    end
+  end
+
+  // Track every first half from the port stage to spt_first
+  // A first half that the next cycle's clu_first cuts short never enters
+  // the lanes, but still gets spt_first 16 cycles after it was taken.
+  logic [15:2] first_line;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_line <= '0;
+    end else begin
+      first_line <= {first_line[14:2], first_half};
     end
   end
 
@@ -204,7 +220,13 @@ module spr_merger
   end
 
   // Stages 16 and 17: one half of the ranks in each cycle. The segment
-  // bits of a point are its partition number.
+  // bits of a point are its partition number. Points leave only in the two
+  // output cycles of a crossing that went through the pipeline.
+  logic second_out;
+  logic points_out;
+
+  assign points_out = phase[15] | second_out;
+
   logic [POINT_W-1:0] choice [CYCLE_POINTS];
 
   for (genvar j = 0; j < CYCLE_POINTS; j++) begin : g_choice
@@ -231,11 +253,13 @@ module spr_merger
     if (!rst_n) begin
       spt_point <= '0;
       spt_first <= 1'b0;
+      second_out <= 1'b0;
     end else begin
       for (int j = 0; j < CYCLE_POINTS; j++) begin
-        spt_point[POINT_W*j +: POINT_W] <= choice[j];
+        spt_point[POINT_W*j +: POINT_W] <= points_out ? choice[j] : '0;
       end
-      spt_first <= phase[15];
+      spt_first <= first_line[15];
+      second_out <= phase[15];
     end
   end
 

@@ -471,6 +471,7 @@ module spr_top
     .rst_n       (main_rst_n),
     .scan_en     (scan_en),
     .lane_group  (lane_group[0]),
+    .first_half  (first_half),
     .pair_point  ({pair_point[3], pair_point[2], pair_point[1], pair_point[0]}),
     .count_clear (count_clear),
     .spt_point   (spt_point),

@@ -2084,6 +2084,78 @@ def run_reset_start(seed):
     return run
 
 
+# First halves that the next cycle's clu_first cuts short
+def run_cut_short(seed):
+    run = Run("cut_short", seed)
+    rng = run.rng
+    start = run.power_up()
+    a, s = m.axial_slot, m.stereo_slot
+    word = m.window_word(-10, 10, -30, 30)
+    config = m.Config(10, [1, 1, 1, 1], [3, 3, 3, 3])
+    run.say(start, "fill every pair")
+    u = run.command(run.ring_free, m.OP_FILL, pairs=0xF, data=word, config=config)
+    seq = Sequence(run, table_ready(u))
+    empty = (0,) * 16
+
+    def halves(first, second=()):
+        return tuple(first) + empty[len(first):] + tuple(second) + empty[len(second):]
+
+    eight = [a(40), s(41), a(140), s(142), a(240), s(243), a(340), s(344),
+             a(552), s(554), a(652), s(655), a(752), s(756), a(852), s(857)]
+
+    # One first half cut short, taken by the phase rule (clu_first low)
+    c = seq.cycle
+    run.say(c, "a first half with clu_first low, cut short by the next clu_first")
+    run.cross(c, halves(eight))
+    run.half(c + 2, halves([a(600), s(604)]), 0)
+    run.set_phase(c + 3)
+    run.cross(c + 3, halves([a(1100), s(1104)], [a(1150), s(1153)]))
+    seq.at(c + 40)
+
+    # Two first halves cut short in a row
+    c = seq.cycle
+    run.say(c, "two first halves cut short in a row")
+    run.cross(c, halves(eight))
+    run.half(c + 2, halves([a(600), s(604)]), 0)
+    run.half(c + 3, halves([a(1600), s(1604)]), 1)
+    run.set_phase(c + 4)
+    run.cross(c + 4, halves([a(1100), s(1104)], [a(1150), s(1153)]))
+    seq.at(c + 40)
+
+    # Cut short by clu_first, with points in the crossing before and after
+    c = seq.cycle
+    run.say(c, "first halves cut short by clu_first between random crossings")
+    for _ in range(20):
+        clusters = [a(rng.randrange(20, 2000)) for _ in range(rng.randint(1, 6))]
+        clusters += [s(rng.randrange(20, 2000)) for _ in range(rng.randint(1, 8))]
+        seq.send([place(rng, clusters)])
+        c = seq.cycle
+        run.half(c, halves([a(rng.randrange(20, 2000)), s(rng.randrange(20, 2000))]), 1)
+        run.set_phase(c + 1)
+        seq.at(c + 1)
+        seq.send([place(rng, clusters)])
+        seq.skip(3)
+    seq.skip(40)
+
+    # A main reset whose release falls inside an upstream crossing: the first
+    # accepted cycle is a first half with clu_first low, cut short by the next
+    stamp = seq.cycle
+    run.say(stamp, "main reset released inside an upstream crossing")
+    release = run.reset("main", stamp)
+    first = run.first_accepted_cycle(release)
+    run.half(first, halves([a(300), s(302)]), 0)
+    run.set_phase(first + 1)
+    seq.at(first + 1)
+    u = run.command(max(run.ring_free, edge_after(first + 30)), m.OP_NOP, config=config)
+    seq.at(cyc(u) + 30)
+    run.say(seq.cycle, "traffic after the reset")
+    seq.send([halves(eight), halves([a(1100), s(1104)], [a(1150), s(1153)])])
+    seq.skip(40)
+    run.say(seq.cycle, "read the counters")
+    run.finish(cyc(run.read_status(seq.cycle)) + 40)
+    return run
+
+
 RUNS = {
     "workload": run_workload,
     "boundary": run_boundary,
@@ -2095,6 +2167,7 @@ RUNS = {
     "ring_reset": run_ring_reset,
     "reset_handshake": run_reset_handshake,
     "reset_start": run_reset_start,
+    "cut_short": run_cut_short,
 }
 
 
