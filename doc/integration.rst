@@ -235,7 +235,9 @@ and the memories by 10%.
      - out 10.0
 
 ``scan_en`` and ``test_mode`` are held constant within each mode and may
-change only between shift cycles. ``rst_n`` and ``ring_rst_n`` are asserted
+change only between shift cycles. In functional operation either may rise or fall
+while a table command runs; the interface specification (Window tables)
+gives what the memories then hold. ``rst_n`` and ``ring_rst_n`` are asserted
 asynchronously and need no timing against either clock. The block bounds its
 own path from each reset pin to 10 ns.
 
@@ -314,7 +316,7 @@ values you want, whatever its command.
    word that most addresses use and ``enable`` 0 in every pair. Shift ``V[0]``
    first and ``V[280]`` last, one bit per edge with ``ring_shift`` high, then
    give one edge with ``ring_update`` high and ``ring_shift`` low. The fill
-   starts within about eight ``clk`` cycles and takes 512 crossings (1024
+   starts within eight ``clk`` cycles and takes 512 crossings (1024
    ``clk`` cycles).
 4. Read the status. Send an update with ``op`` 0 (nop), wait at least four
    ``ring_clk`` cycles, send a second nop update and shift the ring out. The
@@ -335,7 +337,7 @@ values you want, whatever its command.
 
 Change ``margin``, ``enable`` or ``narrow_max`` only while no clusters arrive,
 or disregard the crossings around the change, because the main domain loads
-them within about eight ``clk`` cycles of the update and a crossing in flight
+them within eight ``clk`` cycles of the update and a crossing in flight
 can see old and new values.
 
 .. list-table::

@@ -67,7 +67,7 @@ Ports
      - in
      - 1
      -
-     - Ring clock, 100 ns, asynchronous to ``clk``
+     - Ring clock, 100 ns or longer, asynchronous to ``clk``
    * - ``ring_rst_n``
      - in
      - 1
@@ -116,6 +116,7 @@ Ports
 
 Every output is driven from a register. You must hold ``scan_en`` and
 ``test_mode`` low for everything in this document except the test section.
+The timing rules of this document hold with ``clk`` at 12.5 ns.
 
 Data formats
 ------------
@@ -193,14 +194,17 @@ The slot number of a cluster is its slot index ``i`` in cycle 0 and
 The block keeps a crossing phase that alternates every cycle. A cycle with
 ``clu_first`` high is always a first half. A cycle with ``clu_first`` low is a
 second half if the cycle before was a first half, and a first half
-otherwise. You should drive ``clu_first`` high in every other cycle.
+otherwise. The first accepted cycle after a main reset is a first half. You
+should drive ``clu_first`` high in every other cycle.
 
 The best six space points of the crossing appear at ``spt_point`` in cycle 16
 with ``spt_first`` high, and the next six in cycle 17 with ``spt_first`` low.
 So the latency is 17 cycles from the first cluster of a crossing to its last
 space point, and one crossing is accepted every two cycles. ``spt_first`` is
 high in every cycle that is 16 cycles after a first half, whether or not the
-crossing held clusters.
+crossing held clusters. A first half that the next cycle's ``clu_first`` cuts
+short gives ``spt_first`` 16 cycles later but no points, and its clusters are
+not counted.
 
 The raw readout passes through two registers: ``raw_out`` in cycle
 ``t + 2`` equals ``raw_in`` in cycle ``t``.
@@ -313,17 +317,18 @@ trust the space points.
 
 The table command in the ring writes one word to the selected pairs, or
 fills all 512 words of the selected pairs with one word. Both copies of a
-pair are always written together.
+pair are written in the two cycles of the write crossing.
 
 - A command executes in whole crossings. A write takes one crossing. A fill
   takes 512 consecutive crossings (1024 cycles), word 0 first and word 511
-  last. The first crossing follows the ring update within about eight clk
+  last. The first crossing follows the ring update within eight clk
   cycles.
 - During the crossing that writes word ``w`` of a pair, every read of word
   ``w`` of that pair returns the new word. Crossings before it read the old
   word and crossings after it the new word. So each crossing sees a table in
   which every word is either entirely old or entirely new, and a crossing
-  never sees a mixture of the copies.
+  never sees a mixture of the copies, unless ``scan_en`` or ``test_mode``
+  changed during a write crossing (below).
 - A command is running from the update that started it until the crossing of
   its last word has passed. The status bit ``busy`` shows this.
 - A table command (write or fill) that arrives while a command is running is
@@ -332,8 +337,10 @@ pair are always written together.
 - Operation ``nop`` starts nothing, so you can send updates to read status or
   change the configuration while a fill runs.
 - While ``scan_en`` or ``test_mode`` is high the memories are neither read nor
-  written. A command that runs then still counts through its words, which
-  are lost.
+  written. Either may rise or fall while a command runs. The command still
+  counts through its words, which are lost, and the word whose write
+  crossing meets the change can be new in one copy and old in the other.
+  Run the command again before you trust the space points.
 
 Configuration ring
 ------------------
@@ -353,6 +360,8 @@ segment. Call it ``R[280:0]``. ``ring_out`` shows ``R[0]``.
   previous update asked for. Every update also asks for a new snapshot.
 - With both ``ring_shift`` and ``ring_update`` high, the ring shifts and no
   update takes place.
+- ``ring_clk`` may stop, low, between updates, but must run during either
+  reset.
 
 Ring map
 ~~~~~~~~
@@ -438,9 +447,12 @@ Every update asks for a snapshot of the status. The main domain takes it
 when it loads the configuration of that update, from the state before the
 update's own command starts: ``busy`` shows whether a command of an earlier
 update was still running. The counters are taken before the crossing
-results of that cycle are added. When ``clear`` is set, the counters and
-``dropped`` are cleared right after the snapshot, and the results of the
-cycle of the clear are not counted.
+results of that cycle are added. Each counter adds a crossing in its own
+pipeline stage, by the end of the crossing's cycle 15, so one snapshot can
+hold a crossing in some counters and not yet in others. When ``clear`` is
+set, the counters and ``dropped`` are cleared right after the snapshot, and
+the results of the cycle of the clear are not counted. A table command of
+the clearing update that is dropped sets ``dropped`` again.
 
 The next update loads the snapshot into the status fields of ``R``, with
 ``fresh`` set. If the snapshot is not ready, the status fields are loaded with
@@ -476,7 +488,7 @@ stop at 65535.
 Configuration timing
 ~~~~~~~~~~~~~~~~~~~~
 
-The main domain loads an update's configuration within about eight ``clk``
+The main domain loads an update's configuration within eight ``clk``
 cycles of the update edge. A crossing in flight at that moment can see the
 old values in some stages and the new ones in others, so you should change
 ``margin``, ``enable`` or ``narrow_max`` only while no clusters arrive, or
@@ -509,8 +521,9 @@ other domain never acts on a ring transfer while either side is in reset.
      - Nothing changes. A running command completes, and no update is
        started or repeated.
      - Shift register cleared, so ``ring_out`` is low. Held configuration
-       kept. An update made in the last few ``clk`` cycles before the reset
-       is either carried out whole or not at all.
+       kept. An update made less than three ``clk`` cycles before
+       ``ring_rst_n`` falls is either carried out whole or not at all, and an
+       earlier one is carried out.
    * - both
      - As ``rst_n`` alone
      - As ``ring_rst_n`` alone
