@@ -227,8 +227,20 @@ and the partition's window pins.
 
 Chip selects are inactive for empty lanes and while ``scan_en`` or
 ``test_mode`` is high. All port inputs of a memory come from registers
-placed beside it, since the memory's address pins allow a slew of only
-0.04 ns.
+placed beside it. The kit's Liberty of the memory gives ``addr0``, ``addr1``
+and ``wmask0`` a ``max_transition`` of 0.04 ns, and its setup and hold tables
+for those pins stop at 0.04 ns of input slew. The flow's run-time copy of the
+Liberty leaves that limit out, since it stops the resizer at the slow
+corner; instead the clock-tree stage gives each of the 176 pins a driver
+chain of its own beside it (a ``buf_8``, an ``inv_16``, and a ``clkinv_16``
+at the pin, held dont_touch; ``flow/spr_top/memory_drivers.tcl``). The
+memory's Liberty measures slew from 10% to 90% and the cells' from 20% to
+80%, so the timer takes a cell's slew times 4/3 at the memory pin, and only
+a ``clkinv_16`` beside the pin with a sharp input reaches 0.04 ns at the
+slow corner (worst 0.0372 ns of the 176 on trial t53's placement with
+estimated wires; 0.0443 ns with an ``inv_16`` last). Sign-off reads
+a copy of the Liberty that keeps the kit's limit, so its electrical item
+judges every one of those pins at both corners.
 
 Configuration ring and crossings
 --------------------------------
@@ -486,8 +498,8 @@ into ``u_pair2`` arrived 2.2 ns earlier for it (``runs/runs.rst``).
        overflowed vertically by 1,096 (run top-14)
    * - Gaps between memories
      - Rows kept, no blockage
-     - The memories' side address pins need their port registers beside
-       them (0.04 ns slew limit)
+     - The memories' side address pins need their drivers beside them
+       (0.04 ns slew limit)
 
 The list fences are filled to 30% by their units' cells as synthesized and
 the merger's to 27% (the placer's target density is 0.36 inside and

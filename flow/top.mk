@@ -5,6 +5,8 @@ TOP_CONFIG := flow/spr_top/config.mk
 TOP_STAMP := flow/common/stamp.sh
 TOP_PAIR_VIEWS ?= build/spr_pair/views
 SRAM_VIEW_FILES := build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lib build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+# The sign-off copy keeps the kit's slew limits; the flow's stamps do not read it.
+SRAM_SIGNOFF_LIB := build/views/signoff/sky130_sram_2kbyte_1rw1r_32x512_8.lib
 
 # Run the flow's make with the top configuration
 # The caller's make flags stay out, so that its variables cannot leak into the flow's.
@@ -17,7 +19,7 @@ top_stage = QT_QPA_PLATFORM=offscreen $(call top_orfs) run RUN_LOG_NAME_STEM=$(1
 .PHONY: sram-views spr_top-synth spr_top-floorplan spr_top-place spr_top-cts spr_top-groute spr_top-droute spr_top-eco
 .PHONY: spr_top-final spr_top-gds spr_top-check spr_top-picture top-stamp-force
 
-sram-views: $(SRAM_VIEW_FILES)
+sram-views: $(SRAM_VIEW_FILES) $(SRAM_SIGNOFF_LIB)
 spr_top-synth: $(TOP_BUILD)/1_synth.v
 spr_top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 spr_top-place: $(TOP_BUILD)/3_place.odb
@@ -36,7 +38,7 @@ TOP_SYNTH_INPUTS := $(filter-out rtl/spr_pair%,$(sort $(wildcard rtl/*.sv))) $(T
   $(TOP_PAIR_VIEWS)/spr_pair_typ.lib
 TOP_FLOORPLAN_INPUTS := $(TOP_BUILD)/1_synth.v flow/spr_top/floorplan.tcl flow/spr_top/pins.tcl $(TOP_COMMON)
 TOP_PLACE_INPUTS := $(TOP_BUILD)/2_floorplan.odb flow/spr_top/place.tcl flow/spr_top/repeaters.tcl flow/spr_top/groups.tcl flow/spr_top/pins.tcl flow/common/scan.tcl flow/spr_top/scan_halves.tcl $(TOP_COMMON)
-TOP_CTS_INPUTS := $(TOP_BUILD)/3_place.odb flow/spr_top/cts.tcl flow/spr_top/trunk.tcl flow/spr_top/groups.tcl flow/common/clock_sinks.tcl $(TOP_COMMON)
+TOP_CTS_INPUTS := $(TOP_BUILD)/3_place.odb flow/spr_top/cts.tcl flow/spr_top/memory_drivers.tcl flow/spr_top/trunk.tcl flow/spr_top/groups.tcl flow/common/clock_sinks.tcl $(TOP_COMMON)
 TOP_GROUTE_INPUTS := $(TOP_BUILD)/4_cts.odb flow/spr_top/groute.tcl flow/spr_top/repeaters.tcl flow/spr_top/groups.tcl flow/spr_top/macro_cover.tcl flow/spr_top/cuts.tcl $(TOP_COMMON)
 TOP_DROUTE_INPUTS := $(TOP_BUILD)/5_groute.odb flow/spr_top/droute.tcl $(TOP_COMMON)
 TOP_ECO_INPUTS := $(TOP_BUILD)/6_droute.odb flow/spr_top/eco.tcl flow/spr_top/extract.tcl flow/spr_top/groups.tcl flow/spr_top/macro_cover.tcl $(TOP_COMMON)
@@ -44,7 +46,7 @@ TOP_FINAL_INPUTS := $(TOP_BUILD)/6_eco.odb flow/spr_top/final.tcl $(TOP_COMMON)
 TOP_GDS_INPUTS := $(TOP_BUILD)/7_final.odb $(TOP_CONFIG)
 
 # Write the SRAM run-time views
-$(SRAM_VIEW_FILES) &: flow/common/sram_views.tcl
+$(SRAM_VIEW_FILES) $(SRAM_SIGNOFF_LIB) &: flow/common/sram_views.tcl
 	tclsh flow/common/sram_views.tcl build/views
 
 # Stamp each stage's inputs by content

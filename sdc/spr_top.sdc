@@ -41,7 +41,7 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.015 [all_outputs]
 
 # Limit slew
-# The SRAM address and mask pins carry a 0.04 ns limit that no cell meets, so the flow reads a copy of the view without it and this design-wide limit holds those pins instead.
+# The memories' address and mask pins keep the kit's 0.04 ns limit in the Liberty that sign-off reads; the flow reads a copy without it and drives each such pin from beside it (flow/spr_top/memory_drivers.tcl).
 set_max_transition 0.75 [current_design]
 
 # Reference the budgets to the mean register clock

@@ -25,7 +25,7 @@ sdc = ["sdc/spr_top.shift.sdc", "sdc/spr_top.sdc"]
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
-lib = { typical = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lib" }
+lib = { typical = "build/views/signoff/sky130_sram_2kbyte_1rw1r_32x512_8.lib" }
 model = ["tb/sram_model.sv"]
 
 [[macro]]

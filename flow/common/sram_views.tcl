@@ -34,10 +34,12 @@ proc fail {message} {
 puts "sram_views: reading $lib_in"
 set lib_lines [split [read_text $lib_in] "\n"]
 set result [list "/* Run-time copy of $macro, written by flow/common/sram_views.tcl */"]
+set signoff_result [list "/* Sign-off copy of $macro with the kit's slew limits, written by flow/common/sram_views.tcl */"]
 
-# Drop the 0.04 ns slew limit on address and mask buses
-# The limit stops repair_design at the slow corner. The SDC sets a
-# max transition on these pins instead.
+# Drop the 0.04 ns slew limit on address and mask buses in the flow's copy
+# The limit stops repair_design at the slow corner; the flow meets it with
+# its own drivers beside the pins (flow/spr_top/memory_drivers.tcl). The
+# sign-off copy keeps it, so that sign-off judges the kit's limit.
 set removed {}
 set bus ""
 set depth 0
@@ -53,6 +55,7 @@ foreach line $lib_lines {
       fail "unexpected 0.04 ns max_transition in bus $bus"
     }
     lappend removed $bus
+    lappend signoff_result $line
     continue
   }
   if {[regexp {^\s*timing\s*\(\s*\)} $line]} {
@@ -63,6 +66,7 @@ foreach line $lib_lines {
     set arc_type $type
   }
   lappend result $line
+  lappend signoff_result $line
   incr depth [regexp -all {\{} $line]
   incr depth -[regexp -all {\}} $line]
 
@@ -72,7 +76,7 @@ foreach line $lib_lines {
     if {$arc_type eq "falling_edge" && $bus in {dout0 dout1}} {
       set clock [expr {$bus eq "dout0" ? "clk0" : "clk1"}]
       lappend added $bus
-      lappend result \
+      set arc [list \
         "        /* Estimate: the read data is not held past the next rising edge of $clock," \
         "           and the kit gives only falling-edge arcs. This 0 ns rising-edge arc lets" \
         "           hold be timed from the rising edge. It never sets a maximum delay. */" \
@@ -92,7 +96,9 @@ foreach line $lib_lines {
         "            fall_transition(scalar) {" \
         "                values(\"0.016\");" \
         "            }" \
-        "        }"
+        "        }"]
+      lappend result {*}$arc
+      lappend signoff_result {*}$arc
     }
   }
 }
@@ -107,6 +113,9 @@ if {[lsort $added] ne {dout0 dout1}} {
 }
 write_text $out_dir/$macro.lib "[join $result "\n"]"
 puts "sram_views: wrote $out_dir/$macro.lib (limit removed on $removed, rising-edge arcs on $added)"
+file mkdir $out_dir/signoff
+write_text $out_dir/signoff/$macro.lib "[join $signoff_result "\n"]"
+puts "sram_views: wrote $out_dir/signoff/$macro.lib (kit limits kept on $removed, rising-edge arcs on $added)"
 
 # Add a gate area to every input pin of the LEF
 # Without it the router's antenna check cannot see the macro's gates.

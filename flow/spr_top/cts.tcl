@@ -46,11 +46,17 @@ foreach clock_name {clk ring_clk} {
 }
 global_connect
 
+# Drive each memory address and mask pin from beside it
+# The kit's 0.04 ns slew limit on those pins (flow/spr_top/memory_drivers.tcl).
+source [file join [file dirname [info script]] memory_drivers.tcl]
+puts "cts: [memory_pin_drivers $block] memory pins get their own drivers"
+
 # Put each clock gate in the middle of its registers
 source [file join [file dirname [info script]] ../common/clock_sinks.tcl]
 center_clock_gates
 fence_adopt_cells
 detailed_placement
+puts "cts: [memory_pin_driver_hold $block] cells of the memory pin drivers and the nets inside them set dont_touch"
 
 # Read the partition's own latency at both corners
 # The partition's latency is the mean of its slow view's shortest and longest clock tree paths.

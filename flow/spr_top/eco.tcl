@@ -555,14 +555,32 @@ for {set round 0} {$round < $rounds && [eco_open $last]} {incr round} {
   if {$pass > 0} {
     write_db $::env(TOP_BUILD)/6_eco_round${round}_antennas.odb
     eco_extract $::env(TOP_BUILD)/6_eco_round${round}_antennas.odb $::env(TOP_BUILD)/6_eco_round${round}_antennas.spef
+    # The antenna passes' database is a candidate of its own, so that a
+    # timing repair whose route does not converge does not lose them: in
+    # top-25's ECO the passes left 12 route violations and 322 antenna nets,
+    # and the timing repair's route of 4,497 nets did not converge.
+    lappend candidates [list "round $round antenna passes" $::env(TOP_BUILD)/6_eco_round${round}_antennas.odb \
+      [eco_measure "round $round, after the antenna passes"]]
   }
 
-  # Repair slew, capacitance, fanout, setup and hold
-  eco_apply "round $round, timing repair" {
-    eco_upsize
-    eco_split_fanout
-    repair_timing -setup -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning
-    repair_timing -hold -hold_margin 0.08 -max_iterations 1000
+  # Repair hold, and with TOP_ECO_SETUP also slew, capacitance, fanout and setup
+  # In top-25's ECO the repair of all five changed 1,248 cells and took the
+  # wires off 4,497 nets (every net of an upsized cell, clock nets
+  # included), and that route still had 3,383 violations after its tenth of
+  # fourteen iterations, so the round could not be kept. By default the
+  # round repairs hold alone, whose buffers touch only the nets that they
+  # split.
+  if {[info exists ::env(TOP_ECO_SETUP)] && $::env(TOP_ECO_SETUP)} {
+    eco_apply "round $round, timing repair" {
+      eco_upsize
+      eco_split_fanout
+      repair_timing -setup -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning
+      repair_timing -hold -hold_margin 0.08 -max_iterations 1000
+    }
+  } else {
+    eco_apply "round $round, hold repair" {
+      repair_timing -hold -hold_margin 0.08 -max_iterations 1000
+    }
   }
   write_db $::env(TOP_BUILD)/6_eco_round$round.odb
   eco_extract $::env(TOP_BUILD)/6_eco_round$round.odb $::env(TOP_BUILD)/6_eco_round$round.spef
@@ -588,7 +606,8 @@ report_check_types -max_slew -max_capacitance -violators
 # pass took 1,031 antenna nets for 7 route violations more. Of those, the
 # one with the least negative setup and hold slack wins, then the one with
 # the fewest electrical and antenna misses, so a round that made timing
-# worse is never kept.
+# worse is never kept. Slacks within 20 ps count as equal, since a diode's
+# load moves a slack by a few picoseconds.
 proc eco_score {figures} {
   dict with figures {
     return [list [expr {min($setup, 0.0) + min($hold, 0.0)}] [expr {-($slew + $capacitance + $fanout + $antennas)}]]
@@ -605,7 +624,7 @@ foreach candidate [lrange $candidates 1 end] {
   }
   lassign [eco_score $figures] timing misses
   lassign [eco_score [lindex $best 2]] best_timing best_misses
-  if {$timing > $best_timing + 0.001 || (abs($timing - $best_timing) <= 0.001 && $misses > $best_misses)} {
+  if {$timing > $best_timing + 0.02 || (abs($timing - $best_timing) <= 0.02 && $misses > $best_misses)} {
     set best $candidate
   }
 }
