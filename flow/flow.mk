@@ -12,7 +12,7 @@ pair_openroad = mkdir -p $(PAIR_BUILD)/logs $(PAIR_BUILD)/reports && \
   $(3) openroad -no_splash -exit -threads 4 -log $(PAIR_BUILD)/logs/$(1).log flow/spr_pair/$(2).tcl
 
 .PHONY: spr_pair-synth spr_pair-floorplan spr_pair-power spr_pair-scan spr_pair-place spr_pair-cts spr_pair-groute
-.PHONY: spr_pair-droute spr_pair-eco spr_pair-final spr_pair-gds spr_pair-views spr_pair-views-placed
+.PHONY: spr_pair-droute spr_pair-eco spr_pair-final spr_pair-gds spr_pair-views spr_pair-views-placed spr_pair-views-cts
 .PHONY: spr_pair-check spr_pair-check-test spr_pair-picture pair-stamp-force
 
 spr_pair-synth: $(PAIR_BUILD)/1_synth.odb
@@ -28,6 +28,7 @@ spr_pair-final: $(PAIR_BUILD)/9_final.odb
 spr_pair-gds: $(PAIR_BUILD)/9_final.gds
 spr_pair-views: $(PAIR_BUILD)/views/spr_pair_typ.lib
 spr_pair-views-placed: $(PAIR_BUILD)/views_placed/spr_pair_typ.lib
+spr_pair-views-cts: $(PAIR_BUILD)/views_cts/spr_pair_typ.lib
 
 # Stage inputs
 PAIR_COMMON := flow/spr_pair/settings.tcl flow/common/checks.tcl
@@ -45,6 +46,7 @@ PAIR_ECO_INPUTS := $(PAIR_BUILD)/8_droute.odb flow/spr_pair/eco.tcl flow/spr_pai
 PAIR_FINAL_INPUTS := $(PAIR_BUILD)/8_eco.odb flow/spr_pair/final.tcl $(PAIR_COMMON) flow/common/corners.tcl sdc/spr_pair.sdc
 PAIR_GDS_INPUTS := $(PAIR_BUILD)/9_final.odb $(PAIR_CONFIG)
 PAIR_VIEWS_PLACED_INPUTS := $(PAIR_BUILD)/5_place.odb flow/spr_pair/views.tcl flow/common/abstract_antenna.tcl $(PAIR_COMMON) sdc/spr_pair.sdc
+PAIR_VIEWS_CTS_INPUTS := $(PAIR_BUILD)/6_cts.odb flow/spr_pair/views.tcl flow/common/abstract_antenna.tcl $(PAIR_COMMON) sdc/spr_pair.sdc
 PAIR_VIEWS_INPUTS := $(PAIR_BUILD)/9_final.odb flow/spr_pair/views.tcl flow/common/abstract_antenna.tcl $(PAIR_COMMON) sdc/spr_pair.sdc
 
 # Stamp each stage's inputs by content
@@ -72,6 +74,8 @@ $(PAIR_BUILD)/stamps/gds.sha: $(PAIR_GDS_INPUTS) pair-stamp-force
 	@$(PAIR_STAMP) $@ $(PAIR_GDS_INPUTS)
 $(PAIR_BUILD)/stamps/views_placed.sha: $(PAIR_VIEWS_PLACED_INPUTS) pair-stamp-force
 	@$(PAIR_STAMP) $@ $(PAIR_VIEWS_PLACED_INPUTS)
+$(PAIR_BUILD)/stamps/views_cts.sha: $(PAIR_VIEWS_CTS_INPUTS) pair-stamp-force
+	@$(PAIR_STAMP) $@ $(PAIR_VIEWS_CTS_INPUTS)
 $(PAIR_BUILD)/stamps/views.sha: $(PAIR_VIEWS_INPUTS) pair-stamp-force
 	@$(PAIR_STAMP) $@ $(PAIR_VIEWS_INPUTS)
 
@@ -115,6 +119,13 @@ $(PAIR_BUILD)/views_placed/spr_pair_typ.lib: $(PAIR_BUILD)/stamps/views_placed.s
 	$(call pair_openroad,views_placed_slow,views,VIEW_STAGE=place VIEW_CORNER=slow)
 	$(call pair_openroad,views_placed_fast,views,VIEW_STAGE=place VIEW_CORNER=fast)
 	$(call pair_openroad,views_placed_typ,views,VIEW_STAGE=place VIEW_CORNER=typ)
+
+# Write the partition's views from its clock trees, for a top that starts before the partition is routed
+# They carry the trees' insertion delay on estimated wires.
+$(PAIR_BUILD)/views_cts/spr_pair_typ.lib: $(PAIR_BUILD)/stamps/views_cts.sha
+	$(call pair_openroad,views_cts_slow,views,VIEW_STAGE=cts VIEW_CORNER=slow)
+	$(call pair_openroad,views_cts_fast,views,VIEW_STAGE=cts VIEW_CORNER=fast)
+	$(call pair_openroad,views_cts_typ,views,VIEW_STAGE=cts VIEW_CORNER=typ)
 
 # Write one timing view per corner, each in its own session
 # The typical view comes last, so it stands for the whole set.
