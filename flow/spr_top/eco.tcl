@@ -545,8 +545,12 @@ for {set round 0} {$round < $rounds && [eco_open $last]} {incr round} {
   # Repair antennas
   # The repair routes its diodes' nets globally, and without
   # -allow_congestion it stopped with GRT-0232 on run top-11's route.
+  # One pass by default: on top-25's route the first took 856 antenna nets
+  # to 318 at 12 route violations, and the second raised the violations to
+  # 20 and 29 in two runs. TOP_ECO_ANTENNA_PASSES gives more.
   set antennas [dict get $last antennas]
-  for {set pass 0} {$pass < 2 && $antennas > 0} {incr pass} {
+  set antenna_passes [eco_limit TOP_ECO_ANTENNA_PASSES 1]
+  for {set pass 0} {$pass < $antenna_passes && $antennas > 0} {incr pass} {
     eco_apply "round $round, antenna repair $pass" {
       repair_antennas -allow_congestion
     }

@@ -209,6 +209,7 @@ that `signoff` does not measure.
 | `make formal-compact` | Proves with ABC that the router list's compaction network gives the outputs of the RTL freeze's gather at both of its widths; `make formal-compact-fail-test` shows the proof failing on a broken network (both in CI) |
 | `make spr_pair-gds` | Partition: synthesis, floorplan, power grid, scan, placement, clock trees, global and detailed route, routed ECO, fill, GDS |
 | `make spr_pair-views` | Partition abstract (LEF) and timing views from the routed partition, one corner per session |
+| `make spr_pair-views-cts` | The same views from the partition's clock trees (`build/spr_pair/views_cts`), so that the top can be built against them (`TOP_PAIR_VIEWS`) while the partition is routed; sign-off always reads the routed partition's views |
 | `make spr_top-gds` | Top: synthesis, floorplan with power grid, placement with scan stitching, clock trunk and trees, global and detailed route, routed ECO, fill, GDS |
 
 Every stage writes one database under `build/`, and reruns only when the
