@@ -395,14 +395,30 @@ proc eco_detailed_route {} {
     }
     set nets [dict create]
     foreach {line name} [regexp -all -inline -line {ERROR DRT-\d+\].* net (\S+?)\.?\s*$} $text] {
-      dict set nets $name 1
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco: detailed route failed on $name, which is no net"
+      }
+      dict set nets $name $net
+    }
+    # A pin without an access point (DRT-1231) names no net: take the wires
+    # off the pin's own net. In top-26's ECO the first antenna pass's route
+    # stopped on u_ring_status/shift_bits[39]'s RESET_B, a net it had not
+    # touched.
+    foreach {line pin_name} [regexp -all -inline -line {ERROR DRT-1231\] Pin (\S+) does not have access point} $text] {
+      set slash [string last / $pin_name]
+      set inst [eco_find_inst [string range $pin_name 0 [expr {$slash - 1}]]]
+      set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco: detailed route failed on pin $pin_name, which has no net"
+      }
+      dict set nets [[$iterm getNet] getName] [$iterm getNet]
     }
     if {[dict size $nets] == 0} {
       error "eco: detailed route failed: $message"
     }
-    foreach name [dict keys $nets] {
-      set net [$block findNet $name]
-      if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    dict for {name net} $nets {
+      if {[$net getWire] eq "NULL"} {
         error "eco: detailed route failed on $name, which has no wire to take off"
       }
       odb::dbWire_destroy [$net getWire]
