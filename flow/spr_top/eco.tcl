@@ -12,13 +12,13 @@ set_top_routing_layers
 file mkdir $::env(TOP_BUILD)/reports
 
 # Read a round limit from the environment
-proc eco_limit {name default} {
+proc eco_limit {name default {least 1}} {
   if {![info exists ::env($name)]} {
     return $default
   }
   set value $::env($name)
-  if {![string is integer -strict $value] || $value < 1} {
-    error "eco: $name must be a positive integer, not '$value'"
+  if {![string is integer -strict $value] || $value < $least} {
+    error "eco: $name must be an integer of at least $least, not '$value'"
   }
   return $value
 }
@@ -385,7 +385,7 @@ proc eco_cells {block} {
 # early once none is left.
 set route_iterations [eco_limit TOP_ECO_ROUTE_ITERATIONS 14]
 set route_args [list -output_drc $::env(TOP_BUILD)/reports/6_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1]
-proc eco_detailed_route {} {
+proc eco_detailed_route {{edited {}}} {
   set block [ord::get_db_block]
   for {set attempt 0} {$attempt < 10} {incr attempt} {
     set failed [catch {tee -variable text [list detailed_route {*}$::route_args]} message]
@@ -404,8 +404,20 @@ proc eco_detailed_route {} {
     # A pin without an access point (DRT-1231) names no net: take the wires
     # off the pin's own net. In top-26's ECO the first antenna pass's route
     # stopped on u_ring_status/shift_bits[39]'s RESET_B, a net it had not
-    # touched.
-    foreach {line pin_name} [regexp -all -inline -line {ERROR DRT-1231\] Pin (\S+) does not have access point} $text] {
+    # touched, 70% into its first pass. Routed again with only that net
+    # unrouted, it stopped at 9,886 violations (the pass had reached 12 on
+    # top-25's route), most of them shorts across the die, so the stopped
+    # route had likely left its partial wires behind: the edit's own nets
+    # lose their wires again too (not yet run).
+    set access [regexp -all -inline -line {ERROR DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {[llength $access] > 0} {
+      foreach net $edited {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+    foreach {line pin_name} $access {
       set slash [string last / $pin_name]
       set inst [eco_find_inst [string range $pin_name 0 [expr {$slash - 1}]]]
       set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
@@ -418,10 +430,11 @@ proc eco_detailed_route {} {
       error "eco: detailed route failed: $message"
     }
     dict for {name net} $nets {
-      if {[$net getWire] eq "NULL"} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      } elseif {[llength $access] == 0} {
         error "eco: detailed route failed on $name, which has no wire to take off"
       }
-      odb::dbWire_destroy [$net getWire]
     }
     puts "eco: wires taken off [dict size $nets] nets that the router could not read"
   }
@@ -528,7 +541,7 @@ proc eco_apply {what edit} {
   restore_macros $opened
   puts "eco: $what, [llength $changed] new or resized cells, [dict size $nets] nets rerouted,\
     [eco_unrouted_nets] nets without wires"
-  eco_detailed_route
+  eco_detailed_route [dict values $nets]
 }
 
 # Measure the detailed route
@@ -555,7 +568,8 @@ set candidates [list [list "the detailed route" $::env(TOP_BUILD)/6_droute.odb $
 # for 500 more without gain.
 # One round: on top-25's route, on twelve threads, its two antenna passes
 # and their routes of 20 iterations took 45 minutes.
-set rounds [eco_limit TOP_ECO_ROUNDS 1]
+# TOP_ECO_ROUNDS=0 measures the route and keeps it.
+set rounds [eco_limit TOP_ECO_ROUNDS 1 0]
 for {set round 0} {$round < $rounds && [eco_open $last]} {incr round} {
 
   # Repair antennas
