@@ -13,9 +13,11 @@
 # inverters keep the polarity. On trial t53's placement (estimated wires,
 # ss) this chain left the worst of the 176 pins at 0.0372 ns, buf_16,
 # inv_16 and clkinv_16 at 0.0373 ns, and buf_8 with two inv_16 at 0.0443 ns
-# (all 176 over). The chain's cells and the nets inside it are dont_touch,
-# so that no later repair resizes them or buffers the pin's net; the net
-# into the buf_8 stays free for repair.
+# (all 176 over). The inverters and the nets inside the chain are
+# dont_touch, so that no later repair resizes them or buffers the pin's net.
+# The buf_8 and the net into it stay free for repair: with the buf_8 held
+# too, top-26's routed ECO stopped in its hold repair on RSZ-3009 (a table
+# port's address register whose only load was a held cell).
 #
 # memory_pin_drivers places the chains next to the pins and returns their
 # count. The caller legalizes, then calls memory_pin_driver_hold, which sets
@@ -125,11 +127,11 @@ proc memory_pin_drivers {block {chain {buf_8 inv_16 clkinv_16}}} {
   return $count
 }
 
-# Mark the chains' cells and the nets inside them dont_touch
+# Mark the chains' inverters and the nets inside the chains dont_touch
 proc memory_pin_driver_hold {block} {
   set cells 0
   foreach inst [$block getInsts] {
-    if {[regexp {^memdrv_.*_s[123]$} [$inst getName]]} {
+    if {[regexp {^memdrv_.*_s[23]$} [$inst getName]]} {
       $inst setDoNotTouch 1
       incr cells
     }
@@ -141,8 +143,8 @@ proc memory_pin_driver_hold {block} {
       incr nets
     }
   }
-  if {$cells != 528 || $nets != 528} {
-    error "memory_pin_driver_hold: found $cells cells and $nets nets, expected 528 each"
+  if {$cells != 352 || $nets != 528} {
+    error "memory_pin_driver_hold: found $cells inverters and $nets nets, expected 352 and 528"
   }
   return $cells
 }
