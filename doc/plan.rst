@@ -72,14 +72,21 @@ A stage is named by the cycle in which its register's output is seen. Cycle
 
 Each partition stage after stage 5 works on lanes 0 to 2 in even cycles and
 on lanes 3 to 5 in odd cycles, as the lane group that the router sends with
-the lanes says. The partition has no phase counter of its own.
+the lanes says. The partition has no phase counter of its own. The router
+presents each list once: group 0 in the cycle after the list is loaded, group
+1 in the cycle after that. A cycle that follows neither, which a first half
+cut short by the next cycle's ``clu_first`` leaves, gets group 0 with no valid
+lane and no memory read, so no partition sees a crossing's group 1 twice or
+counts its clusters again.
 
 A crossing enters the lanes only with its second half, so the merger takes
 ``spt_first`` from a line of 15 registers behind the port stage's phase, not
-from the lane group: a first half that the next cycle's ``clu_first`` cuts
-short never reaches the lanes but still gets its ``spt_first``. Points leave
-only in the two output cycles of a crossing that went through the lanes, and
-``spt_point`` is zero in every other cycle.
+from the lanes: a first half that the next cycle's ``clu_first`` cuts short
+never reaches the lanes but still gets its ``spt_first``. Router list 0 marks
+the group-0 cycle of each list that it loaded (``lane_piped``), and the
+merger's phase line follows that mark, so points leave only in the two output
+cycles of a crossing that went through the lanes, and ``spt_point`` is zero in
+every other cycle.
 
 Partition ports
 ---------------
@@ -116,7 +123,7 @@ Partition ports
      - in
      - 1
      - ``clk``
-     - 0 when the lanes carry axial 0 to 2, 1 for axial 3 to 5
+     - 0 when the lanes carry axial 0 to 2 or no valid lane, 1 for axial 3 to 5
    * - ``lane_axial``
      - in
      - 45

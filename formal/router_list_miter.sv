@@ -40,6 +40,7 @@ module router_list_miter
   // Outputs of one list
   typedef struct packed {
     logic                          lane_group;
+    logic                          lane_piped;
     logic [LANES*LANE_W-1:0]       lane_axial;
     logic [STEREO_MAX*STEREO_W-1:0] stereo;
     logic                          load_group0;
@@ -65,6 +66,7 @@ module router_list_miter
     .stereo_member     (slot_stereo[CYCLE_SLOTS*PAIR +: CYCLE_SLOTS]),
     .count_clear       (count_clear),
     .lane_group        (gold_ports.lane_group),
+    .lane_piped        (gold_ports.lane_piped),
     .lane_axial        (gold_ports.lane_axial),
     .stereo            (gold_ports.stereo),
     .load_group0       (gold_ports.load_group0),
@@ -87,6 +89,7 @@ module router_list_miter
     .stereo_member     (slot_stereo[CYCLE_SLOTS*PAIR +: CYCLE_SLOTS]),
     .count_clear       (count_clear),
     .lane_group        (mutant_ports.lane_group),
+    .lane_piped        (mutant_ports.lane_piped),
     .lane_axial        (mutant_ports.lane_axial),
     .stereo            (mutant_ports.stereo),
     .load_group0       (mutant_ports.load_group0),

@@ -5,7 +5,7 @@ module spr_merger
   input  logic                                    clk,
   input  logic                                    rst_n,
   input  logic                                    scan_en,
-  input  logic                                    lane_group,
+  input  logic                                    lane_piped,
   input  logic                                    first_half,
   input  logic [PAIRS*AXIAL_MAX*PAIR_POINT_W-1:0] pair_point,
   input  logic                                    count_clear,
@@ -37,15 +37,16 @@ module spr_merger
   end
 
   // Track the crossing phase from the lanes to the output
-  // A crossing enters the lanes only with its second half, so this line
-  // marks the crossings that went through the pipeline.
+  // A crossing enters the lanes only with its second half, and the router
+  // marks the cycle of its group 0 with lane_piped, so this line marks the
+  // crossings that went through the pipeline.
   logic [15:5] phase;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= '0;
     end else begin
-      phase <= {phase[14:5], !lane_group};
+      phase <= {phase[14:5], lane_piped};
     end
   end
 

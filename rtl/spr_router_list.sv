@@ -16,6 +16,7 @@ module spr_router_list
   input  logic [CYCLE_SLOTS-1:0]            stereo_member,
   input  logic                              count_clear,
   output logic                              lane_group,
+  output logic                              lane_piped,
   output logic [LANES*LANE_W-1:0]           lane_axial,
   output logic [STEREO_MAX*STEREO_W-1:0]    stereo,
   output logic                              load_group0,
@@ -224,6 +225,11 @@ module spr_router_list
   end
 
   // Stage 4: lanes by group
+  // Each list is presented once: group 0 in the cycle after it is loaded,
+  // group 1 in the cycle after that. A cycle that follows neither (a first
+  // half cut short leaves the list unloaded for one cycle or more) presents
+  // group 0 with no valid lane and reads no memory, so that the partitions
+  // never see group 1 twice for one list.
   logic                    list_loaded;
   logic [LANES-1:0]        lane_valid;
   logic [AXIAL_DATA_W-1:0] lane_data [LANES];
@@ -232,7 +238,8 @@ module spr_router_list
 
   always_comb begin
     for (int j = 0; j < LANES; j++) begin
-      next_lane_valid[j] = list_loaded ? list_axial_valid[j] : list_axial_valid[j+LANES];
+      next_lane_valid[j] = list_loaded ? list_axial_valid[j]
+                         : lane_piped & list_axial_valid[j+LANES];
       next_lane_address[TABLE_ADDR_W*j +: TABLE_ADDR_W] =
         list_loaded ? list_axial_data[j][LOCAL_W-1:0] : list_axial_data[j+LANES][LOCAL_W-1:0];
     end
@@ -241,11 +248,13 @@ module spr_router_list
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       list_loaded <= 1'b0;
-      lane_group <= 1'b1;
+      lane_piped <= 1'b0;
+      lane_group <= 1'b0;
       lane_valid <= '0;
     end else begin
       list_loaded <= second_half;
-      lane_group <= !list_loaded;
+      lane_piped <= list_loaded;
+      lane_group <= !list_loaded && lane_piped;
       lane_valid <= next_lane_valid;
     end
   end

@@ -156,6 +156,10 @@ module spr_top
 
   // Router lists, one for each pair
   logic [PAIRS-1:0]                  lane_group;
+  // Only list 0's marks the crossings for the merger
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [PAIRS-1:0]                  lane_piped;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [LANES*LANE_W-1:0]           lane_axial [PAIRS];
   logic [STEREO_MAX*STEREO_W-1:0]    stereo [PAIRS];
   logic [PAIRS-1:0]                  load_group0;
@@ -178,6 +182,7 @@ module spr_top
       .stereo_member     (slot_stereo[CYCLE_SLOTS*p +: CYCLE_SLOTS]),
       .count_clear       (count_clear),
       .lane_group        (lane_group[p]),
+      .lane_piped        (lane_piped[p]),
       .lane_axial        (lane_axial[p]),
       .stereo            (stereo[p]),
       .load_group0       (load_group0[p]),
@@ -470,7 +475,7 @@ module spr_top
     .clk         (clk),
     .rst_n       (main_rst_n),
     .scan_en     (scan_en),
-    .lane_group  (lane_group[0]),
+    .lane_piped  (lane_piped[0]),
     .first_half  (first_half),
     .pair_point  ({pair_point[3], pair_point[2], pair_point[1], pair_point[0]}),
     .count_clear (count_clear),

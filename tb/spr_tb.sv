@@ -159,6 +159,7 @@ module spr_tb;
   int           first_axial [PAIRS];
   int           list_axial [PAIRS];
   bit           list_fresh;
+  bit           list_piped;
 
   // Expected memory selects by cycle, lanes of the cycle's group
   bit           select_known [HISTORY];
@@ -357,6 +358,7 @@ module spr_tb;
     half_first = 0;
     half_second = 0;
     list_fresh = 0;
+    list_piped = 0;
     copy_b_known = 0;
     select_cycles = 0;
     sram_pins::enabled = 1;
@@ -502,8 +504,9 @@ module spr_tb;
   end
 
   // Follow the router lists through the edge that ends this cycle
-  // The selects of a crossing's lanes 0 to 2 are driven in its cycle 4 (group 0). Those of lanes 3 to 5
-  // are driven in cycle 5 and in every later cycle until the next list is formed (group 1).
+  // The selects of a crossing's lanes 0 to 2 are driven in its cycle 4 (group 0), those of lanes 3 to 5
+  // in cycle 5 (group 1). A cycle that follows neither (a first half cut short) drives no read select,
+  // and its ports take their group-1 roles.
   // The lists are known from the first edge with rst_n low. The first edges of a run that starts
   // without a reset are not accepted either, but the lists then hold their power-up state.
   task automatic follow_lists(bit accepted, bit first);
@@ -516,6 +519,7 @@ module spr_tb;
       half_first = 0;
       half_second = 0;
       list_fresh = 0;
+      list_piped = 0;
       for (int p = 0; p < PAIRS; p++) begin
         half_axial[p] = 0;
         first_axial[p] = 0;
@@ -526,7 +530,7 @@ module spr_tb;
     select_group0[i] = list_fresh;
     for (int p = 0; p < PAIRS; p++) begin
       for (int k = 0; k < 3; k++) begin
-        select_lanes[i][p][k] = (list_fresh ? k : k + 3) < list_axial[p];
+        select_lanes[i][p][k] = (list_fresh || list_piped) && (list_fresh ? k : k + 3) < list_axial[p];
       end
     end
     if (accepted) begin
@@ -539,6 +543,7 @@ module spr_tb;
         end
         half_axial[p] = drv_axial[p];
       end
+      list_piped = list_fresh;
       list_fresh = half_second;
       half_first = first;
       half_second = !first;

@@ -2103,6 +2103,24 @@ def run_cut_short(seed):
     eight = [a(40), s(41), a(140), s(142), a(240), s(243), a(340), s(344),
              a(552), s(554), a(652), s(655), a(752), s(756), a(852), s(857)]
 
+    # Unpaired axial clusters in the crossing before a cut-short first half:
+    # each crossing's clusters are counted once, and the cut-short half's not
+    c = seq.cycle
+    run.say(c, "six unpaired axial clusters of pair 0, then one first half cut short")
+    run.cross(c, halves([a(20 + 40 * i) for i in range(6)]))
+    run.half(c + 2, halves([]), 0)
+    run.set_phase(c + 3)
+    seq.at(c + 40)
+    c = seq.cycle
+    run.say(c, "six unpaired axial clusters of pair 1, then two first halves cut short")
+    run.cross(c, halves([a(530 + 40 * i) for i in range(6)]))
+    run.half(c + 2, halves([]), 0)
+    run.half(c + 3, halves([]), 1)
+    run.set_phase(c + 4)
+    seq.at(c + 40)
+    run.say(seq.cycle, "read the counters")
+    seq.at(cyc(run.read_status(seq.cycle)) + 40)
+
     # One first half cut short, taken by the phase rule (clu_first low)
     c = seq.cycle
     run.say(c, "a first half with clu_first low, cut short by the next clu_first")
@@ -2136,6 +2154,8 @@ def run_cut_short(seed):
         seq.send([place(rng, clusters)])
         seq.skip(3)
     seq.skip(40)
+    run.say(seq.cycle, "read the counters")
+    seq.at(cyc(run.read_status(seq.cycle)) + 40)
 
     # A main reset whose release falls inside an upstream crossing: the first
     # accepted cycle is a first half with clu_first low, cut short by the next
