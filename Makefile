@@ -17,6 +17,7 @@ help:
 	@echo "make formal      the proofs that the surviving top mutants change no port"
 	@echo "make formal-fail-test  the same proofs on mutants that change a port, which must fail"
 	@echo "make formal-compact    the proof that the router list's compaction network equals the gather of the RTL freeze"
+	@echo "make memory-pin-slew  the worst slew on the memories' address and mask pins at both corners, from the routed top"
 	@echo "make handoff     the hand-off views of both levels from their final databases, read back and checked"
 
 # Generated bench cases
@@ -64,6 +65,13 @@ clock-table:
 budgets-table:
 	@[ -n "$(RUN)" ] || { echo "budgets-table: name the run, as in make budgets-table RUN=\"top-12 at commit 0123abc\"" >&2; exit 2; }
 	python3 scripts/port_budgets.py "$(RUN)" --doc doc/budgets.rst --out build/checks/port_budgets
+
+# Memory address and mask pin slews
+# The worst slew on every SRAM's addr0, addr1 and wmask0 pins at both corners, from the routed top read flat,
+# against the limit in the sign-off copy of the memory view. A report: sign-off's electrical check judges the limit.
+.PHONY: memory-pin-slew
+memory-pin-slew:
+	bash scripts/memory_pin_slew.sh build/checks/memory_pin_slew
 
 # Hand-off views of both levels
 # The target names no stage rule, so it never rebuilds a level. HANDOFF_TOP_DIR and HANDOFF_PAIR_DIR name other level folders.

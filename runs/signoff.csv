@@ -18,16 +18,16 @@ spr_pair,wire_length_um,1.03071e+06
 spr_top,bench_cycles_per_crossing,2
 spr_top,bench_latency_cycles,17
 spr_top,bench_raw_latency_cycles,2
-spr_top,cell_area_um2,570586
-spr_top,core_area_um2,9.97091e+06
-spr_top,die_area_um2,1.012e+07
-spr_top,excepted_endpoints,3718
+spr_top,cell_area_um2,541838
+spr_top,core_area_um2,9.91709e+06
+spr_top,die_area_um2,1.00602e+07
+spr_top,excepted_endpoints,3772
 spr_top,exceptions,10
-spr_top,hold_slack_ns,-1.80326
+spr_top,hold_slack_ns,-0.14968
 spr_top,max_delays_ns,22.5
 spr_top,period_ns,12.5
-spr_top,power_mw,211.925
-spr_top,setup_slack_ns,-2.99252
-spr_top,synth_cells,41414
-spr_top,timed_endpoints,24724
-spr_top,wire_length_um,9.55736e+06
+spr_top,power_mw,206.448
+spr_top,setup_slack_ns,-0.727152
+spr_top,synth_cells,46641
+spr_top,timed_endpoints,25198
+spr_top,wire_length_um,6.4882e+06
