@@ -240,14 +240,18 @@ for those pins stop at 0.04 ns of input slew. The flow's run-time copy of the
 Liberty leaves that limit out, since it stops the resizer at the slow
 corner; instead the clock-tree stage gives each of the 176 pins a driver
 chain of its own beside it (a ``buf_8``, an ``inv_16``, and a ``clkinv_16``
-at the pin, held dont_touch; ``flow/spr_top/memory_drivers.tcl``). The
+at the pin; the two inverters and the nets inside the chain are held
+dont_touch, and the ``buf_8`` is left free for hold repair;
+``flow/spr_top/memory_drivers.tcl``). The
 memory's Liberty measures slew from 10% to 90% and the cells' from 20% to
 80%, so the timer takes a cell's slew times 4/3 at the memory pin, and only
 a ``clkinv_16`` beside the pin with a sharp input reaches 0.04 ns at the
 slow corner (worst 0.0372 ns of the 176 on trial t53's placement with
 estimated wires; 0.0443 ns with an ``inv_16`` last). Sign-off reads
 a copy of the Liberty that keeps the kit's limit, so its electrical item
-judges every one of those pins at both corners.
+judges every one of those pins at both corners, and ``make
+memory-pin-slew`` reports their worst slew on the routed top (run
+top-26: 0.0373 ns slow and 0.0196 ns fast, none over).
 
 Configuration ring and crossings
 --------------------------------
