@@ -664,3 +664,6 @@ foreach candidate [lrange $candidates 1 end] {
 }
 puts "eco: 6_eco.odb is [lindex $best 0]"
 file copy -force [lindex $best 1] $::env(TOP_BUILD)/6_eco.odb
+# A copy keeps its source's date, which can be older than the stage's stamp
+# (top-27 kept the detailed route, and make then took the stage as undone).
+file mtime $::env(TOP_BUILD)/6_eco.odb [clock seconds]
