@@ -251,7 +251,7 @@ estimated wires; 0.0443 ns with an ``inv_16`` last). Sign-off reads
 a copy of the Liberty that keeps the kit's limit, so its electrical item
 judges every one of those pins at both corners, and ``make
 memory-pin-slew`` reports their worst slew on the routed top (run
-top-26: 0.0373 ns slow and 0.0196 ns fast, none over).
+top-27: 0.0382 ns slow and 0.0202 ns fast, none over).
 
 Configuration ring and crossings
 --------------------------------

@@ -10,7 +10,7 @@ top level `spr_top` holds the router, the merger, eight 512x32 window SRAMs,
 the configuration ring and a 72-bit raw-readout pass-through. The pairing
 partition `spr_pair` is hardened once and placed four times.
 
-![Top with its four partitions and eight memories after its final stage, run top-26](runs/spr_top_final.png)
+![Top with its four partitions and eight memories after its final stage, run top-27](runs/spr_top_final.png)
 
 The routed partition (`runs/spr_pair_final.png`), both placements
 (`runs/spr_pair_place.png`, `runs/spr_top_place.png`) and the top's
@@ -23,27 +23,31 @@ both levels' sign-off runs as report excerpts and pictures
 
 **Status: the partition is signed off by `signoff`; the top is not.**
 The partition `spr_pair` of run pair-13 passes the whole sign-off run
-(`SIGNOFF PASS spr_pair`, 29 checks, commit `43419d3`) and its own checks.
-The top of run top-26 (the RTL of `0487bd4`, commits up to `9c24491`) is the
-first on its floorplan through the final stage and a whole sign-off run
-(`SIGNOFF FAIL spr_top`): the kit's DRC deck is clean, and setup (-0.727 ns),
-hold (-0.150 ns), antennas (828 nets), the route (18 shorts to the supply
-grid, one of which LVS sees), clock slew and the 0.75 ns slew limit are
-missed, each listed with its figures in `signoff/pending`. The memories'
-address and mask pins meet the kit's 0.04 ns limit at both corners on
-that route. The router's fix for first halves cut short (commit `d0d4108`)
-changes the top's RTL after top-26; the partition is unchanged by it.
+(`SIGNOFF PASS spr_pair`, 29 checks, commit `43419d3`, and again with 28
+checks at commit `3f1ff6d`) and its own checks; no change since has touched
+its layout. The top of run top-27 (`make
+spr_top-gds` at commit `d0d4108`, with the router's fix for first halves cut
+short and a driver chain beside each memory address and mask pin) has been
+through the final stage and a whole sign-off run (`SIGNOFF FAIL spr_top`,
+at commit `3f1ff6d`). Setup (-0.756 ns), hold (-0.092 ns), antennas (858
+nets), the route (4 met4 shorts of one net, which LVS sees as one short),
+clock slew and the 0.75 ns slew limit are missed, each listed with its
+figures in `signoff/pending`. The memories' address and mask pins meet the
+kit's 0.04 ns limit at both corners on that route, and every check of
+function (bench, coverage, mutants, gate-level runs, equivalence, RTL)
+passes.
 
 ## Targets and results
 
 Figures come from the runs recorded in `runs/runs.rst`. The partition's
 come from pair-13 (`signoff run signoff/spr_pair.toml` at commit
 `43419d3`, and its own checks run by `scripts/signoff_all.sh`'s steps on the
-same databases). The top's come from top-26 (`make spr_top-gds` in the
-working tree at commits `2919c03` to `853bb2a`, the routed ECO kept at the
-detailed route with `TOP_ECO_ROUNDS=0`; sign-off and the own checks at
-`9c24491`) unless another run is named. The own checks are those that
-`make signoff` runs.
+same databases). The top's come from top-27 (`make spr_top-gds` at commit
+`d0d4108`; sign-off and the own checks at `3f1ff6d`, whose flow differs
+only in the date that the routed ECO gives a kept route) unless another run
+is named. The routed ECO kept the detailed route: its antenna pass and its
+hold repair each left more route violations (`runs/runs.rst`, top-27). The
+own checks are those that `make signoff` runs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -57,30 +61,30 @@ detailed route with `TOP_ECO_ROUNDS=0`; sign-off and the own checks at
 | Partition outline | 3:2 tall, 50% utilization, met1 to met4; die 425,000 to 490,000 um2 | 557.52 x 837.76 um (1.50), 467,068 um2, 50.8% final, met1 to met4 | pair-13 |
 | Partition hold buffers | under 8% of cell area | 1.83% | pair-13 |
 | Partition scan shift | every chain | 6 of 6 chains pass | pair-13 |
-| Four-state reset check | no unknown control output | passes | top-26 |
-| Coverage | 90% of lines and branches | 99.7% lines, 99.0% branches (top), 99.3% and 98.6% (partition) | top-26, pair-13 |
+| Four-state reset check | no unknown control output | passes | top-27 |
+| Coverage | 90% of lines and branches | 99.7% lines, 99.0% branches (top), 99.3% and 98.6% (partition) | top-27, pair-13 |
 | Throughput | 2 cycles per crossing | 2.0 | bench at `d0d4108` |
 | Latency, cluster to space point | at most 17 cycles | 17 | bench at `d0d4108` |
 | Raw pass-through | exactly 2 cycles | 2 | bench at `d0d4108` |
-| Top global route overflow | none | 89 after the global route stage's repair (57 routing cells over, most in the merger's fence) | top-26 |
-| Top detailed route | no violation | 18 after 24 iterations; sign-off's router check finds 18 shorts of table-port nets to the supply grid | top-26 |
-| Top sign-off setup, hold | 0 ns | setup -0.727 ns at ss in func (the port stage's slot registers into list 0; 113 of 11,241 endpoints, TNS -22.22 ns); hold -0.150 ns at ss, -0.109 ns at tt, -0.059 ns at ff (a scan input of the merger's registers) | top-26 |
-| Top clock | port skew 0.5 ns, slew 150 ps | port skew 0.419 ns at ss in func; clock slew 341.8 ps at tt, 132 of 4,778 pins over | top-26 |
-| Top slew and capacitance | 0.75 ns, Liberty limits | 1,697 pins over the slew limit at ss (worst 1.609 ns, a merger net; 16 at tt), 1 over capacitance; every port buffered | top-26 |
-| Memory address and mask pin slew | 0.04 ns (the kit's memory view) | worst 0.0373 ns at the slow corner and 0.0196 ns at the fast one, none of 176 pins over (`make memory-pin-slew`; sign-off's electrical check judges the same limit) | top-26 |
-| Top DRC, LVS, antennas | clean | DRC clean (kit deck); LVS 1 short (one of the route's shorts to the supply grid); 828 antenna nets | top-26 |
-| Top crossings, equivalence with synthesis, grid, placement, macros, constraints, gate-level bench | clean | clean (gate-level bench on the synthesised and final netlists, 22 runs) | top-26 |
-| Top netlist against RTL | equal | equal: 4,919 of 5,002 registers proved, all outputs and macro inputs proved, no difference in 64 random runs | top-26 |
-| Top levels | partitions signed off | `spr_pair` reads PASS | top-26 |
-| Top power, IR drop | 2% drop | 206.4 mW over the workload; static drop 0.69% on VDD and 1.24% on VSS | top-26 |
-| Flat timing, whole hierarchy | 0 ns setup and hold | setup -0.314 ns (func, slow, TNS -2.56 ns), hold -0.199 ns (fast, func and shift) | top-26 |
-| Clock arrival through the partitions | insertion 6.0 ns, skew 0.7 ns (main clock) | insertion 6.51 ns and skew 1.15 ns at the slow corner, 2.60 and 0.49 ns fast; the ring clock's insertion, reported without a limit (plan, Clocks), reads 5.61 ns slow and 2.25 ns fast | top-26 |
-| Memory clocks | 0 to 0.5 ns after their window registers | 11 of 16 at the slow corner and 10 of 16 fast; the others early, by up to 0.20 ns slow (`u_table_a3`) and 0.05 ns fast | top-26 |
-| Top hold buffers | under 8% of cell area | 1.48% with the four partitions | top-26 |
-| Top scan shift | every chain | 32 of 32 chains pass, the partitions' 24 included | top-26 |
-| Top outline | about 2:1, met5, partition channels at most 40 um; die at most 10.12 mm2 | 4140 x 2430 um (1.70, 10.06 mm2), met5, 40 um; the floorplan check passes | top-26 |
-| Cells | about 86,000 (18,000 per partition, 42,000 top at RTL freeze) | 16,562 per partition; top 46,641 at synthesis (43,968 without buffers and ties) | pair-13, top-26 |
-| Mutants, top | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; the two survivors proved unable to change a port (`make formal`, at `d0d4108`) | top-26, and the mutant check at `d0d4108` |
+| Top global route overflow | none | 93 after the global route stage's repair (60 on met3; 89 in top-26) | top-27 |
+| Top detailed route | no violation | 4 after 24 iterations; sign-off's router check finds 4 met4 shorts of one table-port net at the south edge of `u_pair2` | top-27 |
+| Top sign-off setup, hold | 0 ns | setup -0.756 ns at ss in func (the port stage's slot registers into list 1; 293 of 11,249 endpoints, TNS -58.82 ns); hold -0.030 ns at ss, -0.092 ns at tt, -0.015 ns at ff (`u_pair3`'s points into the merger) | top-27 |
+| Top clock | port skew 0.5 ns, slew 150 ps | port skew passes in both modes; clock slew 468.4 ps at tt, 140 of 4,782 pins over | top-27 |
+| Top slew and capacitance | 0.75 ns, Liberty limits | 1,869 pins over the slew limit at ss (worst a memory's `din0[27]`, 1.353 ns, then merger nets; 3 at tt), 1 over capacitance; every port buffered | top-27 |
+| Memory address and mask pin slew | 0.04 ns (the kit's memory view) | worst 0.0382 ns at the slow corner and 0.0202 ns at the fast one, none of 176 pins over (`make memory-pin-slew`; sign-off's electrical check judges the same limit and names none of them); top-26: 0.0373 and 0.0196 ns | top-27 |
+| Top DRC, LVS, antennas | clean | DRC clean (the kit deck, 236 rules); LVS 1 short (the router check's met4 short to VDD); 858 antenna nets | top-27 |
+| Top crossings, equivalence with synthesis, grid, placement, macros, constraints, gate-level bench | clean | clean (gate-level bench on the synthesised and final netlists, 22 runs) | top-27 |
+| Top netlist against RTL | equal | equal: 4,927 of 5,006 registers proved, all outputs and macro inputs proved, no difference in 64 random runs | top-27 |
+| Top levels | partitions signed off | failed in top-27's whole run: the partition's sign-off report predated the top's RTL change (`changed since: rtl/spr_merger.sv, rtl/spr_router_list.sv, rtl/spr_top.sv`); after the partition's sign-off was run again (`SIGNOFF PASS spr_pair`, 28 checks, at commit `3f1ff6d`), sign-off's levels item alone passes (`signoff run --only levels`) | top-27 |
+| Top power, IR drop | 2% drop | 206.5 mW over the workload; static drop 0.69% on VDD and 1.22% on VSS | top-27 |
+| Flat timing, whole hierarchy | 0 ns setup and hold | setup -0.458 ns (func, slow, TNS -6.09 ns), hold -0.094 ns (fast, func and shift) | top-27 |
+| Clock arrival through the partitions | insertion 6.0 ns, skew 0.7 ns (main clock) | insertion 6.50 ns and skew 1.06 ns at the slow corner, 2.60 and 0.46 ns fast; the ring clock's insertion, reported without a limit (plan, Clocks), reads 6.33 ns slow and 2.56 ns fast | top-27 |
+| Memory clocks | 0 to 0.5 ns after their window registers | 7 of 16 at the slow corner and 8 of 16 fast; the others early, by up to 0.26 ns slow (`u_table_a3`) and 0.11 ns fast | top-27 |
+| Top hold buffers | under 8% of cell area | 1.54% with the four partitions | top-27 |
+| Top scan shift | every chain | 32 of 32 chains pass, the partitions' 24 included | top-27 |
+| Top outline | about 2:1, met5, partition channels at most 40 um; die at most 10.12 mm2 | 4140 x 2430 um (1.70, 10.06 mm2), met5, 40 um; the floorplan check passes | top-27 |
+| Cells | about 86,000 (18,000 per partition, 42,000 top at RTL freeze) | 16,562 per partition; top 46,566 at synthesis (43,892 without buffers and ties) | pair-13, top-27 |
+| Mutants, top | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; the two survivors proved unable to change a port (`make formal`, at `d0d4108`) | top-27 |
 | Mutants, partition | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | pair-13 |
 
 Two top mutants survive sign-off's mutant check, and both are proved unable
