@@ -18,6 +18,7 @@ help:
 	@echo "make formal-fail-test  the same proofs on mutants that change a port, which must fail"
 	@echo "make formal-compact    the proof that the router list's compaction network equals the gather of the RTL freeze"
 	@echo "make memory-pin-slew  the worst slew on the memories' address and mask pins at both corners, from the routed top"
+	@echo "make gds-antenna the antenna ratios of both levels' GDS, read flat with every macro's metal, gates and diffusion"
 	@echo "make handoff     the hand-off views of both levels from their final databases, read back and checked"
 
 # Generated bench cases
@@ -72,6 +73,18 @@ budgets-table:
 .PHONY: memory-pin-slew
 memory-pin-slew:
 	bash scripts/memory_pin_slew.sh build/checks/memory_pin_slew
+
+# Layout antenna check of both levels
+# Reads each level's GDS flat, macros included, which the sign-off antenna check cannot see into
+# (scripts/gds_antenna.drc). It names no stage rule, so it never rebuilds a level.
+.PHONY: gds-antenna gds-antenna-test
+gds-antenna:
+	bash scripts/gds_antenna.sh build/spr_pair/9_final.gds spr_pair build/checks/gds_antenna_spr_pair
+	bash scripts/gds_antenna.sh build/spr_top/7_final.gds spr_top build/checks/gds_antenna_spr_top
+
+# The same check on test layouts that must fail or pass
+gds-antenna-test:
+	bash scripts/test_gds_antenna.sh
 
 # Hand-off views of both levels
 # The target names no stage rule, so it never rebuilds a level. HANDOFF_TOP_DIR and HANDOFF_PAIR_DIR name other level folders.

@@ -35,9 +35,11 @@ start pair_design signoff run signoff/spr_pair.toml --only lock,design --out bui
 start pair_flow make --no-print-directory spr_pair-place
 start four_state bash scripts/four_state.sh
 start compact_equiv make --no-print-directory formal-compact
+start gds_antenna_fails bash scripts/test_gds_antenna.sh
 finish pair_design
 finish four_state
 finish compact_equiv
+finish gds_antenna_fails
 start compact_equiv_fails make --no-print-directory formal-compact-fail-test
 finish compact_equiv_fails
 finish pair_flow

@@ -40,6 +40,8 @@ step top_hold_buffers env PARTITION_ODB=build/spr_pair/9_final.odb bash scripts/
 step four_state bash scripts/four_state.sh
 step pair_scan_shift bash scripts/scan_shift.sh spr_pair build/spr_pair/9_final.v
 step top_scan_shift bash scripts/scan_shift.sh spr_top build/spr_top/7_final.v build/spr_pair/9_final.v
+step pair_gds_antenna bash scripts/gds_antenna.sh build/spr_pair/9_final.gds spr_pair build/checks/gds_antenna_spr_pair
+step top_gds_antenna bash scripts/gds_antenna.sh build/spr_top/7_final.gds spr_top build/checks/gds_antenna_spr_top
 
 # Show each own check failing on a bad input
 step own_checks_fail bash scripts/test_own_checks.sh
@@ -47,6 +49,7 @@ step scan_shift_fails bash scripts/test_scan_shift.sh build/spr_pair/9_final.v
 step signoff_level_fails bash scripts/test_signoff_level.sh
 step port_budgets_fails bash scripts/test_port_budgets.sh build/checks/port_budgets_tests
 step pin_table_fails bash scripts/test_pin_table.sh
+step gds_antenna_fails bash scripts/test_gds_antenna.sh
 
 # Summarize
 if [ ${#missed[@]} -eq 0 ]; then

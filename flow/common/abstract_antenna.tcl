@@ -11,34 +11,28 @@ proc kit_pin_area {cell_text master pin keyword} {
 
 # Add antenna areas to the pins of an abstract written from the current block
 # write_abstract_lef gives no antenna values, so a router above the block
-# sees neither the gates behind its inputs nor the drains behind its
-# outputs. Every signal output gets the drain area of the cell that drives
-# it. Every input gets input_area um2 of gate, or with input_area "loads"
-# the gate area of the cells that it feeds. The areas come from the kit's
-# cell abstracts. Returns a report line.
+# sees no gates behind its inputs. Every input gets input_area um2 of gate,
+# or with input_area "loads" the gate area of the cells that it feeds; the
+# areas come from the kit's cell abstracts. Outputs get no drain area: a
+# driver protects a wire only from the metal that joins it, and the block's
+# driver may reach its pin only through a metal above the pin's own, while
+# the router above counts a macro pin's drain from the pin's layer up. Each
+# net from an output is therefore checked above the block as though nothing
+# drove it. Returns a report line.
 proc abstract_add_antenna {lef_path input_area} {
   set cell_lef $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
   set channel [open $cell_lef r]
   set cell_text [read $channel]
   close $channel
 
-  # Sum the areas behind each pin
+  # Sum the gate areas behind each input
   set gate_areas [dict create]
-  set drain_areas [dict create]
   foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
       continue
     }
-    if {[$bterm getIoType] eq "OUTPUT"} {
-      set drivers [lmap pin [$net getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }]
-      if {[llength $drivers] != 1} {
-        error "abstract: output [$bterm getName] has [llength $drivers] drivers"
-      }
-      set mterm [[lindex $drivers 0] getMTerm]
-      dict set drain_areas [$bterm getName] \
-        [kit_pin_area $cell_text [[$mterm getMaster] getName] [$mterm getName] ANTENNADIFFAREA]
-    } elseif {[$bterm getIoType] eq "INPUT" && $input_area eq "loads"} {
+    if {[$bterm getIoType] eq "INPUT" && $input_area eq "loads"} {
       set area 0.0
       foreach pin [$net getITerms] {
         if {[$pin isInputSignal]} {
@@ -56,7 +50,6 @@ proc abstract_add_antenna {lef_path input_area} {
   close $channel
   set result {}
   set inputs 0
-  set outputs 0
   set pin_name ""
   foreach line $lines {
     if {[regexp {ANTENNA} $line]} {
@@ -73,19 +66,13 @@ proc abstract_add_antenna {lef_path input_area} {
         error "abstract: no gate area for input $pin_name"
       }
       incr inputs
-    } elseif {[regexp {^\s*DIRECTION\s+OUTPUT\s*;} $line] && [dict exists $drain_areas $pin_name]} {
-      lappend result "    ANTENNADIFFAREA [dict get $drain_areas $pin_name] ;"
-      incr outputs
     }
   }
   if {$inputs == 0} {
     error "abstract: no input pins found in $lef_path"
   }
-  if {$outputs != [dict size $drain_areas]} {
-    error "abstract: drain area added to $outputs output pins of $lef_path, not to all [dict size $drain_areas]"
-  }
   set channel [open $lef_path w]
   puts -nonewline $channel [join $result "\n"]
   close $channel
-  return "gate area added to $inputs input pins, drain area to $outputs output pins"
+  return "gate area added to $inputs input pins, no drain area to output pins"
 }

@@ -48,13 +48,9 @@ write_timing_model -library_name spr_pair_$role -cell_name spr_pair $build_dir/$
 if {$role eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/$view_dir/spr_pair.lef
 
-  # Add antenna areas to the abstract
+  # Add gate areas to the abstract's inputs
   # Without them the top's router could not see the gates behind the
-  # partition's inputs, and the top's antenna check took every net from a
-  # partition output as unprotected, with a side-area limit of 400 in place
-  # of the 2,600 and more that it allows beside a drain (53 such nets on
-  # top-25's route against 138 on top-24's). Each output is driven by a
-  # buffer inside the partition, whose drain protects the top's net.
+  # partition's inputs. The outputs get no drain area (abstract_add_antenna).
   puts "views: [abstract_add_antenna $build_dir/$view_dir/spr_pair.lef 0.06]"
 }
 

@@ -56,7 +56,7 @@ proc fence_cell_area {block prefix} {
 }
 
 # Put cells that stand inside a fence but belong to no region into it
-# Repair, tie and clock-tree cells join no region, and legalisation would
+# Repair, tie, clock-tree and antenna cells join no region, and legalisation would
 # move them out of an exclusive fence. Run before each detailed placement.
 proc fence_adopt_cells {} {
   set block [ord::get_db_block]
@@ -85,7 +85,7 @@ proc fence_adopt_cells {} {
       }
       continue
     }
-    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE" || ![$inst isPlaced]} {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ni {CORE CORE_ANTENNACELL} || ![$inst isPlaced]} {
       continue
     }
     lassign [$inst getLocation] x y

@@ -40,6 +40,14 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
+# Repair antennas on the first global routes, with jumpers and diodes
+# The repair aims 30% under each limit: the abstracts give the macros'
+# gates but not their own wires, which add to the top's on the pin's metal.
+# Its diodes stand at the gates before the repairs below, so that those see
+# their load.
+repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
+check_placement -verbose
+
 # Repair slew, setup and hold on placement parasitics, then route again
 # On global-route parasitics every new buffer sent the router through its
 # whole graph again, and the first repair had not ended after 15 minutes;
@@ -72,18 +80,13 @@ if {[info exists ::env(TOP_DPL_DISPLACEMENT)] && $::env(TOP_DPL_DISPLACEMENT) ne
 global_route -congestion_iterations 5 -allow_congestion \
   -congestion_report_file $::env(TOP_BUILD)/reports/5_groute_congestion_repair.rpt
 
-# Repair antennas on the global routes with jumpers only
-# In top-8, over a global route that overflowed by 44,499, the antenna repair
-# inserted 8,237 diodes and its incremental route had not ended after 20
-# minutes, so that run had none. In top-9 the repair ran with
-# -allow_congestion (without it, its incremental route had not ended after
-# 29 minutes): jumpers took the 4,116 violating nets to 1,668, but five
-# rounds of diodes added 20,619 cells, still left 321 nets, and put up to
-# 7.7 ns on single gates (setup -5.45 ns at the slow corner, against -0.10
-# after the tree). Here the repair only moves wires up a layer (2,786 nets
-# to 1,145 in top-9); the antennas that remain are left to the record.
-repair_antennas -jumper_only -allow_congestion
-check_antennas
+# Repair antennas on the final global routes, with jumpers and diodes
+# The new route has its own long wires. Each net that a jumper cannot bring
+# under the margin gets diodes at its gates, which then join their gates'
+# fences.
+repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
+check_antennas -report_file $::env(TOP_BUILD)/reports/5_groute_antennas.rpt
+fence_adopt_cells
 check_placement -verbose
 global_connect
 write_guides $::env(TOP_BUILD)/5_groute.guide
