@@ -558,12 +558,17 @@ apart on met2 tracks. Lane 2 of the window comes from port 0, whose pins
 face the die edge in both copies, so its read data runs around a memory to
 the partition. It is the longest window path and is read in flat timing.
 
-The partition's abstract carries antenna values that the stock abstract
-leaves out: a gate area of 0.06 um2 on each input, and on each output the
-drain area of the buffer inside the partition that drives it (0.891 um2
-for the buf_4 of 204 outputs, from the kit's cell abstract). Without the
-drain area the top's antenna check took every net from a partition output
-as unprotected.
+The partition's abstract carries a gate area of 0.06 um2 on each input,
+which the stock abstract leaves out, so that the top's antenna check sees
+a gate behind every input. It gives the outputs no drain area. A driver
+protects a wire only from the metal that joins it, and the buffer inside
+the partition may reach its met2 or met3 pin only through a higher metal,
+while the top's antenna check counts a macro pin's drain from the pin's
+layer up. Each net from a partition output is therefore repaired at the
+top as though nothing drove it. The wire inside the partition on the pin's
+metal is not in the abstract either: the top's repair aims 30% under each
+limit to leave room for it, and the layout antenna check (``make
+gds-antenna``) reads the GDS with the partitions' and memories' own metal.
 
 .. list-table::
    :header-rows: 1

@@ -635,30 +635,36 @@ report_check_types -max_slew -max_capacitance -violators
 
 # Keep the best database
 # A round counts only if it leaves no more route violations and antenna
-# nets together, and no more unrouted nets, than the detailed route: the
-# route stage repairs no antennas, and on top-24's route the first antenna
-# pass took 1,031 antenna nets for 7 route violations more. Of those, the
-# one with the least negative setup and hold slack wins, then the one with
-# the fewest electrical and antenna misses, so a round that made timing
-# worse is never kept. Slacks within 20 ps count as equal, since a diode's
-# load moves a slack by a few picoseconds.
+# nets together, and no more unrouted nets, than the detailed route, and
+# if its setup and hold slack together are at most 0.1 ns worse than the
+# detailed route's: an antenna fault is a rule of the layout, which the
+# ECO repairs at the price of a diode's load and its rerouted nets, but not
+# at any price. Of those rounds, the one with the fewest route violations
+# and antenna nets wins, then the one with the least negative setup and
+# hold slack (slacks within 20 ps count as equal), then the one with the
+# fewest electrical misses.
+set timing_price 0.1
 proc eco_score {figures} {
   dict with figures {
-    return [list [expr {min($setup, 0.0) + min($hold, 0.0)}] [expr {-($slew + $capacitance + $fanout + $antennas)}]]
+    return [list [expr {$violations + $antennas}] [expr {min($setup, 0.0) + min($hold, 0.0)}] \
+      [expr {$slew + $capacitance + $fanout}]]
   }
 }
+lassign [eco_score $first] first_faults first_timing
 set best [lindex $candidates 0]
 foreach candidate [lrange $candidates 1 end] {
   set figures [lindex $candidate 2]
-  if {[dict get $figures violations] + [dict get $figures antennas] > [dict get $first violations] + [dict get $first antennas]
-      || [dict get $figures unrouted] > [dict get $first unrouted]} {
-    puts "eco: [lindex $candidate 0] left [dict get $figures violations] route violations,\
-      [dict get $figures antennas] antenna nets and [dict get $figures unrouted] unrouted nets, so it is not kept"
+  lassign [eco_score $figures] faults timing misses
+  if {$faults > $first_faults || [dict get $figures unrouted] > [dict get $first unrouted]
+      || $timing < $first_timing - $timing_price} {
+    puts [format "eco: %s left %d route violations, %d antenna nets and %d unrouted nets at setup and hold %.3f ns together\
+      (the detailed route: %d faults at %.3f ns), so it is not kept" [lindex $candidate 0] [dict get $figures violations] \
+      [dict get $figures antennas] [dict get $figures unrouted] $timing $first_faults $first_timing]
     continue
   }
-  lassign [eco_score $figures] timing misses
-  lassign [eco_score [lindex $best 2]] best_timing best_misses
-  if {$timing > $best_timing + 0.02 || (abs($timing - $best_timing) <= 0.02 && $misses > $best_misses)} {
+  lassign [eco_score [lindex $best 2]] best_faults best_timing best_misses
+  if {$faults < $best_faults || ($faults == $best_faults && ($timing > $best_timing + 0.02
+      || (abs($timing - $best_timing) <= 0.02 && $misses < $best_misses)))} {
     set best $candidate
   }
 }
