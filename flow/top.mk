@@ -39,9 +39,9 @@ TOP_SYNTH_INPUTS := $(filter-out rtl/spr_pair%,$(sort $(wildcard rtl/*.sv))) $(T
 TOP_FLOORPLAN_INPUTS := $(TOP_BUILD)/1_synth.v flow/spr_top/floorplan.tcl flow/spr_top/pins.tcl $(TOP_COMMON)
 TOP_PLACE_INPUTS := $(TOP_BUILD)/2_floorplan.odb flow/spr_top/place.tcl flow/spr_top/repeaters.tcl flow/spr_top/groups.tcl flow/spr_top/pins.tcl flow/common/scan.tcl flow/spr_top/scan_halves.tcl $(TOP_COMMON)
 TOP_CTS_INPUTS := $(TOP_BUILD)/3_place.odb flow/spr_top/cts.tcl flow/spr_top/memory_drivers.tcl flow/spr_top/trunk.tcl flow/spr_top/groups.tcl flow/common/clock_sinks.tcl $(TOP_COMMON)
-TOP_GROUTE_INPUTS := $(TOP_BUILD)/4_cts.odb flow/spr_top/groute.tcl flow/spr_top/repeaters.tcl flow/spr_top/groups.tcl flow/spr_top/macro_cover.tcl flow/spr_top/cuts.tcl $(TOP_COMMON)
+TOP_GROUTE_INPUTS := $(TOP_BUILD)/4_cts.odb flow/spr_top/groute.tcl flow/spr_top/antennas.tcl flow/spr_top/repeaters.tcl flow/spr_top/groups.tcl flow/spr_top/macro_cover.tcl flow/spr_top/cuts.tcl $(TOP_COMMON)
 TOP_DROUTE_INPUTS := $(TOP_BUILD)/5_groute.odb flow/spr_top/droute.tcl $(TOP_COMMON)
-TOP_ECO_INPUTS := $(TOP_BUILD)/6_droute.odb flow/spr_top/eco.tcl flow/spr_top/extract.tcl flow/spr_top/groups.tcl flow/spr_top/macro_cover.tcl $(TOP_COMMON)
+TOP_ECO_INPUTS := $(TOP_BUILD)/6_droute.odb flow/spr_top/eco.tcl flow/spr_top/antennas.tcl flow/spr_top/extract.tcl flow/spr_top/groups.tcl flow/spr_top/macro_cover.tcl $(TOP_COMMON)
 TOP_FINAL_INPUTS := $(TOP_BUILD)/6_eco.odb flow/spr_top/final.tcl $(TOP_COMMON)
 TOP_GDS_INPUTS := $(TOP_BUILD)/7_final.odb $(TOP_CONFIG)
 

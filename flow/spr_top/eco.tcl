@@ -5,6 +5,7 @@ set script_dir [file dirname [info script]]
 source [file join $script_dir load.tcl]
 source [file join $script_dir groups.tcl]
 source [file join $script_dir macro_cover.tcl]
+source [file join $script_dir antennas.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -582,7 +583,7 @@ for {set round 0} {$round < $rounds && [eco_open $last]} {incr round} {
   set antenna_passes [eco_limit TOP_ECO_ANTENNA_PASSES 1]
   for {set pass 0} {$pass < $antenna_passes && $antennas > 0} {incr pass} {
     eco_apply "round $round, antenna repair $pass" {
-      repair_antennas -allow_congestion
+      repair_antennas_all
     }
     set antennas [check_antennas]
   }

@@ -3,6 +3,7 @@
 set design_input $::env(TOP_BUILD)/4_cts.odb
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] groups.tcl]
+source [file join [file dirname [info script]] antennas.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -40,12 +41,10 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair antennas on the first global routes, with jumpers and diodes
-# The repair aims 30% under each limit: the abstracts give the macros'
-# gates but not their own wires, which add to the top's on the pin's metal.
+# Repair antennas on the first global routes
 # Its diodes stand at the gates before the repairs below, so that those see
 # their load.
-repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
+repair_antennas_all -iterations 5
 check_placement -verbose
 
 # Repair slew, setup and hold on placement parasitics, then route again
@@ -84,7 +83,7 @@ global_route -congestion_iterations 5 -allow_congestion \
 # The new route has its own long wires. Each net that a jumper cannot bring
 # under the margin gets diodes at its gates, which then join their gates'
 # fences.
-repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
+repair_antennas_all -iterations 5
 check_antennas -report_file $::env(TOP_BUILD)/reports/5_groute_antennas.rpt
 fence_adopt_cells
 check_placement -verbose
