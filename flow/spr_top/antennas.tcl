@@ -5,9 +5,16 @@
 # gates but not their own wires, which add to the top's on the pin's metal.
 # The nets inside the memory pin drivers are dont_touch, and the repair
 # stops on the first that needs a diode (ODB-0373), so they are freed for
-# it and held again after; the diodes that they get are counted, since each
-# loads a chain that was sized for the memory's 0.04 ns pin slew.
-proc repair_antennas_all {args} {
+# it and held again after. A diode loads its net with 1.5 fF (ss), and a
+# chain's last net carries 10.6 fF to the memory pin, whose 0.04 ns slew
+# limit it meets by 2 ps. With held_diodes "remove" the diodes on the held
+# nets are taken off again: the global routes' estimates of these wires
+# of a few um run from gcell to gcell, and the routed ECO, which passes
+# "keep", judges them on their real wires. Returns a report line.
+proc repair_antennas_all {held_diodes args} {
+  if {$held_diodes ni {keep remove}} {
+    error "repair_antennas_all: held_diodes must be keep or remove, not '$held_diodes'"
+  }
   set block [ord::get_db_block]
   set held {}
   foreach net [$block getNets] {
@@ -17,14 +24,20 @@ proc repair_antennas_all {args} {
     }
   }
   repair_antennas -ratio_margin 30 -allow_congestion {*}$args
-  set diodes 0
+  set diodes {}
   foreach net $held {
     $net setDoNotTouch 1
     foreach pin [$net getITerms] {
       if {[[[$pin getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
-        incr diodes
+        lappend diodes [$pin getInst]
       }
     }
   }
-  puts "antennas: [llength $held] dont_touch nets freed for the antenna repair and held again, $diodes diodes on them"
+  if {$held_diodes eq "remove"} {
+    foreach inst $diodes {
+      odb::dbInst_destroy $inst
+    }
+    return "antennas: [llength $held] dont_touch nets freed for the repair and held again; [llength $diodes] diodes on them taken off"
+  }
+  return "antennas: [llength $held] dont_touch nets freed for the repair and held again; [llength $diodes] diodes on them kept"
 }

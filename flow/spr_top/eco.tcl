@@ -583,7 +583,7 @@ for {set round 0} {$round < $rounds && [eco_open $last]} {incr round} {
   set antenna_passes [eco_limit TOP_ECO_ANTENNA_PASSES 1]
   for {set pass 0} {$pass < $antenna_passes && $antennas > 0} {incr pass} {
     eco_apply "round $round, antenna repair $pass" {
-      repair_antennas_all
+      puts [repair_antennas_all keep]
     }
     set antennas [check_antennas]
   }

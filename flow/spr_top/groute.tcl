@@ -44,7 +44,7 @@ report_worst_slack -min
 # Repair antennas on the first global routes
 # Its diodes stand at the gates before the repairs below, so that those see
 # their load.
-repair_antennas_all -iterations 5
+puts [repair_antennas_all remove -iterations 5]
 check_placement -verbose
 
 # Repair slew, setup and hold on placement parasitics, then route again
@@ -81,11 +81,10 @@ global_route -congestion_iterations 5 -allow_congestion \
 
 # Repair antennas on the final global routes, with jumpers and diodes
 # The new route has its own long wires. Each net that a jumper cannot bring
-# under the margin gets diodes at its gates, which then join their gates'
-# fences.
-repair_antennas_all -iterations 5
+# under the margin gets diodes at its gates. They join their gates' fences
+# in the routed ECO, ahead of its first legalization.
+puts [repair_antennas_all remove -iterations 5]
 check_antennas -report_file $::env(TOP_BUILD)/reports/5_groute_antennas.rpt
-fence_adopt_cells
 check_placement -verbose
 global_connect
 write_guides $::env(TOP_BUILD)/5_groute.guide
