@@ -26,17 +26,22 @@ proc repair_antennas_all {held_diodes args} {
   repair_antennas -ratio_margin 30 -allow_congestion {*}$args
   set diodes {}
   foreach net $held {
-    $net setDoNotTouch 1
     foreach pin [$net getITerms] {
       if {[[[$pin getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
         lappend diodes [$pin getInst]
       }
     }
   }
+  # A diode comes off before its net is held again, which refuses the change (ODB-0372)
   if {$held_diodes eq "remove"} {
     foreach inst $diodes {
       odb::dbInst_destroy $inst
     }
+  }
+  foreach net $held {
+    $net setDoNotTouch 1
+  }
+  if {$held_diodes eq "remove"} {
     return "antennas: [llength $held] dont_touch nets freed for the repair and held again; [llength $diodes] diodes on them taken off"
   }
   return "antennas: [llength $held] dont_touch nets freed for the repair and held again; [llength $diodes] diodes on them kept"
