@@ -8,6 +8,14 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# Give the macros' far-driven inputs their own buffers, then legalize
+# (pin_buffers.tcl). The repairs below see the new stage.
+source [file join [file dirname [info script]] pin_buffers.tcl]
+puts [macro_pin_buffers [ord::get_db_block] 50]
+fence_adopt_cells
+detailed_placement
+check_placement -verbose
+
 # Route to met5
 # Congestion is kept and reported, so that the placement it comes from can
 # be judged.
@@ -40,12 +48,6 @@ global_route -congestion_iterations 5 -allow_congestion -verbose \
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-
-# Repair antennas on the first global routes
-# Its diodes stand at the gates before the repairs below, so that those see
-# their load.
-puts [repair_antennas_all remove -iterations 5]
-check_placement -verbose
 
 # Repair slew, setup and hold on placement parasitics, then route again
 # On global-route parasitics every new buffer sent the router through its
@@ -80,7 +82,10 @@ global_route -congestion_iterations 5 -allow_congestion \
   -congestion_report_file $::env(TOP_BUILD)/reports/5_groute_congestion_repair.rpt
 
 # Repair antennas on the final global routes, with jumpers and diodes
-# The new route has its own long wires. Each net that a jumper cannot bring
+# The repair runs once, on the routes that go to the detailed router: a
+# repair on the first global routes left diodes on nets that the repairs
+# after it emptied (55 diodes on a buffer's output with no load, in
+# top-28's first global route stage). Each net that a jumper cannot bring
 # under the margin gets diodes at its gates. They join their gates' fences
 # in the routed ECO, ahead of its first legalization.
 puts [repair_antennas_all remove -iterations 5]
