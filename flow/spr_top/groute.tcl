@@ -11,7 +11,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # Give the macros' far-driven inputs their own buffers, then legalize
 # (pin_buffers.tcl). The repairs below see the new stage.
 source [file join [file dirname [info script]] pin_buffers.tcl]
-puts [macro_pin_buffers [ord::get_db_block] 15]
+puts [macro_pin_buffers [ord::get_db_block] 50]
 fence_adopt_cells
 detailed_placement
 check_placement -verbose

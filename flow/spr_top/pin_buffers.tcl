@@ -11,11 +11,13 @@
 # macro_pin_buffers gives every signal input of a macro whose net's driver
 # stands more than min_distance um from the pin its own buf_8, placed
 # just outside the macro's edge at the pin, and returns a report line. The
-# global route stage asks for 15 um: with 50 um, 133 of the 145 pins that
-# still broke the rule after five rounds of repair were macro inputs, whose
-# nets the global router had led a long way round (window[158], with its
-# driver within 50 um of the pin, had a met3 side-area ratio of 7,656 on
-# the 0.06 um2 gate: about 290 um of met3).
+# global route stage asks for 50 um (657 of 1,652 inputs in top-28). Of the
+# 145 pins that still broke the rule after its five rounds of repair, 133
+# were macro inputs whose nets the global router had led a long way round
+# (window[158], with its driver within 50 um of the pin, had a met3
+# side-area ratio of 7,656 on the 0.06 um2 gate: about 290 um of met3).
+# With 15 um (1,270 buffers) the repair found more violations (2,945
+# against 2,522), and its diodes' legalization failed (DPL-0036).
 # Clock nets and held nets (the memory pin drivers) keep their wiring. The
 # caller legalizes.
 
