@@ -10,7 +10,11 @@
 # limit it meets by 2 ps. With held_diodes "remove" the diodes on the held
 # nets are taken off again: the global routes' estimates of these wires
 # of a few um run from gcell to gcell, and the routed ECO, which passes
-# "keep", judges them on their real wires. Returns a report line.
+# "keep", judges them on their real wires. "remove" also takes the diodes
+# off the clock nets: on top-28's fourth global route stage the repair put
+# 87 diodes on 30 clock nets, 11 of them on one memory's clock pin net,
+# whose estimated slew rose to 1.27 ns against the trees' 150 ps. Returns a
+# report line.
 proc repair_antennas_all {held_diodes args} {
   if {$held_diodes ni {keep remove}} {
     error "repair_antennas_all: held_diodes must be keep or remove, not '$held_diodes'"
@@ -32,6 +36,26 @@ proc repair_antennas_all {held_diodes args} {
       }
     }
   }
+  set clock_diodes {}
+  if {$held_diodes eq "remove"} {
+    set held_names [dict create]
+    foreach net $held {
+      dict set held_names [$net getName] 1
+    }
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" || [dict exists $held_names [$net getName]]} {
+        continue
+      }
+      foreach pin [$net getITerms] {
+        if {[[[$pin getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+          lappend clock_diodes [$pin getInst]
+        }
+      }
+    }
+    foreach inst $clock_diodes {
+      odb::dbInst_destroy $inst
+    }
+  }
   # A diode comes off before its net is held again, which refuses the change (ODB-0372)
   if {$held_diodes eq "remove"} {
     foreach inst $diodes {
@@ -42,7 +66,7 @@ proc repair_antennas_all {held_diodes args} {
     $net setDoNotTouch 1
   }
   if {$held_diodes eq "remove"} {
-    return "antennas: [llength $held] dont_touch nets freed for the repair and held again; [llength $diodes] diodes on them taken off"
+    return "antennas: [llength $held] dont_touch nets freed for the repair and held again; [llength $diodes] diodes on them and [llength $clock_diodes] on clock nets taken off"
   }
   return "antennas: [llength $held] dont_touch nets freed for the repair and held again; [llength $diodes] diodes on them kept"
 }

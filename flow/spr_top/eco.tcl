@@ -560,9 +560,8 @@ set last $first
 set candidates [list [list "the detailed route" $::env(TOP_BUILD)/6_droute.odb $first]]
 
 # Repair in rounds while anything is left
-# Each round repairs antennas first, because diodes placed at global route
-# took setup from -0.10 to -5.45 ns (run top-9), and then repairs timing on
-# the wires extracted after them. Setup repair only sizes cells and swaps
+# A round with antenna passes (TOP_ECO_ANTENNA_PASSES) repairs antennas
+# first and then repairs timing on the wires extracted after them. Setup repair only sizes cells and swaps
 # pins: its buffering moves build trees from the global routes, and on run
 # top-11's route one stopped with RSZ-0074 and another crashed. Hold repair
 # stops after 1,000 iterations, since on that route it went on adding buffers
@@ -576,11 +575,14 @@ for {set round 0} {$round < $rounds && [eco_open $last]} {incr round} {
   # Repair antennas
   # The repair routes its diodes' nets globally, and without
   # -allow_congestion it stopped with GRT-0232 on run top-11's route.
-  # One pass by default: on top-25's route the first took 856 antenna nets
-  # to 318 at 12 route violations, and the second raised the violations to
-  # 20 and 29 in two runs. TOP_ECO_ANTENNA_PASSES gives more.
+  # No pass by default: on top-28's route the first pass stopped the
+  # session with signal 11 inside repair_antennas (in its diode placement,
+  # RepairAntennas::setDiodeLoc), so the default round repairs hold alone.
+  # On top-25's route a first pass took 856 antenna nets to 318 at 12 route
+  # violations, and a second raised the violations to 20 and 29 in two
+  # runs. TOP_ECO_ANTENNA_PASSES asks for passes.
   set antennas [dict get $last antennas]
-  set antenna_passes [eco_limit TOP_ECO_ANTENNA_PASSES 1]
+  set antenna_passes [eco_limit TOP_ECO_ANTENNA_PASSES 0 0]
   for {set pass 0} {$pass < $antenna_passes && $antennas > 0} {incr pass} {
     eco_apply "round $round, antenna repair $pass" {
       puts [repair_antennas_all keep]

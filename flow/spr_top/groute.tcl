@@ -11,7 +11,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # Give the macros' far-driven inputs their own buffers, then legalize
 # (pin_buffers.tcl). The repairs below see the new stage.
 source [file join [file dirname [info script]] pin_buffers.tcl]
-puts [macro_pin_buffers [ord::get_db_block] 50]
+puts [macro_pin_buffers [ord::get_db_block] 50 15]
 fence_adopt_cells
 detailed_placement
 check_placement -verbose
@@ -82,13 +82,33 @@ global_route -congestion_iterations 5 -allow_congestion \
   -congestion_report_file $::env(TOP_BUILD)/reports/5_groute_congestion_repair.rpt
 
 # Repair antennas on the final global routes, with jumpers and diodes
-# The repair runs once, on the routes that go to the detailed router: a
-# repair on the first global routes left diodes on nets that the repairs
-# after it emptied (55 diodes on a buffer's output with no load, in
-# top-28's first global route stage). Each net that a jumper cannot bring
-# under the margin gets diodes at its gates. They join their gates' fences
-# in the routed ECO, ahead of its first legalization.
-puts [repair_antennas_all remove -iterations 5]
+# The repair runs on the routes that go to the detailed router: a repair on
+# the first global routes left diodes on nets that the repairs after it
+# emptied (55 diodes on a buffer's output with no load, in top-28's first
+# global route stage). Each net that a jumper cannot bring under the
+# margin gets diodes at its gates. The diodes that the repair's legalizer
+# put far from fenced gates then join the gates' fences beside them
+# (diode_fences.tcl), and only the nets that this changes are routed again;
+# a second, shorter repair mends what their new routes broke.
+source [file join [file dirname [info script]] diode_fences.tcl]
+foreach iterations {5 2} {
+  puts [repair_antennas_all remove -iterations $iterations]
+  global_route -start_incremental -allow_congestion -congestion_iterations 5
+  puts [fence_diodes 20]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ([$inst getGroup] eq "NULL"
+        || [[$inst getMaster] getType] ne "CORE_ANTENNACELL")} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental -allow_congestion -congestion_iterations 5
+}
 check_antennas -report_file $::env(TOP_BUILD)/reports/5_groute_antennas.rpt
 check_placement -verbose
 global_connect
