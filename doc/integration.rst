@@ -367,8 +367,7 @@ What was run
 
 The views and the figures you integrate against come from the release run.
 The partition's part of it ran at commit ``e27422a``; the top's has not run
-yet, because no top on the present floorplan has yet been through the
-routed ECO and the final stage (run top-25 is in its routed ECO). The release run is one ``make signoff`` from a clean checkout
+yet, because no top has passed sign-off (the latest, top-28, fails it). The release run is one ``make signoff`` from a clean checkout
 that both levels pass, followed by ``make clock-table``, ``make budgets-table``
 and ``make handoff`` on its databases. The last column gives the latest figure
 that exists, with the run that made it.
@@ -389,22 +388,22 @@ that exists, with the run that made it.
    * - Top sign-off
      - ``SIGNOFF PASS``
      - not run yet
-     - ``SIGNOFF FAIL spr_top``, open on routing, antennas, DRC, LVS, timing,
-       clocks and electrical (top-11)
+     - ``SIGNOFF FAIL spr_top``: DRC failed, and routing, antennas, LVS,
+       timing, clocks and electrical open (top-28, commit ``56a3777``)
    * - Top setup and hold at ss_100C_1v60, window paths estimated
      - 0 ns
      - not run yet
-     - -1.858 ns and -0.025 ns at ff (trial t50, sign-off's timing and
-       layout groups on a route without the routed ECO); -2.993 ns and
-       -1.803 ns in the last whole run (top-11)
+     - setup -0.868 ns, hold -0.108 ns (top-28's whole sign-off run)
    * - ``clk`` insertion and skew at ss_100C_1v60
      - 6.0 ns, 0.7 ns
      - not run yet
-     - 10.74 ns and 3.77 ns, flat through the partitions (top-11)
+     - 6.48 ns and 1.12 ns, flat through the partitions (top-28,
+       ``scripts/clock_arrival.sh``)
    * - Top static IR drop, estimate
      - 2%
      - not run yet
-     - 0.80% (top-11)
+     - passes in top-28's whole sign-off run; 0.69% on VDD and 1.22% on
+       VSS in top-27
    * - Model against flat timing at every port
      - 0.1 ns
      - not run yet
@@ -419,7 +418,8 @@ What has not been run:
   databases of top-11 and pair-11. Its views in ``build/handoff_dev/run/`` are
   not for integration.
 - The 4140 x 2430 um floorplan, its pin placement and the designed clock
-  trunk have not yet been through a whole sign-off run.
+  trunk have been through whole sign-off runs (top-27, top-28), neither
+  passed.
 - The Clock arrival page and the section Flat timing of the Partition port
   budgets page have not been generated from a release run.
 - No chip-level check of any kind has been run against the block, in

@@ -570,6 +570,19 @@ metal is not in the abstract either: the top's repair aims 30% under each
 limit to leave room for it, and the layout antenna check (``make
 gds-antenna``) reads the GDS with the partitions' and memories' own metal.
 
+A gate of 0.06 um2 at the end of a long net needs more diodes than a net
+can carry, so the top's global route stage gives each macro input whose
+driver stands more than 50 um away its own ``buf_8`` beside the pin
+(``flow/spr_top/pin_buffers.tcl``). Along the partitions' north edges the
+router lists' fences stand 10 um away, and a cell outside a fence finds
+room only in that channel, so there the buffer is a member of the list's
+fence, in its rows above the pin, and is given from 15 um. The fences are
+exclusive, so the antenna repair's legalizer moves a diode that it puts
+beside a fenced gate out of the fence; after each repair the diodes that
+stand over 20 um from their nearest gate join the nearest fenced gate's
+fence beside it (``flow/spr_top/diode_fences.tcl``), and the nets that
+this changes are routed again.
+
 .. list-table::
    :header-rows: 1
 

@@ -10,7 +10,7 @@ top level `spr_top` holds the router, the merger, eight 512x32 window SRAMs,
 the configuration ring and a 72-bit raw-readout pass-through. The pairing
 partition `spr_pair` is hardened once and placed four times.
 
-![Top with its four partitions and eight memories after its final stage, run top-27](runs/spr_top_final.png)
+![Top with its four partitions and eight memories after its final stage, run top-28](runs/spr_top_final.png)
 
 The routed partition (`runs/spr_pair_final.png`), both placements
 (`runs/spr_pair_place.png`, `runs/spr_top_place.png`) and the top's
@@ -23,31 +23,39 @@ both levels' sign-off runs as report excerpts and pictures
 
 **Status: the partition is signed off by `signoff`; the top is not.**
 The partition `spr_pair` of run pair-13 passes the whole sign-off run
-(`SIGNOFF PASS spr_pair`, 29 checks, commit `43419d3`, and again with 28
-checks at commit `3f1ff6d`) and its own checks; no change since has touched
-its layout. The top of run top-27 (`make
-spr_top-gds` at commit `d0d4108`, with the router's fix for first halves cut
-short and a driver chain beside each memory address and mask pin) has been
-through the final stage and a whole sign-off run (`SIGNOFF FAIL spr_top`,
-at commit `3f1ff6d`). Setup (-0.756 ns), hold (-0.092 ns), antennas (858
-nets), the route (4 met4 shorts of one net, which LVS sees as one short),
-clock slew and the 0.75 ns slew limit are missed, each listed with its
-figures in `signoff/pending`. The memories' address and mask pins meet the
-kit's 0.04 ns limit at both corners on that route, and every check of
-function (bench, coverage, mutants, gate-level runs, equivalence, RTL)
-passes.
+(`SIGNOFF PASS spr_pair`, 29 checks, commit `43419d3`), and its rebuild
+from an empty build folder, pair-14 (commit `d2aebac`, whose abstract
+gives the partition's outputs no drain area), passes it again (28 checks)
+with the same figures. The top of run top-28 (`make spr_top-gds
+TOP_PAIR_VIEWS=build/spr_pair/views_cts` at commit `56a3777`, built from
+an empty folder against pair-14) has been through the final stage and a
+whole sign-off run (`SIGNOFF FAIL spr_top`, at the same commit). Its
+global route stage puts a buffer beside the far-driven macro inputs, as a
+member of the list fence along a partition's edge, and repairs antennas
+with jumpers and diodes that join their gates' fences. Antennas (286 nets
+in sign-off's check, 639 metal shapes in the layout's own check read with
+the macros' metal), setup (-0.868 ns), hold (-0.108 ns), the route (one
+table-port net routed into a memory, which DRC and LVS see too, and one
+net's met4 shorts), clock slew and the 0.75 ns slew limit are missed,
+each listed with its figures in `signoff/pending`. The memories' address
+and mask pins meet the kit's 0.04 ns limit at both corners, and every
+check of function (bench, coverage, mutants, gate-level runs,
+equivalence, RTL) passes.
 
 ## Targets and results
 
 Figures come from the runs recorded in `runs/runs.rst`. The partition's
 come from pair-13 (`signoff run signoff/spr_pair.toml` at commit
 `43419d3`, and its own checks run by `scripts/signoff_all.sh`'s steps on the
-same databases). The top's come from top-27 (`make spr_top-gds` at commit
-`d0d4108`; sign-off and the own checks at `3f1ff6d`, whose flow differs
-only in the date that the routed ECO gives a kept route) unless another run
-is named. The routed ECO kept the detailed route: its antenna pass and its
-hold repair each left more route violations (`runs/runs.rst`, top-27). The
-own checks are those that `make signoff` runs.
+same databases). The top's come from top-28 (`make spr_top-gds
+TOP_PAIR_VIEWS=build/spr_pair/views_cts` and the whole sign-off run at
+commit `56a3777`; the flat timing, clock arrival, memory pin slew and
+layout antenna steps run alone on its databases) where the row names
+top-28, and from top-27 (`make spr_top-gds` at commit `d0d4108`; sign-off
+and the own checks at `3f1ff6d`) where it names top-27: those own checks
+were not run on top-28. top-28's routed ECO kept the detailed route: its
+hold repair raised the antenna nets (`runs/runs.rst`, top-28). The own
+checks are those that `make signoff` runs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -62,24 +70,25 @@ own checks are those that `make signoff` runs.
 | Partition hold buffers | under 8% of cell area | 1.83% | pair-13 |
 | Partition scan shift | every chain | 6 of 6 chains pass | pair-13 |
 | Four-state reset check | no unknown control output | passes | top-27 |
-| Coverage | 90% of lines and branches | 99.7% lines, 99.0% branches (top), 99.3% and 98.6% (partition) | top-27, pair-13 |
+| Coverage | 90% of lines and branches | passes in sign-off (top); 99.7% lines, 99.0% branches in top-27, 99.3% and 98.6% (partition) | top-28, top-27, pair-13 |
 | Throughput | 2 cycles per crossing | 2.0 | bench at `d0d4108` |
 | Latency, cluster to space point | at most 17 cycles | 17 | bench at `d0d4108` |
 | Raw pass-through | exactly 2 cycles | 2 | bench at `d0d4108` |
-| Top global route overflow | none | 93 after the global route stage's repair (60 on met3; 89 in top-26) | top-27 |
-| Top detailed route | no violation | 4 after 24 iterations; sign-off's router check finds 4 met4 shorts of one table-port net at the south edge of `u_pair2` | top-27 |
-| Top sign-off setup, hold | 0 ns | setup -0.756 ns at ss in func (the port stage's slot registers into list 1; 293 of 11,249 endpoints, TNS -58.82 ns); hold -0.030 ns at ss, -0.092 ns at tt, -0.015 ns at ff (`u_pair3`'s points into the merger) | top-27 |
-| Top clock | port skew 0.5 ns, slew 150 ps | port skew passes in both modes; clock slew 468.4 ps at tt, 140 of 4,782 pins over | top-27 |
-| Top slew and capacitance | 0.75 ns, Liberty limits | 1,869 pins over the slew limit at ss (worst a memory's `din0[27]`, 1.353 ns, then merger nets; 3 at tt), 1 over capacitance; every port buffered | top-27 |
-| Memory address and mask pin slew | 0.04 ns (the kit's memory view) | worst 0.0382 ns at the slow corner and 0.0202 ns at the fast one, none of 176 pins over (`make memory-pin-slew`; sign-off's electrical check judges the same limit and names none of them); top-26: 0.0373 and 0.0196 ns | top-27 |
-| Top DRC, LVS, antennas | clean | DRC clean (the kit deck, 236 rules); LVS 1 short (the router check's met4 short to VDD); 858 antenna nets | top-27 |
-| Top crossings, equivalence with synthesis, grid, placement, macros, constraints, gate-level bench | clean | clean (gate-level bench on the synthesised and final netlists, 22 runs) | top-27 |
+| Top global route overflow | none | 140 on the first global route; 145 congestion markers on the route after the stage's repair (93 in top-27) | top-28 |
+| Top detailed route | no violation | 57 after its iterations; sign-off's router check finds the shorts and spacing faults of one table-port net routed into `u_table_a1` and met4 shorts of another at `u_pair1`'s edge | top-28 |
+| Top sign-off setup, hold | 0 ns | setup -0.868 ns at ss in func (the port stage's slot registers into list 2; 379 of 11,249 endpoints, TNS -82.81 ns); hold -0.108 ns at ss, -0.076 ns at tt, -0.023 ns at ff (`u_pair0`'s points into the merger) | top-28 |
+| Top clock | port skew 0.5 ns, slew 150 ps | port skew passes in both modes; clock slew 367.72 ps at tt, 214 of 4,782 pins over | top-28 |
+| Top slew and capacitance | 0.75 ns, Liberty limits | 2,555 pins over the slew limit at ss (worst merger nets, 1.374 ns; 23 at tt), 1 over capacitance (a memory's `dout1[1]`); every port buffered | top-28 |
+| Memory address and mask pin slew | 0.04 ns (the kit's memory view) | worst 0.0377 ns at the slow corner and 0.0200 ns at the fast one, none of 176 pins over (`make memory-pin-slew`; sign-off's electrical check judges the same limit and names none of them); top-27: 0.0382 and 0.0202 ns | top-28 |
+| Top DRC, LVS, antennas | clean | DRC: 125 met2 and 2 met3 spacing faults along the table-port net routed into `u_table_a1` (clean in top-27); LVS: 442 faults at that memory's edge and 1 short (the router check's met4 short); 286 antenna nets in sign-off's check (858 in top-27) | top-28 |
+| Top layout antennas, read flat with the macros' metal | none over | 639 metal shapes over their limit (594 with no diffusion joined, 481 of them on met3; `make gds-antenna`); the partition's GDS and the kit memory's: none | top-28, pair-14 |
+| Top crossings, equivalence with synthesis, grid, placement, macros, constraints, gate-level bench | clean | clean (gate-level bench on the synthesised and final netlists, 22 runs) | top-28 |
 | Top netlist against RTL | equal | equal: 4,927 of 5,006 registers proved, all outputs and macro inputs proved, no difference in 64 random runs | top-27 |
-| Top levels | partitions signed off | failed in top-27's whole run: the partition's sign-off report predated the top's RTL change (`changed since: rtl/spr_merger.sv, rtl/spr_router_list.sv, rtl/spr_top.sv`); after the partition's sign-off was run again (`SIGNOFF PASS spr_pair`, 28 checks, at commit `3f1ff6d`), sign-off's levels item alone passes (`signoff run --only levels`) | top-27 |
-| Top power, IR drop | 2% drop | 206.5 mW over the workload; static drop 0.69% on VDD and 1.22% on VSS | top-27 |
-| Flat timing, whole hierarchy | 0 ns setup and hold | setup -0.458 ns (func, slow, TNS -6.09 ns), hold -0.094 ns (fast, func and shift) | top-27 |
-| Clock arrival through the partitions | insertion 6.0 ns, skew 0.7 ns (main clock) | insertion 6.50 ns and skew 1.06 ns at the slow corner, 2.60 and 0.46 ns fast; the ring clock's insertion, reported without a limit (plan, Clocks), reads 6.33 ns slow and 2.56 ns fast | top-27 |
-| Memory clocks | 0 to 0.5 ns after their window registers | 7 of 16 at the slow corner and 8 of 16 fast; the others early, by up to 0.26 ns slow (`u_table_a3`) and 0.11 ns fast | top-27 |
+| Top levels | partitions signed off | passes (pair-14's `SIGNOFF PASS spr_pair`) | top-28 |
+| Top power, IR drop | 2% drop | 207.9 mW over the workload; the static drop passes in sign-off | top-28 |
+| Flat timing, whole hierarchy | 0 ns setup and hold | setup -0.503 ns (func, slow, TNS -11.91 ns), hold -0.138 ns (fast, func and shift) | top-28 |
+| Clock arrival through the partitions | insertion 6.0 ns, skew 0.7 ns (main clock) | insertion 6.48 ns and skew 1.12 ns at the slow corner, 2.60 and 0.49 ns fast; the ring clock's registers, reported without a limit (plan, Clocks), see 3.16 to 5.66 ns slow and 1.29 to 2.28 ns fast | top-28 |
+| Memory clocks | 0 to 0.5 ns after their window registers | 8 of 16 at the slow corner and 7 of 16 fast; the others early, by up to 0.26 ns slow (`u_table_b3`'s `clk1`) and 0.11 ns fast | top-28 |
 | Top hold buffers | under 8% of cell area | 1.54% with the four partitions | top-27 |
 | Top scan shift | every chain | 32 of 32 chains pass, the partitions' 24 included | top-27 |
 | Top outline | about 2:1, met5, partition channels at most 40 um; die at most 10.12 mm2 | 4140 x 2430 um (1.70, 10.06 mm2), met5, 40 um; the floorplan check passes | top-27 |
@@ -122,11 +131,17 @@ router list is fenced in the north channel in front of its own partition,
 the merger in the south channel, the clock is a designed trunk of
 `clkbuf_16` spines with a tap for each region and partition, and each
 memory address and mask pin has a driver chain of its own beside it. The
+global route stage gives each far-driven macro input a `buf_8` beside it,
+as a member of the list fence where one lies along the partition's edge,
+and moves the antenna repair's far diodes into their gates' fences
+(`doc/plan.rst`, Partition pins). The
 project's own checks (`scripts/flat_timing.sh`, `clock_arrival.sh`,
-`hold_buffers.sh`, `scan_shift.sh`, `four_state.sh`, `check_floorplan.py`
-and `signoff_level.sh`, which reads `signoff`'s verdict line) run in
-`make signoff` and each has a bad-input test; they stand for the targets
-that `signoff` does not measure. `make memory-pin-slew` is a report, not a
+`hold_buffers.sh`, `scan_shift.sh`, `four_state.sh`, `check_floorplan.py`,
+`gds_antenna.sh` and `signoff_level.sh`, which reads `signoff`'s verdict
+line) run in `make signoff` and each has a bad-input test; they stand for
+the targets that `signoff` does not measure. Sign-off's antenna check reads
+the macros' abstracts, which give each input a gate of 0.06 um2 and no
+wire, so the layout antenna check reads the GDS with the macros' own metal. `make memory-pin-slew` is a report, not a
 check: sign-off's electrical check judges those pins.
 
 ## What you need
@@ -136,6 +151,8 @@ check: sign-off's electrical check judges those pins.
 - OpenROAD-flow-scripts in `$FLOW_HOME`, with OpenROAD, Yosys (with
   `read_slang`) and OpenSTA.
 - Verilator 5 and Icarus Verilog 13.
+- KLayout, and a Python whose `klayout` module loads (`$PYTHON_EXE`), for
+  the layout antenna check and its tests.
 - Python 3.11 with its standard library.
 - The sky130A kit in `$PDK_ROOT` (`sky130_fd_sc_hd` and `sky130_sram_macros`).
 
@@ -143,12 +160,13 @@ check: sign-off's electrical check judges those pins.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI checks: lock, design, bench, coverage and mutants, the four-state reset check, the compaction proof and its failure test, the partition flow through placement with its floorplan check, and the early sign-off checks of both levels |
+| `make test` | The CI checks: lock, design, bench, coverage and mutants, the four-state reset check, the compaction proof and its failure test, the partition flow through placement with its floorplan check, the layout antenna check's bad-input tests, and the early sign-off checks of both levels |
 | `make signoff` | Both levels to GDS, `signoff` on each, and the own checks: flat timing, clock arrival, hold buffers, outline and channels, four-state reset, scan shift; fails if any misses, and counts a level as passed only on `SIGNOFF PASS` |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make worst-paths` | Writes the worst-path excerpts and pictures of both levels from their last sign-off runs |
 | `make worst-paths-top` | Writes the top's alone from another sign-off folder (`TOP_SIGNOFF_DIR`), named with its run (`TOP_SIGNOFF_RUN`) |
 | `make memory-pin-slew` | Reports the worst slew on every memory's `addr0`, `addr1` and `wmask0` pins at both corners, from the routed top read flat with its partitions, against the limit in the sign-off copy of the memory view (`build/checks/memory_pin_slew/table.txt`) |
+| `make gds-antenna` | Reads both levels' GDS flat, with every macro's metal, gates and diffusion, and fails on any met1 to met5 piece whose side area over the gates it reaches is above the technology LEF's limit; a driver or diode counts only from the metal that joins it (`scripts/gds_antenna.drc`; li1, vias and cumulative ratios are not checked). `make gds-antenna-test` runs it on ten small layouts, each of known outcome |
 | `make handoff` | Writes the hand-off views of both levels into `build/handoff/` from their final databases, without rebuilding either: GDS, LEF, netlists with and without supplies, Liberty and SPEF at the slow, typical and fast corners, the SDC of each mode, and copies of the port-budget and clock-arrival tables. It then reads the views back and times the top from its own model against the flat hierarchy, to within 0.1 ns at every port |
 | `make clock-table RUN="..."` | Writes `doc/clock_arrival.rst`, the clock arrival of every sink class at both corners and in each mode, from the final databases of both levels; fails when a figure misses its limit |
 | `make budgets-table RUN="..."` | Writes the flat-timing section of `doc/budgets.rst`, every partition copy's port budgets against flat timing at both corners; fails when a copy breaks its budget |
