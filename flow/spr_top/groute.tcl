@@ -81,6 +81,12 @@ if {[info exists ::env(TOP_DPL_DISPLACEMENT)] && $::env(TOP_DPL_DISPLACEMENT) ne
 global_route -congestion_iterations 5 -allow_congestion \
   -congestion_report_file $::env(TOP_BUILD)/reports/5_groute_congestion_repair.rpt
 
+# Take every net that this route leads across a macro round it
+# (macro_crossings.tcl): such a route runs over met1 to met4, which the
+# macro's own metal fills, and the detailed route then shorts it.
+source [file join [file dirname [info script]] macro_crossings.tcl]
+puts [route_round_macros 100]
+
 # Repair antennas on the final global routes, with jumpers and diodes
 # The repair runs on the routes that go to the detailed router: a repair on
 # the first global routes left diodes on nets that the repairs after it
@@ -109,6 +115,8 @@ foreach iterations {5 2} {
   }
   global_route -end_incremental -allow_congestion -congestion_iterations 5
 }
+# The antenna repair's routes again, across the macros
+puts [route_round_macros 100]
 check_antennas -report_file $::env(TOP_BUILD)/reports/5_groute_antennas.rpt
 check_placement -verbose
 global_connect
