@@ -583,6 +583,18 @@ stand over 20 um from their nearest gate join the nearest fenced gate's
 fence beside it (``flow/spr_top/diode_fences.tcl``), and the nets that
 this changes are routed again.
 
+Over a memory or partition the global router has only met5, which runs
+east-west, since the stage walls met1 to met4 over each macro; a net
+whose ends lie north and south of a macro must go round it through a gap.
+Where the gaps are full, the router may leave such a net across the macro
+as overflow, and the detailed router then runs it through the macro's own
+metal. The global route stage therefore reads its guides after the route
+that follows the repairs and again after the antenna rounds
+(``flow/spr_top/macro_crossings.tcl``): a net with a met1 to met4 guide
+over 100 um inside a macro, on which it has no pin, gets a ``buf_16`` in
+the gap beside the macro, half way along its edge, and the loads beyond
+the macro move onto it.
+
 .. list-table::
    :header-rows: 1
 

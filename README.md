@@ -26,7 +26,8 @@ The partition `spr_pair` of run pair-13 passes the whole sign-off run
 (`SIGNOFF PASS spr_pair`, 29 checks, commit `43419d3`), and its rebuild
 from an empty build folder, pair-14 (commit `d2aebac`, whose abstract
 gives the partition's outputs no drain area), passes it again (28 checks)
-with the same figures. The top of run top-28 (`make spr_top-gds
+with the same figures; so does pair-15 (commit `4a5541e`), built again
+from an empty folder on another machine. The top of run top-28 (`make spr_top-gds
 TOP_PAIR_VIEWS=build/spr_pair/views_cts` at commit `56a3777`, built from
 an empty folder against pair-14) has been through the final stage and a
 whole sign-off run (`SIGNOFF FAIL spr_top`, at the same commit). Its
@@ -40,7 +41,12 @@ net's met4 shorts), clock slew and the 0.75 ns slew limit are missed,
 each listed with its figures in `signoff/pending`. The memories' address
 and mask pins meet the kit's 0.04 ns limit at both corners, and every
 check of function (bench, coverage, mutants, gate-level runs,
-equivalence, RTL) passes.
+equivalence, RTL) passes. top-28's route into the memory came from a
+global route that left one net across `u_table_a1` on met4 as overflow;
+the global route stage now takes such nets round the macro
+(`flow/spr_top/macro_crossings.tcl`, commit `4a5541e`). The top of that
+commit, top-29, has not yet been through its final stage, so the figures
+below are still top-28's, the last top that was (`runs/runs.rst`, top-29).
 
 ## Targets and results
 
