@@ -367,7 +367,7 @@ What was run
 
 The views and the figures you integrate against come from the release run.
 The partition's part of it ran at commit ``e27422a``; the top's has not run
-yet, because no top has passed sign-off (the latest, top-28, fails it). The release run is one ``make signoff`` from a clean checkout
+yet, because no top has passed sign-off (the latest, top-29, fails it). The release run is one ``make signoff`` from a clean checkout
 that both levels pass, followed by ``make clock-table``, ``make budgets-table``
 and ``make handoff`` on its databases. The last column gives the latest figure
 that exists, with the run that made it.
@@ -388,21 +388,21 @@ that exists, with the run that made it.
    * - Top sign-off
      - ``SIGNOFF PASS``
      - not run yet
-     - ``SIGNOFF FAIL spr_top``: DRC failed, and routing, antennas, LVS,
-       timing, clocks and electrical open (top-28, commit ``56a3777``)
+     - not signed off: routing, antennas, LVS, timing, clocks and
+       electrical open; DRC not yet ended (top-29, commit ``4a5541e``)
    * - Top setup and hold at ss_100C_1v60, window paths estimated
      - 0 ns
      - not run yet
-     - setup -0.868 ns, hold -0.108 ns (top-28's whole sign-off run)
+     - setup -0.938 ns, hold -0.088 ns (top-29's sign-off run)
    * - ``clk`` insertion and skew at ss_100C_1v60
      - 6.0 ns, 0.7 ns
      - not run yet
-     - 6.48 ns and 1.12 ns, flat through the partitions (top-28,
+     - 6.47 ns and 1.10 ns, flat through the partitions (top-29,
        ``scripts/clock_arrival.sh``)
    * - Top static IR drop, estimate
      - 2%
      - not run yet
-     - passes in top-28's whole sign-off run; 0.69% on VDD and 1.22% on
+     - passes in top-29's sign-off run; 0.69% on VDD and 1.22% on
        VSS in top-27
    * - Model against flat timing at every port
      - 0.1 ns
@@ -418,7 +418,7 @@ What has not been run:
   databases of top-11 and pair-11. Its views in ``build/handoff_dev/run/`` are
   not for integration.
 - The 4140 x 2430 um floorplan, its pin placement and the designed clock
-  trunk have been through whole sign-off runs (top-27, top-28), neither
+  trunk have been through sign-off runs (top-27, top-28, top-29), none
   passed.
 - The Clock arrival page and the section Flat timing of the Partition port
   budgets page have not been generated from a release run.

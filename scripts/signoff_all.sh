@@ -29,7 +29,7 @@ step pair_floorplan make --no-print-directory spr_pair-check PAIR_CHECK_DB=build
 top_views=${TOP_PAIR_VIEWS:-build/spr_pair/views}
 step top_layout make --no-print-directory spr_top-gds TOP_PAIR_VIEWS="$top_views"
 step top_signoff bash scripts/signoff_level.sh signoff/spr_top.toml build/signoff/spr_top
-step top_floorplan make --no-print-directory spr_top-check TOP_CHECK_DB=build/spr_top/7_final.odb
+step top_floorplan make --no-print-directory spr_top-check TOP_CHECK_DB=build/spr_top/7_final.odb TOP_PAIR_VIEWS="$top_views"
 
 # Run the project's own checks
 step flat_timing bash scripts/flat_timing.sh build/checks/flat_timing

@@ -10,7 +10,7 @@ top level `spr_top` holds the router, the merger, eight 512x32 window SRAMs,
 the configuration ring and a 72-bit raw-readout pass-through. The pairing
 partition `spr_pair` is hardened once and placed four times.
 
-![Top with its four partitions and eight memories after its final stage, run top-28](runs/spr_top_final.png)
+![Top with its four partitions and eight memories after its final stage, run top-29](runs/spr_top_final.png)
 
 The routed partition (`runs/spr_pair_final.png`), both placements
 (`runs/spr_pair_place.png`, `runs/spr_top_place.png`) and the top's
@@ -27,41 +27,35 @@ The partition `spr_pair` of run pair-13 passes the whole sign-off run
 from an empty build folder, pair-14 (commit `d2aebac`, whose abstract
 gives the partition's outputs no drain area), passes it again (28 checks)
 with the same figures; so does pair-15 (commit `4a5541e`), built again
-from an empty folder on another machine. The top of run top-28 (`make spr_top-gds
-TOP_PAIR_VIEWS=build/spr_pair/views_cts` at commit `56a3777`, built from
-an empty folder against pair-14) has been through the final stage and a
-whole sign-off run (`SIGNOFF FAIL spr_top`, at the same commit). Its
-global route stage puts a buffer beside the far-driven macro inputs, as a
-member of the list fence along a partition's edge, and repairs antennas
-with jumpers and diodes that join their gates' fences. Antennas (286 nets
-in sign-off's check, 639 metal shapes in the layout's own check read with
-the macros' metal), setup (-0.868 ns), hold (-0.108 ns), the route (one
-table-port net routed into a memory, which DRC and LVS see too, and one
-net's met4 shorts), clock slew and the 0.75 ns slew limit are missed,
-each listed with its figures in `signoff/pending`. The memories' address
-and mask pins meet the kit's 0.04 ns limit at both corners, and every
-check of function (bench, coverage, mutants, gate-level runs,
-equivalence, RTL) passes. top-28's route into the memory came from a
-global route that left one net across `u_table_a1` on met4 as overflow;
-the global route stage now takes such nets round the macro
-(`flow/spr_top/macro_crossings.tcl`, commit `4a5541e`). The top of that
-commit, top-29, has not yet been through its final stage, so the figures
-below are still top-28's, the last top that was (`runs/runs.rst`, top-29).
+from an empty folder on another machine. The top of run top-29 (`make
+spr_top-gds TOP_PAIR_VIEWS=build/spr_pair/views_cts` at commit `4a5541e`,
+built from an empty folder against pair-15) has been through the final
+stage and sign-off; sign-off's DRC check had not ended when this was written, and its other open items are the misses below. Its global
+route stage puts a buffer beside the far-driven macro inputs, repairs
+antennas with jumpers and diodes that join their gates' fences, and takes
+any net that it routes across a macro round it
+(`flow/spr_top/macro_crossings.tcl`): top-28's route into `u_table_a1`,
+with its DRC and LVS faults, came from such a net. Antennas (316 nets in
+sign-off's check), setup (-0.938 ns), hold (-0.088 ns), the route (met4
+shorts of two nets at `u_pair1`'s edge, which LVS sees as one short),
+clock slew, the 0.75 ns slew limit and the floorplan check (four memories
+not fixed) are missed, each listed with its figures in `signoff/pending`.
+Every check of function (bench, coverage, mutants, gate-level runs,
+equivalence, RTL) passes.
 
 ## Targets and results
 
 Figures come from the runs recorded in `runs/runs.rst`. The partition's
 come from pair-13 (`signoff run signoff/spr_pair.toml` at commit
 `43419d3`, and its own checks run by `scripts/signoff_all.sh`'s steps on the
-same databases). The top's come from top-28 (`make spr_top-gds
-TOP_PAIR_VIEWS=build/spr_pair/views_cts` and the whole sign-off run at
-commit `56a3777`; the flat timing, clock arrival, memory pin slew and
-layout antenna steps run alone on its databases) where the row names
-top-28, and from top-27 (`make spr_top-gds` at commit `d0d4108`; sign-off
-and the own checks at `3f1ff6d`) where it names top-27: those own checks
-were not run on top-28. top-28's routed ECO kept the detailed route: its
-hold repair raised the antenna nets (`runs/runs.rst`, top-28). The own
-checks are those that `make signoff` runs.
+same databases), which pair-15 repeats. The top's come from top-29 (`make
+spr_top-gds TOP_PAIR_VIEWS=build/spr_pair/views_cts` at commit `4a5541e`;
+sign-off and the own checks run one by one with `scripts/signoff_all.sh`'s
+commands at commit `c8a9551`, not as one `make signoff`) where the row
+names top-29, and from earlier runs where it names them. top-29's routed
+ECO kept the detailed route: its hold repair raised the antenna nets
+(`runs/runs.rst`, top-29). The own checks are those that `make signoff`
+runs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -75,29 +69,29 @@ checks are those that `make signoff` runs.
 | Partition outline | 3:2 tall, 50% utilization, met1 to met4; die 425,000 to 490,000 um2 | 557.52 x 837.76 um (1.50), 467,068 um2, 50.8% final, met1 to met4 | pair-13 |
 | Partition hold buffers | under 8% of cell area | 1.83% | pair-13 |
 | Partition scan shift | every chain | 6 of 6 chains pass | pair-13 |
-| Four-state reset check | no unknown control output | passes | top-27 |
-| Coverage | 90% of lines and branches | passes in sign-off (top); 99.7% lines, 99.0% branches in top-27, 99.3% and 98.6% (partition) | top-28, top-27, pair-13 |
+| Four-state reset check | no unknown control output | passes | top-29 |
+| Coverage | 90% of lines and branches | passes in sign-off (top); 99.7% lines, 99.0% branches in top-27, 99.3% and 98.6% (partition) | top-29, top-27, pair-13 |
 | Throughput | 2 cycles per crossing | 2.0 | bench at `d0d4108` |
 | Latency, cluster to space point | at most 17 cycles | 17 | bench at `d0d4108` |
 | Raw pass-through | exactly 2 cycles | 2 | bench at `d0d4108` |
-| Top global route overflow | none | 140 on the first global route; 145 congestion markers on the route after the stage's repair (93 in top-27) | top-28 |
-| Top detailed route | no violation | 57 after its iterations; sign-off's router check finds the shorts and spacing faults of one table-port net routed into `u_table_a1` and met4 shorts of another at `u_pair1`'s edge | top-28 |
-| Top sign-off setup, hold | 0 ns | setup -0.868 ns at ss in func (the port stage's slot registers into list 2; 379 of 11,249 endpoints, TNS -82.81 ns); hold -0.108 ns at ss, -0.076 ns at tt, -0.023 ns at ff (`u_pair0`'s points into the merger) | top-28 |
-| Top clock | port skew 0.5 ns, slew 150 ps | port skew passes in both modes; clock slew 367.72 ps at tt, 214 of 4,782 pins over | top-28 |
-| Top slew and capacitance | 0.75 ns, Liberty limits | 2,555 pins over the slew limit at ss (worst merger nets, 1.374 ns; 23 at tt), 1 over capacitance (a memory's `dout1[1]`); every port buffered | top-28 |
-| Memory address and mask pin slew | 0.04 ns (the kit's memory view) | worst 0.0377 ns at the slow corner and 0.0200 ns at the fast one, none of 176 pins over (`make memory-pin-slew`; sign-off's electrical check judges the same limit and names none of them); top-27: 0.0382 and 0.0202 ns | top-28 |
+| Top global route overflow | none | 84 congestion markers on the route after the stage's repair (145 in top-28, 60 of them the net across `u_table_a1`; 93 in top-27) | top-29 |
+| Top detailed route | no violation | 8 after its iterations: met4 shorts with VDD of two table-port nets at `u_pair1`'s south edge, whose global routes reach into the partition; no net routed into a memory (top-28: 57, one net through `u_table_a1`) | top-29 |
+| Top sign-off setup, hold | 0 ns | setup -0.938 ns at ss in func (the port stage's slot registers into list 2; 384 of 11,249 endpoints, TNS -88.14 ns); hold -0.088 ns at ss, -0.066 ns at tt, -0.020 ns at ff (`u_pair0`'s points into the merger) | top-29 |
+| Top clock | port skew 0.5 ns, slew 150 ps | port skew passes in both modes; clock slew 368.72 ps at tt, 206 of 4,782 pins over | top-29 |
+| Top slew and capacitance | 0.75 ns, Liberty limits | 2,540 pins over the slew limit at ss (worst merger nets, 1.304 ns; 22 at tt), none over capacitance; every port buffered | top-29 |
+| Memory address and mask pin slew | 0.04 ns (the kit's memory view) | sign-off's electrical check judges the same limit and names none of the 176 pins; `make memory-pin-slew` was not run on top-29 (top-28: worst 0.0377 ns slow, 0.0200 ns fast) | top-29, top-28 |
 | Top DRC, LVS, antennas | clean | DRC: 125 met2 and 2 met3 spacing faults along the table-port net routed into `u_table_a1` (clean in top-27); LVS: 442 faults at that memory's edge and 1 short (the router check's met4 short); 286 antenna nets in sign-off's check (858 in top-27) | top-28 |
 | Top layout antennas, read flat with the macros' metal | none over | 639 metal shapes over their limit (594 with no diffusion joined, 481 of them on met3; `make gds-antenna`); the partition's GDS and the kit memory's: none | top-28, pair-14 |
-| Top crossings, equivalence with synthesis, grid, placement, macros, constraints, gate-level bench | clean | clean (gate-level bench on the synthesised and final netlists, 22 runs) | top-28 |
+| Top crossings, equivalence with synthesis, grid, placement, macros, constraints, gate-level bench | clean | clean (gate-level bench on the synthesised and final netlists, 22 runs) | top-29 |
 | Top netlist against RTL | equal | equal: 4,927 of 5,006 registers proved, all outputs and macro inputs proved, no difference in 64 random runs | top-27 |
-| Top levels | partitions signed off | passes (pair-14's `SIGNOFF PASS spr_pair`) | top-28 |
+| Top levels | partitions signed off | passes (pair-15's `SIGNOFF PASS spr_pair`) | top-29 |
 | Top power, IR drop | 2% drop | 207.9 mW over the workload; the static drop passes in sign-off | top-28 |
-| Flat timing, whole hierarchy | 0 ns setup and hold | setup -0.503 ns (func, slow, TNS -11.91 ns), hold -0.138 ns (fast, func and shift) | top-28 |
-| Clock arrival through the partitions | insertion 6.0 ns, skew 0.7 ns (main clock) | insertion 6.48 ns and skew 1.12 ns at the slow corner, 2.60 and 0.49 ns fast; the ring clock's registers, reported without a limit (plan, Clocks), see 3.16 to 5.66 ns slow and 1.29 to 2.28 ns fast | top-28 |
-| Memory clocks | 0 to 0.5 ns after their window registers | 8 of 16 at the slow corner and 7 of 16 fast; the others early, by up to 0.26 ns slow (`u_table_b3`'s `clk1`) and 0.11 ns fast | top-28 |
-| Top hold buffers | under 8% of cell area | 1.54% with the four partitions | top-27 |
-| Top scan shift | every chain | 32 of 32 chains pass, the partitions' 24 included | top-27 |
-| Top outline | about 2:1, met5, partition channels at most 40 um; die at most 10.12 mm2 | 4140 x 2430 um (1.70, 10.06 mm2), met5, 40 um; the floorplan check passes | top-27 |
+| Flat timing, whole hierarchy | 0 ns setup and hold | setup -0.494 ns (func, slow, TNS -12.42 ns), hold -0.131 ns (fast, func and shift) | top-29 |
+| Clock arrival through the partitions | insertion 6.0 ns, skew 0.7 ns (main clock) | insertion 6.47 ns and skew 1.10 ns at the slow corner, 2.60 and 0.48 ns fast; the ring clock's registers, reported without a limit (plan, Clocks), see 3.17 to 5.63 ns slow and 1.29 to 2.27 ns fast | top-29 |
+| Memory clocks | 0 to 0.5 ns after their window registers | 8 of 16 at each corner; the others early, `u_table_b3`'s `clk1` the earliest (0.23 to 0.32 ns slow, 0.09 to 0.13 ns fast) | top-29 |
+| Top hold buffers | under 8% of cell area | 1.47% with the four partitions | top-29 |
+| Top scan shift | every chain | 32 of 32 chains pass, the partitions' 24 included | top-29 |
+| Top outline | about 2:1, met5, partition channels at most 40 um; die at most 10.12 mm2 | 4140 x 2430 um (1.70, 10.06 mm2), met5, 40 um; the floorplan check fails on one item: `u_table_a0`, `a3`, `b0` and `b3` are PLACED, not fixed, from the global route stage on | top-29 |
 | Cells | about 86,000 (18,000 per partition, 42,000 top at RTL freeze) | 16,562 per partition; top 46,566 at synthesis (43,892 without buffers and ties) | pair-13, top-27 |
 | Mutants, top | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; the two survivors proved unable to change a port (`make formal`, at `d0d4108`) | top-27 |
 | Mutants, partition | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | pair-13 |
