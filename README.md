@@ -81,7 +81,7 @@ runs.
 | Top slew and capacitance | 0.75 ns, Liberty limits | 2,540 pins over the slew limit at ss (worst merger nets, 1.304 ns; 22 at tt), none over capacitance; every port buffered | top-29 |
 | Memory address and mask pin slew | 0.04 ns (the kit's memory view) | sign-off's electrical check judges the same limit and names none of the 176 pins; `make memory-pin-slew` was not run on top-29 (top-28: worst 0.0377 ns slow, 0.0200 ns fast) | top-29, top-28 |
 | Top DRC, LVS, antennas | clean | DRC: 125 met2 and 2 met3 spacing faults along the table-port net routed into `u_table_a1` (clean in top-27); LVS: 442 faults at that memory's edge and 1 short (the router check's met4 short); 286 antenna nets in sign-off's check (858 in top-27) | top-28 |
-| Top layout antennas, read flat with the macros' metal | none over | 639 metal shapes over their limit (594 with no diffusion joined, 481 of them on met3; `make gds-antenna`); the partition's GDS and the kit memory's: none | top-28, pair-14 |
+| Top layout antennas, read flat with the macros' metal | none over | 722 metal shapes over their limit (657 with no diffusion joined, 511 of them on met3; `make gds-antenna`; 639 in top-28); the partition's GDS and the kit memory's: none | top-29, pair-15 |
 | Top crossings, equivalence with synthesis, grid, placement, macros, constraints, gate-level bench | clean | clean (gate-level bench on the synthesised and final netlists, 22 runs) | top-29 |
 | Top netlist against RTL | equal | equal: 4,927 of 5,006 registers proved, all outputs and macro inputs proved, no difference in 64 random runs | top-27 |
 | Top levels | partitions signed off | passes (pair-15's `SIGNOFF PASS spr_pair`) | top-29 |
