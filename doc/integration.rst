@@ -388,8 +388,9 @@ that exists, with the run that made it.
    * - Top sign-off
      - ``SIGNOFF PASS``
      - not run yet
-     - not signed off: routing, antennas, LVS, timing, clocks and
-       electrical open; DRC not yet ended (top-29, commit ``4a5541e``)
+     - ``SIGNOFF FAIL spr_top``: DRC clean, its pending row then empty;
+       routing, antennas, LVS, timing, clocks and electrical open (top-29,
+       commit ``4a5541e``)
    * - Top setup and hold at ss_100C_1v60, window paths estimated
      - 0 ns
      - not run yet

@@ -18,16 +18,16 @@ spr_pair,wire_length_um,1.03071e+06
 spr_top,bench_cycles_per_crossing,2
 spr_top,bench_latency_cycles,17
 spr_top,bench_raw_latency_cycles,2
-spr_top,cell_area_um2,570482
+spr_top,cell_area_um2,570510
 spr_top,core_area_um2,9.91709e+06
 spr_top,die_area_um2,1.00602e+07
 spr_top,excepted_endpoints,3816
 spr_top,exceptions,10
-spr_top,hold_slack_ns,-0.108011
+spr_top,hold_slack_ns,-0.087665
 spr_top,max_delays_ns,22.5
 spr_top,period_ns,12.5
-spr_top,power_mw,207.934
-spr_top,setup_slack_ns,-0.86767
+spr_top,power_mw,207.945
+spr_top,setup_slack_ns,-0.938376
 spr_top,synth_cells,46566
 spr_top,timed_endpoints,25240
-spr_top,wire_length_um,6.51497e+06
+spr_top,wire_length_um,6.51601e+06

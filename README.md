@@ -30,7 +30,7 @@ with the same figures; so does pair-15 (commit `4a5541e`), built again
 from an empty folder on another machine. The top of run top-29 (`make
 spr_top-gds TOP_PAIR_VIEWS=build/spr_pair/views_cts` at commit `4a5541e`,
 built from an empty folder against pair-15) has been through the final
-stage and sign-off; sign-off's DRC check had not ended when this was written, and its other open items are the misses below. Its global
+stage and sign-off (`SIGNOFF FAIL spr_top`, whose one failed item was the pending DRC row that the clean DRC left with nothing to hold; the row is removed, and sign-off has not been run again with the new list). Its global
 route stage puts a buffer beside the far-driven macro inputs, repairs
 antennas with jumpers and diodes that join their gates' fences, and takes
 any net that it routes across a macro round it
@@ -80,12 +80,12 @@ runs.
 | Top clock | port skew 0.5 ns, slew 150 ps | port skew passes in both modes; clock slew 368.72 ps at tt, 206 of 4,782 pins over | top-29 |
 | Top slew and capacitance | 0.75 ns, Liberty limits | 2,540 pins over the slew limit at ss (worst merger nets, 1.304 ns; 22 at tt), none over capacitance; every port buffered | top-29 |
 | Memory address and mask pin slew | 0.04 ns (the kit's memory view) | sign-off's electrical check judges the same limit and names none of the 176 pins; `make memory-pin-slew` was not run on top-29 (top-28: worst 0.0377 ns slow, 0.0200 ns fast) | top-29, top-28 |
-| Top DRC, LVS, antennas | clean | DRC: 125 met2 and 2 met3 spacing faults along the table-port net routed into `u_table_a1` (clean in top-27); LVS: 442 faults at that memory's edge and 1 short (the router check's met4 short); 286 antenna nets in sign-off's check (858 in top-27) | top-28 |
+| Top DRC, LVS, antennas | clean | DRC: clean (the kit deck; top-28: 125 met2 and 2 met3 faults along the net routed into `u_table_a1`); LVS: 1 short (the router check's met4 shorts at `u_pair1`'s edge), no fault at a macro; 316 antenna nets in sign-off's check (286 in top-28) | top-29 |
 | Top layout antennas, read flat with the macros' metal | none over | 722 metal shapes over their limit (657 with no diffusion joined, 511 of them on met3; `make gds-antenna`; 639 in top-28); the partition's GDS and the kit memory's: none | top-29, pair-15 |
 | Top crossings, equivalence with synthesis, grid, placement, macros, constraints, gate-level bench | clean | clean (gate-level bench on the synthesised and final netlists, 22 runs) | top-29 |
 | Top netlist against RTL | equal | equal: 4,927 of 5,006 registers proved, all outputs and macro inputs proved, no difference in 64 random runs | top-27 |
 | Top levels | partitions signed off | passes (pair-15's `SIGNOFF PASS spr_pair`) | top-29 |
-| Top power, IR drop | 2% drop | 207.9 mW over the workload; the static drop passes in sign-off | top-28 |
+| Top power, IR drop | 2% drop | 207.9 mW over the workload; static drop 1.23%, passes in sign-off | top-29 |
 | Flat timing, whole hierarchy | 0 ns setup and hold | setup -0.494 ns (func, slow, TNS -12.42 ns), hold -0.131 ns (fast, func and shift) | top-29 |
 | Clock arrival through the partitions | insertion 6.0 ns, skew 0.7 ns (main clock) | insertion 6.47 ns and skew 1.10 ns at the slow corner, 2.60 and 0.48 ns fast; the ring clock's registers, reported without a limit (plan, Clocks), see 3.17 to 5.63 ns slow and 1.29 to 2.27 ns fast | top-29 |
 | Memory clocks | 0 to 0.5 ns after their window registers | 8 of 16 at each corner; the others early, `u_table_b3`'s `clk1` the earliest (0.23 to 0.32 ns slow, 0.09 to 0.13 ns fast) | top-29 |
